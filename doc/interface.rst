@@ -103,8 +103,9 @@ Addr   Name             Type Reset        Effect    Fields
 0x0D   NCO_H            RO   0                      [31:16] f[23:8], [15:0]
                                                     phi[23:8]
 0x0E   NCO_V            RO   0                      as NCO_H, branch V
-0x10   (reserved)                                   pilot tracking, final
- -0x1F                                              revision; read 0
+0x10   (reserved)                                   read 0 in the base; the
+ -0x1F                                              final revision's registers
+                                                    (section 2.3)
 0x80   COEF             RO   see spec.              [31:16] w_I[23:8],
  -0xBF                                              [15:0] w_Q[23:8]
 ====== ================ ==== ============ ========= ==============================
@@ -114,6 +115,35 @@ are cleared by writing 1. The coefficient address is
 ``0x80 | branch << 5 | cross << 4 | tap``: branch 0 is H and 1 is V, cross 0
 selects co-polar tap ``tap`` (0 to T-1) and cross 1 cross-polar tap ``tap``
 (0 to 2). Other taps read 0.
+
+2.3 Final revision registers
+----------------------------
+
+The final revision reads 0x5850_0207 in ``ID`` (revision 2) and adds the pilot
+registers in the following table. Every other register is as in section 2.2.
+The pilot format and the loop are defined in the specification, section 10.
+
+====== ================ ==== ============ ========= ==============================
+Addr   Name             Type Reset        Effect    Fields
+====== ================ ==== ============ ========= ==============================
+0x10   PILOT            RW   0x0006_03F0  frame     [0] EN, [1] JOINT,
+                                                    [3:2] BLOCK (L = 8, 16, 32;
+                                                    3 acts as 2), [12:4] PERIOD
+                                                    (P = 8 (PERIOD + 1); below 7
+                                                    acts as 7), [20:16] KD
+0x11   PILOT_SEED       RW   0x0155_01FF  frame     [8:0] SEED_H, [24:16] SEED_V
+0x12   PILOT_EST_H      RO   0                      [17:0] C'_Q of the last
+                                                    block, [25:24] quadrant q
+0x13   PILOT_EST_V      RO   0                      as PILOT_EST_H, branch V
+0x14   (reserved)                                   read 0
+ -0x1F
+====== ================ ==== ============ ========= ==============================
+
+A seed written as zero is stored as that field's reset value, because a shift
+register of zeros never leaves zero, so the field reads back the reset value.
+Writes to the estimate registers and the reserved addresses are ignored. The
+estimates take the values of a block when its last output completes, and keep
+them until the next block's last output completes or a reset.
 
 3 Requests that meet
 ====================
@@ -149,6 +179,12 @@ Frame start before a codeword is complete   cut with erasures up to its length;
                                             CW_CUT, CUT_COUNT
 Frame flags of a pair disagree              FLAG_MISMATCH, MISMATCH_COUNT; the
                                             pair's frame start is H's flag
+PILOT or PILOT_SEED write mid-frame         takes effect at the next frame
+(final revision)                            start; the open pilot block and
+                                            frame keep their settings
+PILOT_EST read as a block's last output     the old or the new estimate (order
+completes (final revision)                  free); q and C'_Q always from the
+                                            same block
 =========================================== ===================================
 
 4 Resets

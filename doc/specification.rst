@@ -420,17 +420,158 @@ chain 8 on ``reg_clk``. No chain ends on a synchronizer's first stage, and
 each chain ends on a flop with an asynchronous reset, so ``scan_out`` is known
 once a reset asserts.
 
-10 Revisions
-============
+10 Final revision
+=================
 
-The final revision adds, in each branch, a pilot estimator that averages
-received pilots against the known pilot sequence, and a joint loop filter that
-steers both NCOs with a common phase plus a small differential term, selected
-by a register bit. It adds about 8% of logic, no ports, and one stage inside
-the phase loop. The base reserves for it the register addresses 0x10 to 0x1F,
-the spare step of the phase loop's completion slot, and the area up to 47.5%
-utilization. It is placed and routed inside the base's outline, macro
-placement and pin placement.
+10.1 Overview
+-------------
+
+The final revision adds pilot-aided common-phase tracking for links whose two
+radios share one local oscillator. Each branch has a pilot estimator
+(``xpic_pilot_estimator``) that correlates received pilots with the known
+pilot sequence, and one joint loop filter (``xpic_joint_loop``) between the
+two phase loops forms both loops' inputs. With ``PILOT.JOINT`` set both NCOs
+are steered by one common second-order filter plus a small differential phase
+term. The revision adds no ports and no cycle to the phase loop, and it is
+placed and routed inside the base's outline, macro placement and pin
+placement.
+
+With the reset values (``PILOT.EN`` and ``PILOT.JOINT`` clear) the LLR words
+and ``llr_last`` of the final revision equal the base's for any input, and
+every register of the base reads as in the base, except the revision field of
+``ID``. The registers 0x10 to 0x1F are given in the interface description,
+section 2.3.
+
+10.2 Pilot format
+-----------------
+
+The pilot settings (``PILOT``, ``PILOT_SEED``) are sampled with the
+frame-start pair, as the base's data path settings are (section 3.2). Let k be
+the index of a pair within its frame, 0 at the frame-start pair. With
+``PILOT.EN`` set for the frame, pair k is a pilot pair when::
+
+    (k mod P) < L
+
+where L (8, 16 or 32) is the block length and P = 8 (``PILOT.PERIOD`` + 1),
+64 to 4,096, is the period. Pilot blocks thus start at the frame-start pair
+and every P pairs after it. P is normally a multiple of L. The pair with
+(k mod P) = L - 1 is the last pair of its block. Both polarizations carry
+pilots in the same pairs.
+
+Each polarization has its own 9-bit linear feedback shift register r
+(x^9 + x^5 + 1), loaded with its seed at every frame-start pair. One step
+is::
+
+    b = r[8] xor r[4]
+    r = { r[7:0], b }
+
+Each pilot pair takes two steps. The first step's b gives the I sign and the
+second's the Q sign, s = +1 for b = 0 and -1 for b = 1. The pilot point is the
+corner of the frame's constellation::
+
+    A   = (2^nb - 1) * U
+    p_I = s_I * A
+    p_Q = s_Q * A
+
+so pilots fall on the slicer's own outer levels.
+
+Pilot pairs carry no data. Each pilot output still reaches the packer as a
+valid output with its frame flag and with its data bit clear. The packer
+takes the frame event, the codeword cut and the codeword length from every
+valid output, and appends LLRs only for outputs with the data bit set. The
+frame-start pair is always a pilot pair when pilots are on, so a packer that
+saw only data outputs would miss every frame start.
+
+10.3 Pilot-aided detector and estimator
+---------------------------------------
+
+On a pilot pair each branch's phase detector (section 3.5) uses the pilot
+point in place of the decision::
+
+    pd = z_Q * p_I - z_I * p_Q
+
+The LMS update and the demapper are unchanged and still use the decision.
+
+The estimator correlates the rotated output with the conjugate of the pilot's
+signs and sums over the block::
+
+    c_I = s_I * z_I + s_Q * z_Q
+    c_Q = s_I * z_Q - s_Q * z_I
+    C   = sum of c over the pairs of the block, restarted at its first pair
+
+A cross product alone (C_Q) is the pilot power times sin(theta), zero at a
+half turn as at lock, so it cannot end a decision-directed false lock at a
+half or quarter turn. At the block's last pair the estimator gives the
+quadrant q of C and the fine phase term F::
+
+    q = 0   if C_I >= |C_Q|
+    q = 1   else if C_Q >= |C_I|
+    q = 2   else if -C_I >= |C_Q|
+    q = 3   otherwise
+
+    C' = C turned back by q quarter turns:
+         (C_I, C_Q), (C_Q, -C_I), (-C_I, -C_Q), (-C_Q, C_I)   for q = 0 to 3
+    F  = C'_Q * 2^(9 - log2 L)
+
+F is the block's mean cross product scaled by 512, close to the pilot level
+A, so it has the units of pd. q and C'_Q are readable in ``PILOT_EST_H`` and
+``PILOT_EST_V`` from the completion of the block's last output.
+
+10.4 Joint loop filter
+----------------------
+
+Each branch's loop input u is F at the last pair of a pilot block and pd at
+every other pair. q is 0 except at the last pair of a pilot block. With
+``PILOT.JOINT`` clear in an output's frame, each branch runs the loop of
+section 3.5 on its own input, with the quadrant step added::
+
+    f   = sat_24( f + (u >>> KI) )
+    phi = (phi + f + (u >>> KP) + q * 2^22) mod 2^24
+
+With ``PILOT.JOINT`` set, the mean m and the half difference h of the two
+inputs drive one common filter and a differential term g::
+
+    m     = (u_H + u_V) >>> 1
+    h     = (u_H - u_V) >>> 1
+    g     = h >>> KD
+    f     = sat_24( f + (m >>> KI) )                       common
+    phi_H = (phi_H + f + (m >>> KP) + g + q_H * 2^22) mod 2^24
+    phi_V = (phi_V + f + (m >>> KP) - g + q_V * 2^22) mod 2^24
+
+KD is ``PILOT.KD``. The common frequency is held in both branches' frequency
+registers, which therefore stay equal while the bit is set, and both read
+back in ``NCO_H`` and ``NCO_V``.
+
+Frequency handover. A state bit J holds the ``PILOT.JOINT`` value of the last
+output that updated the NCOs (``CTRL.PLL_EN`` set). When an output with
+``PILOT.JOINT`` set updates while J is clear, both branch frequencies are
+first loaded with their mean, (f_H + f_V) >>> 1, and the update above
+follows. When the bit is cleared, both branch frequencies continue from the
+common frequency, which they already hold. Without the handover the common
+integrator would restart from a stale value and both branches would slip
+until the integral term rebuilt the carrier offset. J is cleared by a reset
+and by a flush with ``DESKEW.RESTART`` set, together with phi and f.
+
+10.5 Timing
+-----------
+
+The exchange between the two phase loops and the joint filter takes the step
+of the completion slot that the base leaves spare, so output o is still
+rotated with the NCO state after every update of outputs up to o - 2, and the
+bounds of section 4.2 hold unchanged. The detector outputs of both branches
+cross to the joint filter, and its two loop inputs cross back, in that one
+cycle, so the joint filter and both phase loops are placed together on the
+middle line between the north and south halves.
+
+10.6 Early frame start, flush and reset
+---------------------------------------
+
+A frame start, a flush or a reset that falls inside a pilot block ends the
+block without an estimate: no quadrant step and no F is applied for it, and
+its partial sum is discarded. The pair index and both shift registers restart
+at the next frame-start pair. A flush discards the updates, quadrant steps and
+estimates of the outputs that have not completed (section 4.3). A reset
+returns every pilot register and estimate to its reset value.
 
 11 Verification and sign-off
 ============================
