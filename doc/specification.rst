@@ -337,12 +337,14 @@ directly, so a single-cycle drop of ready neither loses nor repeats a word.
 7.1 Outline
 -----------
 
-The outline is a rectangle about twice as wide east-west as tall. Its size is
-fixed at RTL freeze from the routed base revision at 44% utilization, where
-utilization is the placed standard-cell area (fill, decap and taps aside) over
-the core area less the macro area. Only under this reading does 8% more logic
-give the final revision's 47.5%. Until freeze the plan's first estimate is
-used, derived in the following table.
+The outline is a rectangle about twice as wide east-west as tall. Its size
+was fixed at RTL freeze from the routed base revision at seven co-polar taps
+and 44% utilization, where utilization is the placed standard-cell area (fill,
+decap and taps aside) over the core area less the macro area. Only under this
+reading does 8% more logic give the final revision's 47.5%. The outline rests
+on the measured figures in the following table (runs route_1 and freeze_1).
+The plan's first estimate, 36,000 cells of about 520,000 um2, is no longer
+used.
 
 =================================== ===================== =====================
 Quantity                            Derivation            Value
@@ -350,12 +352,19 @@ Quantity                            Derivation            Value
 Deskew macros                       2 x 479.78 x 397.50   381,425 um2
 Codeword macros                     4 x 683.10 x 416.54   1,138,153 um2
 Macro area                                                1,519,578 um2
-Standard cells, planned             36,000 cells          about 520,000 um2
-Core less macros at 44%             520,000 / 0.44        about 1,182,000 um2
-Core                                5,065 sites x 427     2,329.90 x 1,161.44 um
-                                    rows                  (2,706,000 um2)
+Standard cells, base, measured      39,001 logic cells    485,257 um2 (route_1)
+                                    at T = 7
+Core less macros at 44%             485,257 / 0.44        1,102,900 um2
+Core                                5,026 sites x 417     2,311.96 x 1,134.24 um
+                                    rows                  (2,622,318 um2)
+Core less macros, as built          2,622,318 - 1,519,578 1,102,739 um2
 Core inset                          west, east, north;    10.58, 10.58, 10.88;
                                     south (seven rows)    19.04 um
+Die                                 core and insets       2,333.12 x 1,164.16 um
+                                                          (2,716,125 um2)
+Base on the frozen outline          486,523 / 1,102,739   44.1% (freeze_1)
+Final revision, estimate            1.08 x 486,523        about 525,400 um2,
+                                                          47.6%
 =================================== ===================== =====================
 
 The core inset is at least 10 um on every side, because each macro's unused
