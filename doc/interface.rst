@@ -141,7 +141,11 @@ Addr   Name             Type Reset        Effect    Fields
 
 A seed written as zero is stored as that field's reset value, because a shift
 register of zeros never leaves zero, so the field reads back the reset value.
-Writes to the estimate registers and the reserved addresses are ignored. The
+Writes to the estimate registers and the reserved addresses are ignored.
+``PILOT`` and ``PILOT_SEED`` are two accesses, so a frame start can fall
+between them. Software therefore writes the seeds while ``PILOT.EN`` is clear
+and then sets ``PILOT.EN``, and changes the block or period only together with
+``EN`` in one write. The
 estimates take the values of a block when its last output completes, and keep
 them until the next block's last output completes or a reset.
 
@@ -182,6 +186,12 @@ Frame flags of a pair disagree              FLAG_MISMATCH, MISMATCH_COUNT; the
 PILOT or PILOT_SEED write mid-frame         takes effect at the next frame
 (final revision)                            start; the open pilot block and
                                             frame keep their settings
+Frame register written as a frame-start     the pair uses the old or the new
+pair leaves the deskew                      value (order free), every field
+                                            of one register together
+PILOT and PILOT_SEED written with a frame   the frame between the writes runs
+start between the writes (final revision)   the first write's value with the
+                                            other register's old value
 PILOT_EST read as a block's last output     the old or the new estimate (order
 completes (final revision)                  free); q and C'_Q always from the
                                             same block

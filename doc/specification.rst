@@ -445,11 +445,12 @@ term. The revision adds no ports and no cycle to the phase loop, and it is
 placed and routed inside the base's outline, macro placement and pin
 placement.
 
-With the reset values (``PILOT.EN`` and ``PILOT.JOINT`` clear) the LLR words
-and ``llr_last`` of the final revision equal the base's for any input, and
-every register of the base reads as in the base, except the revision field of
-``ID``. The registers 0x10 to 0x1F are given in the interface description,
-section 2.3.
+With ``PILOT.EN`` and ``PILOT.JOINT`` clear in every frame (their reset
+values) the LLR words and ``llr_last`` of the final revision equal the base's
+for any input, and every register that the base defines reads as in the base,
+except the revision field of ``ID``. The addresses 0x10 to 0x13, which read 0
+in the base, hold the final revision's registers (interface description,
+section 2.3), so a write there can turn pilots on.
 
 10.2 Pilot format
 -----------------
@@ -491,15 +492,23 @@ valid output, and appends LLRs only for outputs with the data bit set. The
 frame-start pair is always a pilot pair when pilots are on, so a packer that
 saw only data outputs would miss every frame start.
 
+A codeword opens with its first LLR: the writer chooses and checks its half
+then (section 6.3), not at the frame-start output. A frame start or a flush
+cuts the open codeword only, so one that arrives with no LLR since the last
+codeword closed cuts nothing. In the base every output carries LLRs, so the
+two readings agree there.
+
 10.3 Pilot-aided detector and estimator
 ---------------------------------------
 
-On a pilot pair each branch's phase detector (section 3.5) uses the pilot
-point in place of the decision::
-
-    pd = z_Q * p_I - z_I * p_Q
-
-The LMS update and the demapper are unchanged and still use the decision.
+On a pilot pair each branch's phase detector uses the known pilot in place of
+the decision, and its output goes to the estimator, not to the loop. The loop
+input is zero on every pilot pair but the block's last, so through a block
+the NCO advances by its frequency alone and the block's mean phase is also
+its phase at the end, where the estimate is applied. A loop that followed the
+pilots pair by pair would move during the block, and a quadrant taken from the
+block's mean could then be wrong for its end. The LMS update and the demapper
+are unchanged on pilot pairs and still use the decision.
 
 The estimator correlates the rotated output with the conjugate of the pilot's
 signs and sums over the block::
@@ -522,15 +531,24 @@ quadrant q of C and the fine phase term F::
          (C_I, C_Q), (C_Q, -C_I), (-C_I, -C_Q), (-C_Q, C_I)   for q = 0 to 3
     F  = C'_Q * 2^(9 - log2 L)
 
-F is the block's mean cross product scaled by 512, close to the pilot level
-A, so it has the units of pd. q and C'_Q are readable in ``PILOT_EST_H`` and
-``PILOT_EST_V`` from the completion of the block's last output.
+F is the block's mean of C'_Q scaled by 512. For a pilot at phase error
+delta it is about 1024 A sin(delta), against about 2 A^2 sin(delta) for the
+detector on a corner decision, a ratio of 512 / A (2.0 at QPSK, 1.03 at
+1024-QAM). q and C'_Q are readable in ``PILOT_EST_H`` and ``PILOT_EST_V`` from
+the completion of the block's last output.
+
+The pilots end a false lock at a half or quarter turn at the first block's
+end. They do not end a decision-directed lock away from the axes (16-QAM at
+about 28 degrees, for example) at long periods, because one F per period
+loses to the data pairs between blocks. Acquisition therefore runs with the
+shortest period (P = 64) and the longest block, and the period is raised once
+the loop is locked.
 
 10.4 Joint loop filter
 ----------------------
 
-Each branch's loop input u is F at the last pair of a pilot block and pd at
-every other pair. q is 0 except at the last pair of a pilot block. With
+Each branch's loop input u is F at the last pair of a pilot block, 0 at every
+other pilot pair and pd at every data pair. q is 0 except at the last pair of a pilot block. With
 ``PILOT.JOINT`` clear in an output's frame, each branch runs the loop of
 section 3.5 on its own input, with the quadrant step added::
 
@@ -567,10 +585,28 @@ and by a flush with ``DESKEW.RESTART`` set, together with phi and f.
 The exchange between the two phase loops and the joint filter takes the step
 of the completion slot that the base leaves spare, so output o is still
 rotated with the NCO state after every update of outputs up to o - 2, and the
-bounds of section 4.2 hold unchanged. The detector outputs of both branches
-cross to the joint filter, and its two loop inputs cross back, in that one
-cycle, so the joint filter and both phase loops are placed together on the
-middle line between the north and south halves.
+bounds of section 4.2 hold unchanged. The stages of the phase loop for an
+output computed in slot A (steps 0, 1 and 2 of each slot) are given in the
+following table.
+
+============ ================================ ================================
+Slot, step   Base                             Final revision
+============ ================================ ================================
+A+1, 2       rotation (cycle 0)               rotation (cycle 0)
+A+2, 0       slicer                           slicer
+A+2, 1       phase detector                   phase detector, block sum C
+A+2, 2       loop filter                      joint stage: q, F, u, m, h, g,
+                                              handover mean
+A+3, 0       commit of f, phi and the table   loop filter
+A+3, 1       spare                            commit of f, phi and the table
+A+3, 2       rotation of output o + 2         rotation of output o + 2
+             (cycle 6)                        (cycle 6)
+============ ================================ ================================
+
+The detector outputs of both branches cross to the joint filter, and its two
+loop inputs cross back, in that one cycle, so the joint filter and both phase
+loops are placed together on the middle line between the north and south
+halves.
 
 10.6 Early frame start, flush and reset
 ---------------------------------------
