@@ -238,7 +238,7 @@ early: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff/early
 
 # Pictures of the placed and the routed layout for the documents
-picture: doc/images/placed.png doc/images/routed.png
+picture: doc/images/placed.png doc/images/routed.png doc/images/placed_units.png doc/images/congestion.png
 
 doc/images/placed.png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
 	@mkdir -p $(@D)
@@ -248,6 +248,20 @@ doc/images/placed.png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
 doc/images/routed.png: $(BUILD)/final/$(DESIGN).def flow/routed_picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/routed_picture.log flow/routed_picture.tcl > /dev/null
+	convert $@ -colors 64 PNG8:$@
+
+# Placement coloured by unit, and the global route's congestion map with the
+# gcells that the route stage reports as congested
+doc/images/placed_units.png: $(BUILD)/place/$(DESIGN).def flow/picture_units.py $(filter %.lef,$(VIEWS))
+	@mkdir -p $(@D) $(BUILD)/picture
+	$(PYTHON) flow/picture_units.py --def $(BUILD)/place/$(DESIGN).def \
+	    --lef $(CELL_LEF) $(filter %.lef,$(VIEWS)) \
+	    --report $(BUILD)/picture/units.rpt --out $@ > $(LOGS)/picture_units.log 2>&1 || { tail -20 $(LOGS)/picture_units.log; exit 1; }
+	convert $@ -colors 64 PNG8:$@
+
+doc/images/congestion.png: $(BUILD)/place/$(DESIGN).def $(BUILD)/final/$(DESIGN).def flow/congestion_map.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -log $(LOGS)/congestion_map.log flow/congestion_map.tcl > /dev/null
 	convert $@ -colors 64 PNG8:$@
 
 # ----------------------------------------------------------------------------

@@ -11,24 +11,28 @@ in ns at ss_100C_1v60 in the functional mode unless the record says otherwise;
 hold is at the corner that the record names (route_1 and the sign-off runs:
 sign-off's slack check on the routed DEF, hold at ff_n40C_1v95; freeze_1: the
 flow's own extraction). DRC counts the router's markers, and for sign-off
-runs the kit deck's. Overflow counts global-route tracks
-over the adjusted capacity after repair; DRC is the router's count. The runs are listed in the
-following table.
+runs the kit deck's. Overflow counts global-route tracks over the adjusted
+capacity. Route_1 gives the count after the router's repair step. From
+freeze_1 on the route stage reports the first global route, before repair,
+and the rows freeze_1 to signoff_4 give the 11 gcell edges of that report,
+which hold 12 tracks (run congestion_1; 9 tracks after repair). The runs are
+listed in the following table.
 
-========= ========== ============ ========== ======== ========= ======== ====== ============
-Run       Taps       Stage        WNS        TNS      Hold      Overflow DRC    Cell area
-                     reached                                                    (um2)
-========= ========== ============ ========== ======== ========= ======== ====== ============
-taps      7 to 11    synthesis    --         --       --        --       --     see record
-place_1   9          placement    +0.584     0        +0.353    not run  --     494,352
-place_2   7          placement    +0.544     0        +0.482    not run  --     471,485
-route_1   7          GDS          +0.686     0        +0.067    5        0      485,257
-signoff_1 7          sign-off     +0.686     0        +0.067    5        14     485,257
-freeze_1  7          GDS          +0.412     0        +0.084    11       --     486,523
-signoff_2 7          sign-off     +0.691     0        +0.085    11       0      486,523
-signoff_3 7          sign-off     +0.691     0        +0.085    11       0      486,523
-signoff_4 7          sign-off     +0.691     0        +0.085    11       0      486,523
-========= ========== ============ ========== ======== ========= ======== ====== ============
+============ ========== ============ ========== ======== ========= ======== ====== ============
+Run          Taps       Stage        WNS        TNS      Hold      Overflow DRC    Cell area
+                        reached                                                    (um2)
+============ ========== ============ ========== ======== ========= ======== ====== ============
+taps         7 to 11    synthesis    --         --       --        --       --     see record
+place_1      9          placement    +0.584     0        +0.353    not run  --     494,352
+place_2      7          placement    +0.544     0        +0.482    not run  --     471,485
+route_1      7          GDS          +0.686     0        +0.067    5        0      485,257
+signoff_1    7          sign-off     +0.686     0        +0.067    5        14     485,257
+freeze_1     7          GDS          +0.412     0        +0.084    11       --     486,523
+signoff_2    7          sign-off     +0.691     0        +0.085    11       0      486,523
+signoff_3    7          sign-off     +0.691     0        +0.085    11       0      486,523
+signoff_4    7          sign-off     +0.691     0        +0.085    11       0      486,523
+congestion_1 7          GDS          --         --       --        12       0      486,523
+============ ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
 deskew change before it answered sign-off's rtl check (run signoff_1). From
