@@ -5,13 +5,51 @@
 include tools/tools.mk
 
 DESIGN      := xpic
-BUILD       := build/$(DESIGN)
-LOGS        := $(BUILD)/logs
 OPENROAD    := openroad -exit -no_init -no_splash -threads $(THREADS)
 
-RTL         := $(sort $(wildcard rtl/*.sv))
 SDC         := $(sort $(wildcard constraints/*.sdc))
 SETTINGS    := flow/settings.tcl flow/libraries.tcl
+
+# ----------------------------------------------------------------------------
+# Revisions
+# ----------------------------------------------------------------------------
+
+# REVISION=base (the default) builds from rtl/ in build/xpic. REVISION=final
+# builds in build/xpic_final from a copy of rtl/, model/ and tb/ with
+# final/base.patch applied and the files of final/rtl and final/tb added. The
+# flow takes the final revision's folders and settings file from the
+# environment, which the base revision leaves unset.
+REVISION    ?= base
+
+ifeq ($(REVISION),base)
+BUILD       := build/$(DESIGN)
+RTL_DIR     := rtl
+RTL         := $(sort $(wildcard rtl/*.sv))
+SOURCES     := $(RTL)
+CONFIG      := signoff/$(DESIGN).toml
+CI_OUT      := build/signoff/ci_function
+EARLY_OUT   := build/signoff/early
+unexport XPIC_BUILD XPIC_RTL XPIC_SETTINGS
+else ifeq ($(REVISION),final)
+BUILD       := build/$(DESIGN)_final
+SOURCE      := $(BUILD)/src
+RTL_DIR     := $(SOURCE)/rtl
+BASE_FILES  := $(sort $(shell find rtl model tb -type f -not -path '*/__pycache__/*'))
+NEW_FILES   := $(sort $(wildcard final/rtl/*.sv final/tb/*))
+RTL         := $(sort $(patsubst %,$(SOURCE)/%,$(wildcard rtl/*.sv)) $(patsubst final/%,$(SOURCE)/%,$(filter final/rtl/%,$(NEW_FILES))))
+SOURCES     := $(patsubst %,$(SOURCE)/%,$(BASE_FILES)) $(patsubst final/%,$(SOURCE)/%,$(NEW_FILES))
+CONFIG      := signoff/$(DESIGN)_final.toml
+CI_OUT      := build/signoff/final_ci_function
+EARLY_OUT   := build/signoff/final_early
+SETTINGS    += final/settings.tcl
+export XPIC_BUILD    := $(BUILD)
+export XPIC_RTL      := $(RTL_DIR)
+export XPIC_SETTINGS := final/settings.tcl
+else
+$(error REVISION is base or final, not $(REVISION))
+endif
+
+LOGS        := $(BUILD)/logs
 
 SRAMS       := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
@@ -19,7 +57,9 @@ SRAM_LEFS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 SRAM_GDS    := $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
 VIEWS       := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 
-.PHONY: all ci ci-function signoff own-checks synth floorplan pdn scan place check-floorplan check-floorplan-faults check-stage check-stage-faults early picture cts route gds timing handoff clean FORCE
+.PHONY: all ci ci-base ci-final ci-revision ci-function signoff signoff-base signoff-final signoff-revision own-checks \
+        synth floorplan pdn scan place check-floorplan check-floorplan-faults check-stage check-stage-faults early \
+        picture cts route gds timing handoff clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/views/%.stamp
 
@@ -29,13 +69,27 @@ all: place check-floorplan
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# Both revisions, one after the other. The final revision runs even when the
+# base fails, and the target fails if either does.
+ci:
+	@status=0; \
+	$(MAKE) REVISION=base ci-revision || status=1; \
+	$(MAKE) REVISION=final ci-revision || status=1; \
+	exit $$status
+
+ci-base:
+	$(MAKE) REVISION=base ci-revision
+
+ci-final:
+	$(MAKE) REVISION=final ci-revision
+
 # Function checks of the sign-off command, the flow through placement with
 # its checks, equivalence of the placed netlist with the RTL, and the early
 # sign-off of constraints and taps on the placed layout.
-ci: ci-function place check-floorplan check-floorplan-faults check-stage check-stage-faults equiv equiv-fault early
+ci-revision: ci-function place check-floorplan check-floorplan-faults check-stage check-stage-faults equiv equiv-fault early
 
-ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+ci-function: $(SOURCES)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -50,6 +104,31 @@ define stamp
 	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
+
+# ----------------------------------------------------------------------------
+# Final revision sources
+# ----------------------------------------------------------------------------
+
+# The copy is assembled in a scratch folder and moved into place whole. The
+# patch must apply without fuzz, and a new file must not replace a base file.
+ifeq ($(REVISION),final)
+$(SOURCE)/inputs.stamp: FORCE
+	$(call stamp,$(BASE_FILES) $(NEW_FILES) final/base.patch)
+
+$(SOURCES) &: $(SOURCE)/inputs.stamp
+	rm -rf $(SOURCE)/next
+	mkdir -p $(SOURCE)/next
+	cp -r rtl model tb $(SOURCE)/next/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(SOURCE)/next < final/base.patch
+	@for file in $(NEW_FILES); do \
+	    target=$(SOURCE)/next/$${file#final/}; \
+	    test ! -e $$target || { echo "$$file would replace a base file"; exit 1; }; \
+	    cp $$file $$target; \
+	done
+	rm -rf $(SOURCE)/rtl $(SOURCE)/model $(SOURCE)/tb
+	mv $(SOURCE)/next/rtl $(SOURCE)/next/model $(SOURCE)/next/tb $(SOURCE)/
+	rmdir $(SOURCE)/next
+endif
 
 # ----------------------------------------------------------------------------
 # SRAM views
@@ -75,7 +154,7 @@ $(BUILD)/views/%.lef: $(BUILD)/views/%.stamp
 
 synth: $(BUILD)/synth/$(DESIGN).v
 
-$(BUILD)/synth/inputs.stamp: FORCE $(VIEWS)
+$(BUILD)/synth/inputs.stamp: FORCE $(VIEWS) $(RTL)
 	$(call stamp,$(RTL) $(SDC) $(SETTINGS) $(SYNTH_SCRIPT) $(VIEWS))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.stamp
@@ -235,7 +314,7 @@ check-stage-faults: $(BUILD)/place/$(DESIGN).def
 
 # Constraints and taps against the limits, on the placed layout
 early: $(BUILD)/place/$(DESIGN).def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff/early
+	signoff run $(CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(EARLY_OUT)
 
 # Pictures of the placed and the routed layout for the documents
 picture: doc/images/placed.png doc/images/routed.png doc/images/placed_units.png doc/images/congestion.png
@@ -268,6 +347,20 @@ doc/images/congestion.png: $(BUILD)/place/$(DESIGN).def $(BUILD)/final/$(DESIGN)
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# Both revisions, the base first. The final revision runs even when the base
+# fails, and the target fails if either does.
+signoff:
+	@status=0; \
+	$(MAKE) REVISION=base signoff-revision || status=1; \
+	$(MAKE) REVISION=final signoff-revision || status=1; \
+	exit $$status
+
+signoff-base:
+	$(MAKE) REVISION=base signoff-revision
+
+signoff-final:
+	$(MAKE) REVISION=final signoff-revision
+
 # The whole sign-off run on the routed layout, then the project's own checks
 # of what the command does not measure, each beside its planted fault. Every
 # check runs; the target fails if the command or any check failed.
@@ -275,8 +368,17 @@ OWN_CHECKS := check-floorplan check-floorplan-faults check-stage check-stage-fau
               check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults \
               check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults
 
-signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/timing/summary.rpt
-	signoff run signoff/$(DESIGN).toml -j $(THREADS); echo $$? > $(BUILD)/signoff.rc
+# The final revision's pins and outline are compared with the base's routed
+# layout, which is brought up to date first.
+ifeq ($(REVISION),final)
+FROZEN_START := build/$(DESIGN)/final/$(DESIGN).def
+
+$(FROZEN_START): FORCE
+	$(MAKE) REVISION=base route
+endif
+
+signoff-revision: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/timing/summary.rpt $(FROZEN_START)
+	signoff run $(CONFIG) -j $(THREADS); echo $$? > $(BUILD)/signoff.rc
 	$(MAKE) -k $(OWN_CHECKS); echo $$? > $(BUILD)/own_checks.rc
 	@test "$$(cat $(BUILD)/signoff.rc)" = 0 || { echo "sign-off command failed"; exit 1; }
 	@test "$$(cat $(BUILD)/own_checks.rc)" = 0 || { echo "an own check failed"; exit 1; }
@@ -289,6 +391,9 @@ own-checks: $(OWN_CHECKS)
 
 include tools/equiv.mk
 include tests/tests.mk
+
+# The simulations read the revision's RTL, which the final revision copies
+check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults: $(RTL)
 
 clean:
 	rm -rf $(BUILD)

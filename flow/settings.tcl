@@ -8,8 +8,10 @@
 # Design and kit
 # ----------------------------------------------------------------------------
 
+# The final revision names its build folder, its RTL folder and a file of
+# its own settings in the environment (see REVISION in the Makefile).
 set design        xpic
-set build_dir     build/xpic
+set build_dir     [expr {[info exists ::env(XPIC_BUILD)] ? $::env(XPIC_BUILD) : "build/xpic"}]
 set thread_count  8
 
 set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
@@ -72,7 +74,7 @@ set dont_use_layout {
 # Synthesis
 # ----------------------------------------------------------------------------
 
-set rtl_dir       rtl
+set rtl_dir       [expr {[info exists ::env(XPIC_RTL)] ? $::env(XPIC_RTL) : "rtl"}]
 set sdc_func      constraints/xpic_func.sdc
 set synth_netlist $build_dir/synth/$design.v
 
@@ -243,4 +245,13 @@ set route_repair_options   {}
 set detailed_route_options {}
 if {[info exists ::env(PNR_OPTIONS)]} {
     source $::env(PNR_OPTIONS)
+}
+
+# ----------------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------------
+
+# Values in which the final revision differs from the base
+if {[info exists ::env(XPIC_SETTINGS)]} {
+    source $::env(XPIC_SETTINGS)
 }

@@ -60,8 +60,11 @@ CYCLE_CASES   := phase_loop_in_use_register:phase_loop_h_ref_zero \
 cycle_bounds   = $(call sim_run,cycle_bounds_tb,1,$(MODEL_DEFINES),$(CELL_MODELS) $(1) $(CYCLE_BENCH)) > $(2) 2>&1
 
 # $(call copy_case,CASE,FOLDER) applies a patch of tests/cases to a copy of
-# the RTL
-copy_case      = rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/ && patch -s -d $(2) -p1 < tests/cases/$(1).patch
+# the revision's RTL folder, which becomes FOLDER/rtl
+copy_case      = rm -rf $(2) && mkdir -p $(2) && cp -r $(RTL_DIR) $(2)/rtl && patch -s -d $(2) -p1 < tests/cases/$(1).patch
+
+# $(call case_rtl,FOLDER) names the RTL files of such a copy
+case_rtl       = $(patsubst $(RTL_DIR)/%,$(1)/rtl/%,$(RTL))
 
 check-cycle-bounds:
 	@mkdir -p $(TESTS_BUILD)
@@ -76,7 +79,7 @@ check-cycle-bounds-faults:
 	@for item in $(CYCLE_CASES); do \
 	    name=$${item%%:*}; figure=$${item#*:}; folder=$(CASES_BUILD)/$$name; \
 	    $(call copy_case,$$name,$$folder) || exit 1; \
-	    $(call cycle_bounds,$(addprefix $$folder/,$(RTL)),$$folder/cycle_bounds.log); \
+	    $(call cycle_bounds,$(call case_rtl,$$folder),$$folder/cycle_bounds.log); \
 	    python3 tests/cycle_bounds/compare.py $$folder/cycle_bounds.log $(CYCLE_FIGURES) > $$folder/compare.txt; \
 	    if grep -q "^FAIL $$figure -\?[0-9]* cycles, bound" $$folder/compare.txt; then \
 	        echo "$$name: found, $$(grep "^FAIL $$figure " $$folder/compare.txt)"; \
@@ -112,7 +115,7 @@ check-xcheck-faults:
 	@for name in $(XCHECK_CASES); do \
 	    folder=$(CASES_BUILD)/$$name; \
 	    $(call copy_case,$$name,$$folder) || exit 1; \
-	    if $(call xcheck,$(addprefix $$folder/,$(RTL)),$$folder/xcheck.log); then \
+	    if $(call xcheck,$(call case_rtl,$$folder),$$folder/xcheck.log); then \
 	        echo "$$name: not found"; exit 1; \
 	    fi; \
 	    grep -q "xcheck: [0-9]* readings with an unknown control output" $$folder/xcheck.log || { \
