@@ -65,7 +65,8 @@
       "+test=core_reset +seed=7",
       "+test=handshake +seed=8",
       "+test=stalls +seed=11",
-      "+test=overflow +seed=12"
+      "+test=overflow +seed=12",
+      "+test=overrun +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -176,8 +176,10 @@ STATUS write of 1 as the same bit sets      the bit stays set (set wins)
 Counter write as the counter increments     the counter reads 0 or 1 after
                                             (order free)
 Buffer overrun                              STATUS.OVERRUN, OVERRUN_COUNT;
-                                            pairing goes on, wrong, until a
-                                            DESKEW write
+                                            pairing goes on in buffer order,
+                                            each pair taking what its entries
+                                            hold when read (specification,
+                                            5.4), until a DESKEW write
 Codeword arrives while its half is unread   dropped whole; CW_DROP, DROP_COUNT
 Frame start before a codeword is complete   cut with erasures up to its length;
                                             CW_CUT, CUT_COUNT
@@ -196,6 +198,15 @@ PILOT_EST read as a block's last output     the old or the new estimate (order
 completes (final revision)                  free); q and C'_Q always from the
                                             same block
 =========================================== ===================================
+
+After a buffer overrun the deskew goes on reading both buffers in order, one
+entry per pair, and each entry gives the symbol that it holds when it is
+read. Once the leading stream is more than about 256 symbols ahead, its
+symbol in each pair is therefore 256 symbols, or a multiple of 256, later
+than in-order pairing would give, while the other stream stays in order. The
+specification, section 5.4, gives the cycle of each read and the counting
+of overruns, which can begin while every pair is still right. A ``DESKEW``
+write ends the overrun and starts a new search.
 
 4 Resets
 ========

@@ -277,8 +277,42 @@ flags of each pair are compared; a disagreement sets
 ``STATUS.FLAG_MISMATCH`` and counts in ``MISMATCH_COUNT``. A symbol written
 over an entry that has not been paired yet is an overrun: it sets
 ``STATUS.OVERRUN`` and counts in ``OVERRUN_COUNT``, and pairing goes on in
-order, now wrong. Software realigns with a write to ``DESKEW``. With both
-streams at one symbol per slot no overrun occurs for any D up to 255.
+buffer order (section 5.4). Software realigns with a write to ``DESKEW``.
+With both streams at one symbol per slot no overrun occurs for any D up to
+255.
+
+5.4 Pairing after an overrun
+----------------------------
+
+An overrun neither stops nor realigns the pairing. Both read pointers move
+on by one entry for each pair, so pair p reads entry (b_H + p) mod 256 of the
+H buffer and entry (b_V + p) mod 256 of the V buffer, where b_H and b_V are
+the indices of the two symbols of pair 0. Each entry gives the symbol that it
+holds when it is read. For p >= 2 that is, on each stream, the newest symbol
+of index b + p + 256k (k >= 0) received in cycle r_p or earlier, or symbol
+b + p itself where it arrives after r_p. Pairs 0 and 1 always hold their own
+symbols.
+
+Cycles are numbered by the ``core_clk`` edges at which symbols are taken at
+the pins. With t_p the cycle of the later of the two symbols of pair p, the
+pairs are issued and read as follows::
+
+    s_p = max( t_p + 3, s_(p-1) + 3 )      pair p is issued
+    r_p = s_(p-2)                           latest symbol seen by pair p
+
+Once the leading stream is more than about 256 symbols ahead, its symbol in
+each pair is therefore a whole number of buffer lengths later than the one
+that pairing in order would give, and the data path processes these pairs as
+any others. An overrun is counted for every symbol that arrives while its
+stream is 256 or more symbols ahead of the other, counted from pair 0. The
+read queue already holds the entries of the next two pairs, so a lead of 256
+to about 258 symbols is counted while every pair still holds its own
+symbols. The pairing and the overrun count follow these rules while neither
+stream leads the other by more than 1,023 symbols, the range of the lead
+count, and are not specified beyond it until the next ``DESKEW`` write. A
+wrong pairing can also place two frame-start pairs closer than the 64 pairs
+that section 3.1 assumes, and the settings and codeword boundaries of the
+outputs between them are then not specified.
 
 6 Codeword packer and LLR output
 ================================
