@@ -12,6 +12,8 @@
     "build/xpic_final/src/rtl/xpic_lms.sv",
     "build/xpic_final/src/rtl/xpic_sine_table.sv",
     "build/xpic_final/src/rtl/xpic_phase_loop.sv",
+    "build/xpic_final/src/rtl/xpic_joint_loop.sv",
+    "build/xpic_final/src/rtl/xpic_pilot_estimator.sv",
     "build/xpic_final/src/rtl/xpic_demapper.sv",
     "build/xpic_final/src/rtl/xpic_packer.sv",
     "build/xpic_final/src/rtl/xpic_llr_out.sv",
@@ -50,7 +52,9 @@
       "build/xpic_final/src/model/xpic_model_pkg.sv",
       "build/xpic_final/src/tb/xpic_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/xpic_final/src/tb"
+    ],
     "data": [],
     "seconds": 3,
     "timescale": "1ns/1ps",
@@ -65,7 +69,8 @@
       "+test=core_reset +seed=7",
       "+test=handshake +seed=8",
       "+test=stalls +seed=11",
-      "+test=overflow +seed=12"
+      "+test=overflow +seed=12",
+      "+test=overrun +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
