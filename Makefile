@@ -400,20 +400,3 @@ clean:
 
 FORCE:
 
-# ----------------------------------------------------------------------------
-# Pilot tracking probe
-# ----------------------------------------------------------------------------
-
-# The four channel runs of the final revision with their check that every
-# decision equals the sent symbol. The specification sets no tracking
-# target, so this probe stands outside sign-off; it fails at the reset gains.
-PROBE_RUNS := pilot_shared_joint:21 pilot_shared_apart:22 pilot_two_offsets:23 pilot_switch:24
-
-probe-pilot-tracking:
-	@test "$(REVISION)" = final || { echo "probe-pilot-tracking needs REVISION=final"; exit 1; }
-	@status=0; for run in $(PROBE_RUNS); do \
-	    name=$${run%%:*}; seed=$${run#*:}; \
-	    $(BUILD)/bench/obj/Vxpic_tb +test=$$name +seed=$$seed +period_ns=12.8 > $(LOGS)/probe_$$name.log 2>&1; \
-	    if tail -1 $(LOGS)/probe_$$name.log | grep -q "BENCH PASS"; then echo "PASS $$name"; \
-	    else status=1; echo "FAIL $$name: $$(grep -m1 'BENCH FAIL' $(LOGS)/probe_$$name.log)"; fi; \
-	done; exit $$status

@@ -150,8 +150,8 @@ sources.vssd1 = [["met5", 1.6, 39.04],
 # a second bench of the same top. Every run compares each LLR word, llr_last
 # and register read with the model. The four channel runs print decisions
 # that differ from the sent symbols instead of failing on them, because the
-# specification sets no tracking target; make probe-pilot-tracking runs them
-# with that check failing.
+# specification sets no tracking target. Without +decisions_report the four
+# runs fail at the reset gains, a listed miss of the final revision.
 [[extra_bench]]
 top      = "xpic_tb"
 files    = ["build/xpic_final/src/model/xpic_model_pkg.sv", "build/xpic_final/src/tb/xpic_tb.sv"]
