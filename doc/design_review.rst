@@ -108,3 +108,63 @@ The findings are listed in the following table.
 |       | LLRs at 1024-QAM ends 12 LLRs into  |        | left after a codeword's last   | with several codewords per     | (signoff_2)              |
 |       | a pair) is undefined.               |        | word begin the next codeword.  | frame.                         |                          |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+
+
+3 Final revision
+================
+
+The plan's section on revisions was read once before design work, which gave rows F1 to F4. The final revision's specification was then read by one further reviewer who had no part in it and was given only the requirements and the specification, which gave rows F5 to F10. The rows are listed in the following table. Run final_bench is the sign-off bench of the final configuration on commit d2575e8.
+
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| F1    | With pilots on the frame-start pair | high   | Pilot outputs reach the packer | Bench pilot_packing: 64-QAM    | pass: final_bench        |
+|       | is a pilot pair; a packer that sees |        | valid with a clear data bit;   | and 1024-QAM, frames leaving   |                          |
+|       | only data outputs misses every      |        | frame event, cut and length    | codewords open, length changed |                          |
+|       | frame start and fills the open      |        | from every valid output, LLRs  | mid-frame.                     |                          |
+|       | codeword with the next frame's      |        | from data outputs only.        |                                |                          |
+|       | LLRs.                               |        |                                |                                |                          |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| F2    | The base bench reads 0x10 to 0x1F   | med.   | Equivalence claimed for LLRs   | Base runs on the final RTL     | pass: final_bench        |
+|       | as 0 and writes all ones there; a   |        | and the base's registers       | with the new map's checks;     |                          |
+|       | zero seed holds the LFSR at zero.   |        | except the ID revision; seeds  | bench pilot_zero_seed.         |                          |
+|       |                                     |        | reset non-zero and a written   |                                |                          |
+|       |                                     |        | zero stores the reset value.   |                                |                          |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| F3    | A cross product is zero at a half   | med.   | Full complex correlation; the  | Bench pilot_turns (180, 90,    | pass: final_bench        |
+|       | turn as at lock, so a decision-     |        | quadrant steps the NCO by      | -90 degree starts);            |                          |
+|       | directed false lock at a half or    |        | whole quarter turns at each    | pilot_false_lock with pilots   |                          |
+|       | quarter turn stands.                |        | block end.                     | off.                           |                          |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| F4    | Setting PILOT.JOINT starts the      | med.   | Handover: the common frequency | Bench pilot_switch: JOINT set  | pass against the model   |
+|       | common frequency from 0 and both    |        | loads the branches' mean;      | and cleared at frame starts    | (final_bench); decisions |
+|       | branches slip.                      |        | clearing keeps it in both.     | with an offset, every word     | against sent symbols     |
+|       |                                     |        |                                | against the model.             | fail at the reset gains  |
+|       |                                     |        |                                |                                | (open)                   |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| F5    | Quadrant from the block's mean      | med.   | Proposed: hold the loop input  | Start at 90 and 180 degrees    | open                     |
+|       | phase is applied at its end; with   |        | at 0 through a block, or take  | for every modulation, L and    |                          |
+|       | KP 0 at QPSK the loop swings        |        | q from the block's last        | KP.                            |                          |
+|       | between quarter turns.              |        | quarter. Not yet built.        |                                |                          |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| F6    | 16-QAM lock near 28 degrees is not  | med.   | Acquisition at P = 64 and the  | Bench pilot_sizes covers the   | open: documented         |
+|       | ended at P = 512 with L = 8.        |        | longest block; specification   | settings; the lock case itself |                          |
+|       |                                     |        | 10.3 states the limitation.    | is not run.                    |                          |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| F7    | Whether an output without LLRs      | med.   | Proposed: a codeword opens     | Bench pilot_events and         | open                     |
+|       | opens a codeword is undefined       |        | with its first LLR. Not yet    | pilot_packing cover the cases  |                          |
+|       | (flush inside the first pilot       |        | settled; the model and RTL     | driven.                        |                          |
+|       | block, codeword ending before       |        | agree on the bench's cases.    |                                |                          |
+|       | trailing pilots).                   |        |                                |                                |                          |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| F8    | The reset-value claim read too      | low    | Claim reworded: with EN and    | Base runs on the final RTL     | pass: final_bench        |
+|       | broadly: 0x10 and 0x11 read reset   |        | JOINT clear in every frame;    | with the new register checks.  |                          |
+|       | values and a write can enable       |        | 0x10 to 0x13 are the final     |                                |                          |
+|       | pilots.                             |        | revision's registers.          |                                |                          |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| F9    | The spare step of the phase loop    | low    | Stage table in specification   | Cycle-bound script on the      | pass: phase 6 cycles     |
+|       | was never defined.                  |        | 10.5.                          | final RTL.                     | (final_signoff)          |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| F10   | PILOT and PILOT_SEED are two        | low    | Write order stated in the      | Not driven by a bench run.     | open: documented         |
+|       | writes; a frame start between them  |        | interface, section 2.3, and a  |                                |                          |
+|       | runs new settings with old seeds.   |        | row in the table of requests   |                                |                          |
+|       |                                     |        | that meet.                     |                                |                          |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+

@@ -510,7 +510,9 @@ is::
     r = { r[7:0], b }
 
 Each pilot pair takes two steps. The first step's b gives the I sign and the
-second's the Q sign, s = +1 for b = 0 and -1 for b = 1. The pilot point is the
+second's the Q sign, s = +1 for b = 0 and -1 for b = 1. The frame-start pair
+takes the first two steps after loading, so its I sign comes from
+seed[8] xor seed[4] and its Q sign from seed[7] xor seed[3]. The pilot point is the
 corner of the frame's constellation::
 
     A   = (2^nb - 1) * U
@@ -526,23 +528,22 @@ valid output, and appends LLRs only for outputs with the data bit set. The
 frame-start pair is always a pilot pair when pilots are on, so a packer that
 saw only data outputs would miss every frame start.
 
-A codeword opens with its first LLR: the writer chooses and checks its half
-then (section 6.3), not at the frame-start output. A frame start or a flush
-cuts the open codeword only, so one that arrives with no LLR since the last
-codeword closed cuts nothing. In the base every output carries LLRs, so the
-two readings agree there.
+Whether an output without LLRs opens a codeword, and so when the writer
+checks its half and whether a frame start or flush right after such outputs
+cuts an empty codeword, is not yet settled (design review, row F7). The
+model and the RTL agree on every case that the bench drives.
 
 10.3 Pilot-aided detector and estimator
 ---------------------------------------
 
-On a pilot pair each branch's phase detector uses the known pilot in place of
-the decision, and its output goes to the estimator, not to the loop. The loop
-input is zero on every pilot pair but the block's last, so through a block
-the NCO advances by its frequency alone and the block's mean phase is also
-its phase at the end, where the estimate is applied. A loop that followed the
-pilots pair by pair would move during the block, and a quadrant taken from the
-block's mean could then be wrong for its end. The LMS update and the demapper
-are unchanged on pilot pairs and still use the decision.
+On a pilot pair each branch's phase detector (section 3.5) uses the pilot
+point in place of the decision::
+
+    pd = z_Q * p_I - z_I * p_Q
+
+The LMS update and the demapper are unchanged on pilot pairs and still use
+the decision. With ``CTRL.PLL_EN`` clear no quadrant step is applied, but the
+estimate registers still take each block's figures.
 
 The estimator correlates the rotated output with the conjugate of the pilot's
 signs and sums over the block::
@@ -581,8 +582,8 @@ the loop is locked.
 10.4 Joint loop filter
 ----------------------
 
-Each branch's loop input u is F at the last pair of a pilot block, 0 at every
-other pilot pair and pd at every data pair. q is 0 except at the last pair of a pilot block. With
+Each branch's loop input u is F at the last pair of a pilot block and pd at
+every other pair. q is 0 except at the last pair of a pilot block. With
 ``PILOT.JOINT`` clear in an output's frame, each branch runs the loop of
 section 3.5 on its own input, with the quadrant step added::
 
