@@ -100,12 +100,10 @@ reason   = "held stable while the acknowledge is high; taken when the synchroniz
 
 [[allow]]
 what   = "unread_input"
-names  = ["reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[17]",
-          "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
-          "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+names  = ["reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[25]",
           "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]",
           "reg_wdata[30]", "reg_wdata[31]"]
-reason = "write-data bits that no register field takes (interface, section 2.2)"
+reason = "write-data bits that no register field takes (interface, sections 2.2 and 2.3)"
 
 # ----------------------------------------------------------------------------
 # Power and static drop
