@@ -282,6 +282,48 @@ $(PARASITICS): $(HANDOFF)/%: $(HANDOFF)/inputs.stamp
 	cp $(BUILD)/final/$* $@
 
 # ----------------------------------------------------------------------------
+# Hand-off checks
+# ----------------------------------------------------------------------------
+
+.PHONY: compare-views compare-views-faults model-arcs
+
+# Outline and pins of two revisions' views, by default this revision's
+# against itself: make compare-views VIEWS_A=FOLDER VIEWS_B=FOLDER
+VIEWS_A     ?= $(HANDOFF)
+VIEWS_B     ?= $(HANDOFF)
+VIEW_CASES  := $(BUILD)/cases
+
+compare-views:
+	$(PYTHON) tests/handoff/compare_views.py $(VIEWS_A) $(VIEWS_B)
+
+# The same check must fail on each planted fault, naming it.
+compare-views-faults:
+	@rm -rf $(VIEW_CASES)/handoff_moved_pin $(VIEW_CASES)/handoff_wide_die
+	python3 tests/cases/handoff_moved_pin.py $(HANDOFF) $(VIEW_CASES)/handoff_moved_pin
+	! $(PYTHON) tests/handoff/compare_views.py $(HANDOFF) $(VIEW_CASES)/handoff_moved_pin > $(VIEW_CASES)/handoff_moved_pin/compare.txt
+	@grep "^FAIL pins: llr_data\[0\]: " $(VIEW_CASES)/handoff_moved_pin/compare.txt || { cat $(VIEW_CASES)/handoff_moved_pin/compare.txt; echo "moved pin not found"; exit 1; }
+	$(PYTHON) tests/cases/handoff_wide_die.py $(HANDOFF) $(VIEW_CASES)/handoff_wide_die
+	! $(PYTHON) tests/handoff/compare_views.py $(HANDOFF) $(VIEW_CASES)/handoff_wide_die > $(VIEW_CASES)/handoff_wide_die/compare.txt
+	@grep "^FAIL gds die: top cell bounding box " $(VIEW_CASES)/handoff_wide_die/compare.txt || { cat $(VIEW_CASES)/handoff_wide_die/compare.txt; echo "wider die not found"; exit 1; }
+	@echo "all planted hand-off view faults found"
+
+# Port arcs of each corner's timing model against the routed block, as
+# tables for the hand-off document. Each corner times the block first, whose
+# port slews and loads the model session takes.
+ARCS        := $(BUILD)/model_arcs
+
+model-arcs: $(MODELS) $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_nom.spef
+	@rm -rf $(ARCS) && mkdir -p $(ARCS) $(LOGS)
+	@for corner in $(CORNERS); do \
+	    for view in block model; do \
+	        log=$(LOGS)/model_arcs_$${view}_$$corner.log; \
+	        ARCS_CORNER=$$corner ARCS_VIEW=$$view ARCS_DIR=$(ARCS) $(PNR_HANDOFF) -log $$log tests/handoff/model_arcs.tcl > /dev/null || { tail -5 $$log; exit 1; }; \
+	    done; \
+	done
+	@status=0; python3 tests/handoff/compare_arcs.py $(ARCS) $(CORNERS) --detail $(ARCS)/detail.txt > $(ARCS)/model_arcs.rst || status=1; \
+	cat $(ARCS)/model_arcs.rst; exit $$status
+
+# ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
