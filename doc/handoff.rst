@@ -107,8 +107,9 @@ is its period less the block's worst setup slack under its own constraints,
 with uncertainty and derates. For ``core_clk`` it is 12.388 ns at ss,
 6.355 ns at tt and 4.015 ns at ff.
 
-The models hold the corner's delays without the constraints' 5% derates and
-without clock uncertainty, which the chip's constraints apply. They were
+The models' clock-to-output arcs hold the corner's delays without the
+constraints' 5% derates, and their setup and hold arcs include them; clock
+uncertainty is left to the chip's constraints (run handoff_1). They were
 compared with the block's own port timing in the following table. The models
 were timed with propagated clocks, the specification's uncertainties and port
 delays counted from the block's mean clock arrival; the block was timed with
@@ -164,3 +165,33 @@ names as its reference pin the register nearest the mean clock arrival at
 ss. Read back on the routed database they give the flow's slacks to within
 2 ps (functional mode: +0.412 ns setup and +0.355 ns hold at ss, +0.086 ns
 hold at ff).
+
+5 Two revisions
+===============
+
+Each revision's views are built from its own routed database:
+``make handoff`` writes the base's into ``build/xpic/handoff/`` and
+``make REVISION=final handoff`` the final revision's into
+``build/xpic_final/handoff/``, with the same file names. The script
+``tests/handoff/compare_views.py`` compares two view folders: the abstract's
+outline, every pin's name, direction, use, layer, shape and place, the supply
+pins and obstructions, and the GDS top cell's die and pin shapes. It fails on
+a moved pin and on a wider die (``make compare-views-faults``, planted by
+``tests/cases/handoff_moved_pin.py`` and ``tests/cases/handoff_wide_die.py``).
+On the base against the final revision it gave the following lines
+(run handoff_1)::
+
+    PASS outline: xpic: CLASS BLOCK, FOREIGN xpic 0 0, SIZE 2333.12 BY 1164.16
+    PASS pins: 180 pins with the same direction, use, layers and shapes (178 signal pins)
+    INFO antenna: antenna figures differ on 148 pins, not compared
+    PASS supply pins: vccd1 1 port, 18 shapes on met5; vssd1 1 port, 21 shapes on met5
+    PASS gds die: top cell xpic, bounding box (0 0 2333.12 1164.16), 1 outline shape on 235/4
+    6 passed, 0 failed
+
+``make model-arcs`` reads each corner's timing model back and compares its
+port arcs with the routed block's own timing at the same corner
+(``tests/handoff/model_arcs.tcl``, ``tests/handoff/compare_arcs.py``). On the
+base the setup and hold arcs equal the block's within 2 ps at every corner,
+and the clock-to-output arcs are 0.22 to 0.24 ns below the derated block at
+ss (within 2 ps of the block without derates). The comparison was not run on
+the final revision's models.
