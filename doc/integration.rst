@@ -64,3 +64,19 @@ Ports                            Clock          Input (ns)   Output (ns)
 The six SRAM macros have a typical-corner Liberty view only. Every slack into
 or out of them at the slow and fast corners rests on that view with a 10%
 derate, and is an estimate.
+
+4 Final revision
+================
+
+The final revision has the base's ports, pins, outline and timing budgets.
+Its registers differ from the base's at ``ID`` (revision 2, 0x5850_0207) and
+at 0x10 to 0x13 (``PILOT``, ``PILOT_SEED``, ``PILOT_EST_H``,
+``PILOT_EST_V``), which read 0 in the base. With ``PILOT.EN`` and
+``PILOT.JOINT`` at their reset values (clear) the final revision delivers
+the base's LLR words for any input, so software written for the base runs
+unchanged if it leaves 0x10 to 0x1F alone.
+
+The pilot format (block length, period, LFSR polynomial and seeds, pilot
+points) belongs to the far-end modem. It is held in registers and must be
+confirmed against that modem before pilots are turned on. Seeds are written
+while ``PILOT.EN`` is clear, and ``PILOT.EN`` is set in a second write.
