@@ -53,8 +53,12 @@ The command's summary line::
 registers now read (``reg_wdata[17]`` to ``[24]``). The list was
 corrected and ``--only structure`` then passed. ``electrical`` failed on
 seven pins over the 0.75 ns slew limit at ss, worst ``_54612_/B`` at
-0.875 ns, in both modes. These stand in ``signoff/pending``; no ECO stage
-was run. Frozen held ports, pins, pin order and outline to the base's routed
+0.875 ns, in both modes. The pins are the inputs of ``_54612_`` and ``_54613_``
+on net ``net7336``, driven by ``remap16243``, an o21ai_0 that the routing
+stage's remapping left on a net to ``u_phase_v.phase[21]``'s logic. The flow
+checks slew only after placement, so nothing caught it before sign-off. The
+items stand in ``signoff/pending``; the ECO stage that would size the driver
+on the routed database was not written in this run. Frozen held ports, pins, pin order and outline to the base's routed
 DEF with no change. Figures: setup +0.681 ns, hold +0.071 ns, IR drop 0.96%
 (vccd1), power 87.05 mW, coverage 99.1% lines and 98.4% branches, mutants
 27 of 30 and 20 of 20. The mutant note says that the design's own bench alone
