@@ -60,6 +60,9 @@ if {$short_edges > 0} {
 # paths that met, for 1.2 points of utilization.
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {$route_repair_design} {
+    repair_design
+}
 repair_timing -setup -skip_pin_swap -setup_margin 0.5 {*}$route_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

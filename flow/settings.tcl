@@ -211,6 +211,9 @@ set cts_report_dir    $build_dir/cts
 # Routing
 # ----------------------------------------------------------------------------
 
+# Slew, capacitance and fanout are repaired again on the global routes only
+# where a revision's settings ask for it.
+set route_repair_design 0
 set diode_master      sky130_fd_sc_hd__diode_2
 set antenna_margin    30
 set filler_masters    {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
