@@ -66,3 +66,23 @@ catches 73.3%, which is what binds at a release, because the pilot runs are
 a second bench. Every own check passed: cycle bounds (phase 6, coefficient
 13 of 14, first word -46 at c = 3), floorplan, stage, scan shift, four-state
 and clock checks, each beside its planted fault.
+
+4 Repair and run final_sign_2
+================================
+
+Slew is now repaired again on the global routes in the final revision
+(``route_repair_design`` in ``final/settings.tcl``), which sized the driver
+up to o21ai_1; the base leaves the setting off and rebuilds unchanged. The
+flow then gave setup +0.255 ns and hold +0.075 ns, with 47.7% utilization and
+49 tracks of overflow as before. Run final_signoff_2 is ``signoff run
+signoff/xpic_final.toml -j 8 --record`` on commit b32b0bb, then ``make
+REVISION=final -k own-checks``::
+
+    SIGNOFF PASS xpic_final: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Figures: setup +0.683 ns, hold +0.077 ns, IR drop 0.96%, power 87.05 mW,
+cell area 526,260 um2, 42,466 cells at synthesis. Every own check passed
+(floorplan at 46.2% placed, stage, cycle bounds, four-state, scan shift and
+clock checks, each beside its planted fault). It was run in the working
+checkout, not from a clean one, and ``make signoff`` of both revisions was
+not run this session.

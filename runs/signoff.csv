@@ -18,16 +18,16 @@ xpic,wire_length_um,2.2005e+06
 xpic_final,bench_steady_from_ns,17799.7
 xpic_final,bench_steady_to_ns,222267
 xpic_final,bench_symbol_rate_mbaud,26.042
-xpic_final,cell_area_um2,526024
+xpic_final,cell_area_um2,526261
 xpic_final,core_area_um2,2.62232e+06
 xpic_final,die_area_um2,2.71612e+06
-xpic_final,excepted_endpoints,5864
+xpic_final,excepted_endpoints,5860
 xpic_final,exceptions,12
-xpic_final,hold_slack_ns,0.070968
+xpic_final,hold_slack_ns,0.076817
 xpic_final,max_delays_ns,87.8
 xpic_final,period_ns,12.8
-xpic_final,power_mw,87.0519
-xpic_final,setup_slack_ns,0.680801
+xpic_final,power_mw,87.0512
+xpic_final,setup_slack_ns,0.682892
 xpic_final,synth_cells,42466
-xpic_final,timed_endpoints,31232
-xpic_final,wire_length_um,2.34931e+06
+xpic_final,timed_endpoints,31230
+xpic_final,wire_length_um,2.34979e+06
