@@ -60,17 +60,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=modulation +seed=2",
-      "+test=deskew +seed=3",
-      "+test=radio +seed=4",
-      "+test=overflow +seed=5",
-      "+test=registers +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=handshake +seed=8",
-      "+test=stalls +seed=11",
-      "+test=overflow +seed=12",
-      "+test=overrun +seed=13"
+      "+test=stalls,pilot_events +seed=1",
+      "+test=modulation,pilot_packing +seed=2",
+      "+test=deskew,pilot_turns +seed=3",
+      "+test=radio,pilot_shared_joint +seed=4 +decisions_report",
+      "+test=overflow,pilot_sizes +seed=5",
+      "+test=registers,pilot_zero_seed +seed=6",
+      "+test=core_reset,pilot_false_lock +seed=7",
+      "+test=handshake,pilot_switch +seed=8 +decisions_report",
+      "+test=stalls,pilot_shared_apart +seed=11 +decisions_report",
+      "+test=overflow,pilot_two_offsets +seed=12 +decisions_report",
+      "+test=overrun,pilot_rate +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

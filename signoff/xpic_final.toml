@@ -140,29 +140,3 @@ sources.vssd1 = [["met5", 1.6, 39.04],
     ["met5", 1.6, 1119.04],
     ["met5", 2331.52, 1119.04]]
 
-# ----------------------------------------------------------------------------
-# Pilot runs
-# ----------------------------------------------------------------------------
-
-# The base's twelve runs fill the design's bench, so the pilot runs stand in
-# a second bench of the same top. Every run compares each LLR word, llr_last
-# and register read with the model. The four channel runs print decisions
-# that differ from the sent symbols instead of failing on them, because the
-# specification sets no tracking target. Without +decisions_report the four
-# runs fail at the reset gains, a listed miss of the final revision.
-[[extra_bench]]
-top      = "xpic_tb"
-files    = ["build/xpic_final/src/model/xpic_model_pkg.sv", "build/xpic_final/src/tb/xpic_tb.sv"]
-inc      = ["build/xpic_final/src/tb"]
-timescale = "1ns/1ps"
-plusargs = ["+test=pilot_events +seed=25",
-            "+test=pilot_turns +seed=26",
-            "+test=pilot_false_lock +seed=27",
-            "+test=pilot_packing +seed=28",
-            "+test=pilot_sizes +seed=29",
-            "+test=pilot_zero_seed +seed=30",
-            "+test=pilot_rate +seed=31",
-            "+test=pilot_shared_joint +seed=21 +decisions_report",
-            "+test=pilot_shared_apart +seed=22 +decisions_report",
-            "+test=pilot_two_offsets +seed=23 +decisions_report",
-            "+test=pilot_switch +seed=24 +decisions_report"]
