@@ -35,6 +35,7 @@ congestion_1  7          GDS          --         --       --        12       0  
 final_1       7 (final)  GDS          +0.254     0        +0.074    49       0      526,024
 final_signoff 7 (final)  sign-off     +0.681     0        +0.071    49       0      526,024
 final_sign_2  7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
+signoff_5     7          sign-off     +0.691     0        +0.085    11       0      486,523
 ============= ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
