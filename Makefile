@@ -285,7 +285,7 @@ $(PARASITICS): $(HANDOFF)/%: $(HANDOFF)/inputs.stamp
 # Hand-off checks
 # ----------------------------------------------------------------------------
 
-.PHONY: compare-views compare-views-faults model-arcs
+.PHONY: compare-views compare-views-faults model-arcs pin-table pin-table-faults sram-figures
 
 # Outline and pins of two revisions' views, by default this revision's
 # against itself: make compare-views VIEWS_A=FOLDER VIEWS_B=FOLDER
@@ -322,6 +322,43 @@ model-arcs: $(MODELS) $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_nom.spef
 	done
 	@status=0; python3 tests/handoff/compare_arcs.py $(ARCS) $(CORNERS) --detail $(ARCS)/detail.txt > $(ARCS)/model_arcs.rst || status=1; \
 	cat $(ARCS)/model_arcs.rst; exit $$status
+
+# Table of every pin of the abstract for the hand-off document, checked
+# against the pin order script and the sign-off configuration's supply
+# sources. Both revisions' abstracts give the same table.
+PIN_TABLE   := doc/handoff_pins.rst
+PIN_CASE    := $(VIEW_CASES)/handoff_swapped_pins
+
+pin-table: $(HANDOFF)/$(DESIGN).lef
+	$(PYTHON) flow/pin_table.py --lef $(HANDOFF)/$(DESIGN).lef --pin-order flow/pin_order.tcl --config $(CONFIG) --out $(PIN_TABLE)
+
+# The same check must fail on two swapped pins, name them and write no table.
+pin-table-faults:
+	@rm -rf $(PIN_CASE)
+	$(PYTHON) tests/cases/handoff_swapped_pins.py $(HANDOFF) $(PIN_CASE)
+	! $(PYTHON) flow/pin_table.py --lef $(PIN_CASE)/$(DESIGN).lef --pin-order flow/pin_order.tcl --config $(CONFIG) \
+	    --out $(PIN_CASE)/handoff_pins.rst > $(PIN_CASE)/pin_table.txt
+	@grep "^FAIL east: position 17 holds llr_valid, the order gives llr_last$$" $(PIN_CASE)/pin_table.txt || { cat $(PIN_CASE)/pin_table.txt; echo "swapped pins not found"; exit 1; }
+	@test ! -e $(PIN_CASE)/handoff_pins.rst || { echo "pin table written despite the fault"; exit 1; }
+	@echo "planted pin order fault found"
+
+# Slacks at the SRAM pins and their read times, one corner a session, with
+# the SRAM power and IR drop of the revision's last whole sign-off run, whose
+# report must name this routed DEF. Every figure rests on the macros'
+# typical-only Liberty.
+SRAM_FIGURES   := $(BUILD)/sram_figures
+SIGNOFF_REPORT ?= build/signoff/$(basename $(notdir $(CONFIG)))/report.json
+
+sram-figures: $(HANDOFF)/$(DESIGN)_nom.spef $(BUILD)/final/timing/summary.rpt
+	@rm -rf $(SRAM_FIGURES) && mkdir -p $(SRAM_FIGURES) $(LOGS)
+	@for corner in $(CORNERS); do \
+	    log=$(LOGS)/sram_figures_$$corner.log; \
+	    SRAM_CORNER=$$corner SRAM_DIR=$(SRAM_FIGURES) $(PNR_HANDOFF) -log $$log tests/handoff/sram_figures.tcl > /dev/null || { tail -5 $$log; exit 1; }; \
+	done
+	@status=0; $(PYTHON) tests/handoff/sram_figures.py $(SRAM_FIGURES) $(CORNERS) --report $(SIGNOFF_REPORT) \
+	    --def $(BUILD)/final/$(DESIGN).def --limits $(CONFIG:.toml=.limits.toml) --sdc constraints/xpic_clocks.sdc \
+	    --summary $(BUILD)/final/timing/summary.rpt > $(SRAM_FIGURES)/sram_figures.rst || status=1; \
+	cat $(SRAM_FIGURES)/sram_figures.rst; exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
