@@ -62,10 +62,10 @@
       "+test=workload",
       "+test=stalls,pilot_events +seed=1",
       "+test=modulation,pilot_packing +seed=2",
-      "+test=deskew,pilot_turns +seed=3",
+      "+test=deskew,pilot_turns,pilot_quadrant +seed=3",
       "+test=radio,pilot_shared_joint +seed=4 +decisions_report",
       "+test=overflow,pilot_sizes +seed=5",
-      "+test=registers,pilot_zero_seed +seed=6",
+      "+test=registers,pilot_zero_seed,pilot_open +seed=6",
       "+test=core_reset,pilot_false_lock +seed=7",
       "+test=handshake,pilot_switch +seed=8 +decisions_report",
       "+test=stalls,pilot_shared_apart +seed=11 +decisions_report",
