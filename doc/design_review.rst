@@ -113,7 +113,7 @@ The findings are listed in the following table.
 3 Final revision
 ================
 
-The plan's section on revisions was read once before design work, which gave rows F1 to F4. The final revision's specification was then read by one further reviewer who had no part in it and was given only the requirements and the specification, which gave rows F5 to F10. The rows are listed in the following table. Run final_bench is the sign-off bench of the final configuration on commit d2575e8.
+The plan's section on revisions was read once before design work, which gave rows F1 to F4. The final revision's specification was then read by one further reviewer who had no part in it and was given only the requirements and the specification, which gave rows F5 to F10. The rows are listed in the following table. Run final_bench is the sign-off bench of the final configuration on commit d2575e8; run final_sign_3 is the sign-off of the final configuration on commit 1d849b0, whose bench adds runs pilot_open and pilot_quadrant.
 
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | F1    | With pilots on the frame-start pair | high   | Pilot outputs reach the packer | Bench pilot_packing: 64-QAM    | pass: final_bench        |
@@ -135,25 +135,27 @@ The plan's section on revisions was read once before design work, which gave row
 |       | quarter turn stands.                |        | block end.                     | off.                           |                          |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | F4    | Setting PILOT.JOINT starts the      | med.   | Handover: the common frequency | Bench pilot_switch: JOINT set  | pass against the model   |
-|       | common frequency from 0 and both    |        | loads the branches' mean;      | and cleared at frame starts    | (final_bench); decisions |
-|       | branches slip.                      |        | clearing keeps it in both.     | with an offset, every word     | against sent symbols     |
-|       |                                     |        |                                | against the model.             | fail at the reset gains  |
-|       |                                     |        |                                |                                | (open)                   |
+|       | common frequency from 0 and both    |        | loads the branches' mean;      | and cleared at frame starts    | (final_sign_3);          |
+|       | branches slip.                      |        | clearing keeps it in both.     | with an offset, every word     | decisions against sent   |
+|       |                                     |        |                                | against the model.             | symbols miss at the      |
+|       |                                     |        |                                |                                | reset gains, cause in    |
+|       |                                     |        |                                |                                | section 4 (W1, W2), open |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
-| F5    | Quadrant from the block's mean      | med.   | Proposed: hold the loop input  | Start at 90 and 180 degrees    | open                     |
-|       | phase is applied at its end; with   |        | at 0 through a block, or take  | for every modulation, L and    |                          |
-|       | KP 0 at QPSK the loop swings        |        | q from the block's last        | KP.                            |                          |
-|       | between quarter turns.              |        | quarter. Not yet built.        |                                |                          |
+| F5    | Quadrant from the block's mean      | med.   | Kept as specified (section     | Bench pilot_quadrant: starts   | pass: final_sign_3;      |
+|       | phase is applied at its end; with   |        | 10.3): q from the block's sum, | at 90, 180 and -90 degrees at  | other modulations with   |
+|       | KP 0 at QPSK the loop swings        |        | applied at its last pair. The  | QPSK with KP 0 and L = 8, 16   | KP 0 not run             |
+|       | between quarter turns.              |        | swing was not reproduced.      | and 32; pilot_turns at 16-,    |                          |
+|       |                                     |        |                                | 64- and 1024-QAM.              |                          |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | F6    | 16-QAM lock near 28 degrees is not  | med.   | Acquisition at P = 64 and the  | Bench pilot_sizes covers the   | open: documented         |
 |       | ended at P = 512 with L = 8.        |        | longest block; specification   | settings; the lock case itself |                          |
 |       |                                     |        | 10.3 states the limitation.    | is not run.                    |                          |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
-| F7    | Whether an output without LLRs      | med.   | Proposed: a codeword opens     | Bench pilot_events and         | open                     |
-|       | opens a codeword is undefined       |        | with its first LLR. Not yet    | pilot_packing cover the cases  |                          |
-|       | (flush inside the first pilot       |        | settled; the model and RTL     | driven.                        |                          |
-|       | block, codeword ending before       |        | agree on the bench's cases.    |                                |                          |
-|       | trailing pilots).                   |        |                                |                                |                          |
+| F7    | Whether an output without LLRs      | med.   | A codeword opens with its      | Bench pilot_open: codewords    | pass: final_sign_3       |
+|       | opens a codeword is undefined       |        | first LLR; pilot outputs       | ending before the trailing     |                          |
+|       | (flush inside the first pilot       |        | neither open nor cut one       | block, a flush after a frame's |                          |
+|       | block, codeword ending before       |        | (specification 10.2). Model    | first pilot outputs (no cut),  |                          |
+|       | trailing pilots).                   |        | and RTL already did so.        | a flush in the data (one cut). |                          |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | F8    | The reset-value claim read too      | low    | Claim reworded: with EN and    | Base runs on the final RTL     | pass: final_bench        |
 |       | broadly: 0x10 and 0x11 read reset   |        | JOINT clear in every frame;    | with the new register checks.  |                          |
@@ -168,3 +170,43 @@ The plan's section on revisions was read once before design work, which gave row
 |       | runs new settings with old seeds.   |        | row in the table of requests   |                                |                          |
 |       |                                     |        | that meet.                     |                                |                          |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+
+
+4 Weaknesses found by probing
+=============================
+
+The following weaknesses were found by probe simulations of the final
+revision's bench (scratch copies with extra prints and changed channels, not
+committed) and by reasoning on the model. None is a difference between the
+RTL and the model; each is listed because a user of the block would meet it.
+
+W1. Pilot runs with a carrier offset (``pilot_shared_joint``,
+``pilot_shared_apart``, ``pilot_two_offsets``, ``pilot_switch``) decide up to
+a few percent of symbols differently from the sent ones, although every LLR
+word matches the model. Two causes were found. The bench's channel gain of
+0.97 puts the constellation's corners, and so every pilot, at the 10-bit
+input's limit of 511 once the constellation is turned by more than about 4
+degrees at 1024-QAM (7 at 256-QAM, 10 at 64-QAM), and the clipped pilots bias
+the pilot phase against the data by 2 to 4 degrees. The offsets of these runs
+(1.2e-3 to 2e-3 radians a symbol) are also above what the loop at the reset
+gains (KP 3, KI 12) pulls in, which the probes put near 5.6e-4 at 64-QAM and
+3.6e-4 at 256-QAM. The shared-oscillator runs acquire at P = 128, not at the
+P = 64 that section 10.3 asks for. A clean fix would need pilots below the
+corner amplitude, which is a change of the pilot format and so of the far-end
+modem; it is not made. The runs stay in the bench as listed misses and print
+their decision counts (``+decisions_report``); without that option they fail.
+
+W2. Base revision, kept because its RTL is frozen: the NCO frequency drifts
+by the rounding of ``pd >>> KI`` (about half a step a update, always the same
+sign), and the equalizer's coefficients absorb part of a static rotation (a
+coefficient moved by -428 at +10 degrees), so the loop and the equalizer share
+the phase.
+
+W3. Base revision: the equalizer's decision-directed gain acquisition fails
+when the input gain is 0.78 or lower (64-QAM, 1,846 to 1,936 of 2,400
+decisions wrong in the probes). The specification sets no input level range;
+integration rule I8 states the level that the bench uses.
+
+W4. Row F6 (16-QAM lock near 28 degrees at long periods) is documented, not
+driven by a bench run; row F10 (the order of the two pilot register writes)
+is documented, not driven by a bench run.

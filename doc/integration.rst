@@ -35,6 +35,12 @@ I6     The block's supplies are its met5 straps (``vccd1``, ``vssd1``). The
 I7     The far-end transmitter must frame codewords with continuous packing
        (specification, section 6.1): the LLRs of a symbol pair that remain
        after a codeword's end begin the next codeword.
+I8     The front end's gain control holds the input level near the bench's
+       (channel gain 0.97, which puts the constellation's corners just
+       inside the input's full scale). In probe simulations the equalizer
+       did not acquire at 64-QAM with the input at 0.78 of that level or
+       lower (design review, W3); no lower bound has been measured beyond
+       that.
 ====== ========================================================================
 
 2 Timing at the pins

@@ -528,10 +528,14 @@ valid output, and appends LLRs only for outputs with the data bit set. The
 frame-start pair is always a pilot pair when pilots are on, so a packer that
 saw only data outputs would miss every frame start.
 
-Whether an output without LLRs opens a codeword, and so when the writer
-checks its half and whether a frame start or flush right after such outputs
-cuts an empty codeword, is not yet settled (design review, row F7). The
-model and the RTL agree on every case that the bench drives.
+A codeword opens with its first LLR. An output without LLRs neither opens a
+codeword nor adds to one, so a codeword that ends on the last data pair
+before a pilot block stays closed through the pilots, and a frame start or a
+flush that follows only pilot outputs finds no codeword open: it cuts
+nothing and ``CUT_COUNT`` does not count. The codeword takes its length from the
+frame of its first LLR, and the writer checks its half when the codeword's
+first whole word leaves the accumulator, as in the base (section 6.3). Bench
+run pilot_open drives both cases (design review, row F7).
 
 10.3 Pilot-aided detector and estimator
 ---------------------------------------
