@@ -113,7 +113,7 @@ The findings are listed in the following table.
 3 Final revision
 ================
 
-The plan's section on revisions was read once before design work, which gave rows F1 to F4. The final revision's specification was then read by one further reviewer who had no part in it and was given only the requirements and the specification, which gave rows F5 to F10. The rows are listed in the following table. Run final_bench is the sign-off bench of the final configuration on commit d2575e8; run final_sign_3 is the sign-off of the final configuration on commit 1d849b0, whose bench adds runs pilot_open and pilot_quadrant.
+The plan's section on revisions was read once before design work, which gave rows F1 to F4. The final revision's specification was then read by one further reviewer who had no part in it and was given only the requirements and the specification, which gave rows F5 to F10. The rows are listed in the following table. Run final_bench is the sign-off bench of the final configuration on commit d2575e8; run final_sign_3 is the sign-off of the final configuration at commit ad67602, whose bench adds runs pilot_open and pilot_quadrant.
 
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | F1    | With pilots on the frame-start pair | high   | Pilot outputs reach the packer | Bench pilot_packing: 64-QAM    | pass: final_bench        |

@@ -14,7 +14,7 @@ flow's own extraction). DRC counts the router's markers, and for sign-off
 runs the kit deck's. Overflow counts global-route tracks over the adjusted
 capacity. Route_1 gives the count after the router's repair step. From
 freeze_1 on the route stage reports the first global route, before repair,
-and the rows freeze_1 to signoff_4 give the 11 gcell edges of that report,
+and the rows freeze_1 to signoff_5 give the 11 gcell edges of that report,
 which hold 12 tracks (run congestion_1; 9 tracks after repair). The runs are
 listed in the following table.
 
@@ -36,6 +36,8 @@ final_1       7 (final)  GDS          +0.254     0        +0.074    49       0  
 final_signoff 7 (final)  sign-off     +0.681     0        +0.071    49       0      526,024
 final_sign_2  7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
 signoff_5     7          sign-off     +0.691     0        +0.085    11       0      486,523
+signoff_6     7          sign-off     +0.691     0        +0.085    12       0      486,523
+final_sign_3  7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
 ============= ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
