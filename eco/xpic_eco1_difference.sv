@@ -35,7 +35,20 @@ module xpic_eco1_difference #(
   input  logic [FOLD_TAPS*13-1:0]     group_v_old,
   output logic [FOLD_TAPS*13-1:0]     group_v_new,
   input  logic [COPOL_TAPS*13-1:0]    stored_v_old,
-  output logic [COPOL_TAPS*13-1:0]    stored_v_new
+  output logic [COPOL_TAPS*13-1:0]    stored_v_new,
+
+  input  logic                        filter_clk_h,
+  input  logic [22:0]                 integral_input_h,
+  input  logic [4:0]                  integral_shift_h,
+  input  logic [23:0]                 filter_frequency_h,
+  input  logic [23:0]                 frequency_h_old,
+  output logic [23:0]                 frequency_h_new,
+  input  logic                        filter_clk_v,
+  input  logic [22:0]                 integral_input_v,
+  input  logic [4:0]                  integral_shift_v,
+  input  logic [23:0]                 filter_frequency_v,
+  input  logic [23:0]                 frequency_v_old,
+  output logic [23:0]                 frequency_v_new
 );
 
   localparam logic [12:0] GAIN_RESET = 13'h0800;
@@ -159,5 +172,36 @@ module xpic_eco1_difference #(
     assign stored_h_new[13*slot +: 13] = restart_bits(stored_h_old[13*slot +: 13], restart_tap[slot], start_gain_h);
     assign stored_v_new[13*slot +: 13] = restart_bits(stored_v_old[13*slot +: 13], restart_tap[slot], start_gain_v);
   end
+
+  // ==========================================================================
+  // Rounding of the integral step
+  // ==========================================================================
+
+  // The frequency register takes 0 at a restart and the filter's frequency at
+  // a commit. At a commit with the rounding bit set it takes one more, unless
+  // the filter's frequency is at its maximum.
+  logic        filter_round_h;
+  logic        filter_round_v;
+  logic [31:0] integral_source_h;
+  logic [31:0] integral_source_v;
+  logic        increment_h;
+  logic        increment_v;
+
+  assign integral_source_h = 32'(signed'(integral_input_h));
+  assign integral_source_v = 32'(signed'(integral_input_v));
+
+  always_ff @(posedge filter_clk_h) begin
+    filter_round_h <= (integral_shift_h != 5'd0) && integral_source_h[integral_shift_h - 5'd1];
+  end
+
+  always_ff @(posedge filter_clk_v) begin
+    filter_round_v <= (integral_shift_v != 5'd0) && integral_source_v[integral_shift_v - 5'd1];
+  end
+
+  assign increment_h = filter_round_h && !reinitialize && (filter_frequency_h != 24'h7F_FFFF);
+  assign increment_v = filter_round_v && !reinitialize && (filter_frequency_v != 24'h7F_FFFF);
+
+  assign frequency_h_new = increment_h ? filter_frequency_h + 24'd1 : frequency_h_old;
+  assign frequency_v_new = increment_v ? filter_frequency_v + 24'd1 : frequency_v_old;
 
 endmodule

@@ -13,6 +13,7 @@ set eco_start_db $::env(XPIC_ECO_START)
 # the size that the tree builder gave the register file's gates.
 set eco_clock_gate  sky130_fd_sc_hd__sdlclkp_4
 set eco_hold_buffer sky130_fd_sc_hd__dlygate4sd3_1
+set eco_setup_margin 0.5
 set eco_dir      $build_dir/eco
 set eco_prefix   $::env(XPIC_ECO_NAME)
 source $::env(XPIC_ECO_MAP)
@@ -102,6 +103,15 @@ proc reset_pin {inst} {
     return "NULL"
 }
 
+proc net_driver_box {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getBBox]
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
 # Clock port behind a clock net, through buffers and gates
 proc clock_port {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -175,6 +185,11 @@ foreach port $netlist_ports {
 # ----------------------------------------------------------------------------
 # Cells of the difference
 # ----------------------------------------------------------------------------
+
+set released [dict create]
+foreach inst [$block getInsts] {
+    dict set released $inst 1
+}
 
 # Registers become scan flops under their patched-RTL names, clock gates
 # take their unit's name, and other cells the ECO's prefix. Register outputs
@@ -263,19 +278,27 @@ set anchor_cells {}
 foreach {prefix pattern} $eco_anchors {
     set anchor [cell_by_pattern $pattern]
     lappend anchor_cells $prefix $anchor
-    set reset  [[reset_pin $anchor] getNet]
+    set reset  [reset_pin $anchor]
+    if {$reset ne "NULL"} {
+        set reset [$reset getNet]
+    }
     set enable [pin_net $anchor SCE]
     foreach inst $new_cells {
         if {![string match $prefix* [plain [$inst getName]]]} continue
         set iterm [reset_pin $inst]
         if {$iterm ne "NULL"} {
+            if {$reset eq "NULL"} {
+                error "anchor [$anchor getName] has no reset for [$inst getName]"
+            }
             $iterm disconnect
             $iterm connect $reset
+            lappend changed_nets $reset
         }
         set iterm [$inst findITerm SCE]
         if {$iterm ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
             $iterm disconnect
             $iterm connect $enable
+            lappend changed_nets $enable
         }
     }
 }
@@ -433,7 +456,7 @@ proc neighbour_centre {inst placed} {
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
                 if {$neighbour eq $inst} continue
-                if {[lsearch -exact $::new_cells $neighbour] >= 0 && ![dict exists $placed $neighbour]} {
+                if {[lsearch -exact $::new_cells $neighbour] >= 0 && ![dict exists $placed [$neighbour getName]]} {
                     set waiting 1
                     continue
                 }
@@ -472,7 +495,7 @@ proc place_at {inst tx ty} {
     $inst setOrient [dict get $::row_orient $y]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    dict set ::placed $inst [list $x $y]
+    dict set ::placed [$inst getName] [list $x $y $width]
 }
 
 set placed [dict create]
@@ -494,6 +517,61 @@ while {[llength $waiting]} {
     }
     set waiting $next
 }
+
+# ----------------------------------------------------------------------------
+# Taps on buffered registers
+# ----------------------------------------------------------------------------
+
+# A new cell that reads a register takes the register's output where the
+# released buffers carry it nearest, so that it loads no far branch of the
+# register's net.
+proc buffered_copies {net} {
+    set copies [list $net]
+    set queue  [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue   [lrange $queue 1 end]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[lsearch -exact $::new_cells $inst] >= 0 || [$iterm isOutputSignal]} continue
+            if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} continue
+            set output [pin_net $inst X]
+            lappend copies $output
+            lappend queue $output
+        }
+    }
+    return $copies
+}
+
+set tapped 0
+dict for {port query} $eco_inputs {
+    if {[lindex $query 0] ne "register"} continue
+    set net    [dict get $port_nets $port]
+    set copies [buffered_copies $net]
+    if {[llength $copies] < 2} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[lsearch -exact $new_cells $inst] < 0} continue
+        set box  [$inst getBBox]
+        set best $net
+        set best_distance 1e30
+        foreach copy $copies {
+            set driver   [net_driver_box $copy]
+            set distance [expr {abs([$driver xMin] - [$box xMin]) + abs([$driver yMin] - [$box yMin])}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $copy
+            }
+        }
+        if {$best ne $net} {
+            $iterm disconnect
+            $iterm connect $best
+            lappend changed_nets $best
+            incr tapped
+        }
+    }
+}
+puts "eco: $tapped inputs moved to nearer buffered copies"
 
 # ----------------------------------------------------------------------------
 # Clock leaves
@@ -526,15 +604,6 @@ proc clock_leaves {gate} {
         }
     }
     return $leaves
-}
-
-proc net_driver_box {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getBBox]
-        }
-    }
-    error "net [$net getName] has no driver"
 }
 
 dict for {port gate_name} $eco_clock_cells {
@@ -615,6 +684,103 @@ foreach inst $new_cells {
     lappend changed_nets $scan_in
     incr stitched
 }
+
+# ----------------------------------------------------------------------------
+# Design rules and setup on new and changed nets
+# ----------------------------------------------------------------------------
+
+# Every released cell and every net that the ECO did not touch is held, so
+# that repair sizes, buffers and rebuilds only new cells on new and changed
+# nets. What repair then adds, resizes or removes is placed in fill, or its
+# sites filled again, like the rest.
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+set touched_names [dict create]
+foreach net [concat $changed_nets $new_nets [dict values $port_nets]] {
+    dict set touched_names [$net getName] 1
+}
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells [lmap inst $new_cells {$inst getName}]]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets [dict keys $touched_names]]
+set nets_before [dict create]
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] 1
+}
+
+# Released cells and fill are locked, since repair legalizes what it
+# changes and would otherwise shift them.
+set status [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $released $inst] || [[$inst getMaster] isFiller]} {
+        dict set status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again -skip_cell_moves
+dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+}
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+
+# New cells after repair, and the nets that they and the ECO touch
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $released $inst] && ![[$inst getMaster] isFiller]} {
+        lappend new_cells $inst
+    }
+}
+set changed_nets {}
+foreach name [dict keys $touched_names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend changed_nets $net
+    }
+}
+set new_nets {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[dict exists $nets_before [$net getName]] && ![dict exists $touched_names [$net getName]]} {
+            error "repair put [$inst getName] on [$net getName], which the ECO did not touch"
+        }
+        lappend changed_nets $net
+    }
+}
+set port_nets [dict create]
+
+# Sites of removed or resized cells go back to fill, and those cells and the
+# cells that repair added are placed again.
+set to_place {}
+dict for {name place} $placed {
+    lassign $place x y width
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getWidth] == $width && [$inst getLocation] eq [list $x $y]} continue
+    set pieces [fill_gap $y $x [expr {$x + $width}]]
+    dict set fills $y [lsort -integer -index 0 [concat [dict get $fills $y] $pieces]]
+    dict unset placed $name
+    if {$inst ne "NULL"} {
+        lappend to_place $inst
+    }
+}
+set repair_cells 0
+foreach inst $new_cells {
+    if {![dict exists $placed [$inst getName]] && [lsearch -exact $to_place $inst] < 0} {
+        lappend to_place $inst
+        incr repair_cells
+    }
+}
+foreach inst $to_place {
+    set box [$inst getBBox]
+    $inst setPlacementStatus NONE
+    place_at $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+puts "eco: repair added $repair_cells cells and placed [llength $to_place] again"
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Hold on new and changed nets
@@ -713,6 +879,8 @@ report_checks -path_delay max -through [get_cells [lmap inst $new_cells {$inst g
 report_checks -path_delay min -through [get_cells [lmap inst $new_cells {$inst getName}]] \
     -group_path_count 5 -format full_clock_expanded > $eco_dir/hold_global.rpt
 
+write_db $eco_dir/global_route.odb
+
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer    [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
@@ -740,6 +908,7 @@ puts $report [format "%-22s %d" fill_cells_added [llength $added_fill]]
 puts $report [format "%-22s %d" fill_cells_removed [llength $removed_fill]]
 puts $report [format "%-22s %d" d_pins_taken_over [expr {[llength $eco_d_pins] / 3}]]
 puts $report [format "%-22s %d" flops_stitched $stitched]
+puts $report [format "%-22s %d" repair_cells $repair_cells]
 puts $report [format "%-22s %d" hold_buffers [llength $hold_buffers]]
 puts $report [format "%-22s %d" nets_routed [dict size $routed_nets]]
 puts $report [format "%-22s %d" router_violations $router_violations]

@@ -13,8 +13,8 @@ design name of each difference register and of each added clock gate:
     set eco_register_names {difference_name design_name ...}
 
 usage: eco_registers.py RELEASED.v PATCHED.v DIFFERENCE.v MAP.tcl OUT.tcl
-MAP.tcl holds 'set eco_units {prefix unit ...}' and 'set eco_clock_cells
-{difference_port design_cell ...}' (see the ECO's map)."""
+MAP.tcl holds 'set eco_units {prefix design_prefix ...}' and 'set
+eco_clock_cells {difference_port design_cell ...}' (see the ECO's map)."""
 
 import re
 import subprocess
@@ -69,10 +69,7 @@ def main():
     errors = []
     for name, (master, pins) in sorted(difference.items()):
         design_base = None
-        for prefix, unit in sorted(units.items(), key=lambda item: -len(item[0])):
-            if base(name).startswith(prefix):
-                design_base = f"{unit}.{base(name)}"
-                break
+        design_base = design_name(base(name), units)
         if FLOP.match(master) or GATE.match(master):
             if design_base is None:
                 errors.append(f"difference cell {name} has no unit in the map")
@@ -89,7 +86,7 @@ def main():
                 expected = clock_cells[port]
             else:
                 driver = [n for n, (m, p) in difference.items() if p.get("GCLK") == port]
-                expected = f"{units_of(driver[0], units)}" if driver else "?"
+                expected = design_name(driver[0], units) if driver else "?"
             if clock_driver != expected:
                 errors.append(f"{full} is clocked by {clock_driver} in the patched synthesis, the ECO gives it {expected}")
         elif GATE.match(master):
@@ -115,11 +112,11 @@ def main():
     print(f"{len(added)} registers added by the patched RTL, all made by the difference with the patched synthesis's clocks")
 
 
-def units_of(name, units):
-    for prefix, unit in sorted(units.items(), key=lambda item: -len(item[0])):
-        if base(name).startswith(prefix):
-            return f"{unit}.{name}"
-    return "?"
+def design_name(name, units):
+    for prefix, replacement in sorted(units.items(), key=lambda item: -len(item[0])):
+        if name.startswith(prefix):
+            return replacement + name[len(prefix):]
+    return None
 
 
 if __name__ == "__main__":
