@@ -100,9 +100,12 @@ if empty:
 
 # Routing on every signal layer, and vias, must be there: a lost LEF loses
 # every via with only a warning.
+METALS = {"met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
+PIN = 16
+DRAWING = 20
 wires = {}
-for name, layer, datatype in [("met1", 68, 20), ("met2", 69, 20), ("met3", 70, 20), ("met4", 71, 20), ("met5", 72, 20)]:
-    index = layout.find_layer(layer, datatype)
+for name, layer in METALS.items():
+    index = layout.find_layer(layer, DRAWING)
     wires[name] = 0 if index is None else top.shapes(index).size()
 vias = sum(1 for instance in top.each_inst() if instance.cell.name.startswith("VIA_"))
 for name in ("met1", "met2", "met3", "met4"):
@@ -124,10 +127,27 @@ for index in layout.layer_indexes():
     if any(not cell.shapes(index).is_empty() for cell in streamed):
         fail(f"shapes on {info}, which the technology file does not name")
 
+# Pin shapes
+# The DEF gives each port's shape on the pin datatype only, which a chip
+# router does not take as metal, so the chip's wires could stop short of the
+# pins. Each pin shape of the top cell is drawn on the drawing datatype too,
+# in this GDS, which sign-off judges and the hand-off delivers.
+pins = {}
+for name, layer in METALS.items():
+    pin = layout.find_layer(layer, PIN)
+    if pin is None or top.shapes(pin).is_empty():
+        continue
+    pins[name] = top.shapes(pin).size()
+    top.shapes(layout.layer(layer, DRAWING)).insert(top.shapes(pin))
+if not pins:
+    fail("no pin shapes in the top cell")
+
 layout.write(args.out)
 
 print(f"top cell {top.name}, {sum(placed.values())} placed instances of {len(placed)} masters")
 for name, count in wires.items():
     print(f"{name:6s} {count} shapes in the top cell")
 print(f"vias   {vias} of {len(via_names)} kinds")
+for name, count in pins.items():
+    print(f"{name:6s} {count} pin shapes also drawn on datatype {DRAWING}")
 print(f"wrote {args.out}")
