@@ -14,7 +14,7 @@ read_def $place_def
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
 set map_dir  $build_dir/congestion
-file mkdir $map_dir doc/images
+file mkdir $map_dir [file dirname $::env(PICTURE)]
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -44,23 +44,27 @@ gui::set_heatmap Routing GridY $gcell_pitch
 gui::set_heatmap Routing ShowLegend 1
 gui::dump_heatmap Routing $map_dir/routing_congestion.csv
 
-# Gcells that the route stage's own router left over the adjusted capacity
-# after repair, from its report, each marked by a cross
-set flow_report $route_report_dir/congestion.rpt
-if {![file exists $flow_report]} {
-    error "no congestion report of the route stage: $flow_report"
+# Gcells that the route stage's own router left over the adjusted capacity,
+# from its reports: a cross where its first route overflowed
+# (flow/first_route.tcl) and a ring where it still overflowed after repair
+proc mark_gcells {report text} {
+    if {![file exists $report]} {
+        error "no congestion report of the route stage: $report"
+    }
+    set file [open $report]
+    set marked 0
+    while {[gets $file line] >= 0} {
+        if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line whole x0 y0 x1 y1]} continue
+        gui::add_label [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $text center white 22
+        incr marked
+    }
+    close $file
+    puts "gcells of $report marked: $marked"
 }
-set file [open $flow_report]
-set marked 0
-while {[gets $file line] >= 0} {
-    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line whole x0 y0 x1 y1]} continue
-    gui::add_label [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] "x" center white 22
-    incr marked
-}
-close $file
-puts "route stage's congested gcells marked: $marked"
+mark_gcells $map_dir/first_route.rpt "x"
+mark_gcells $route_report_dir/congestion.rpt "o"
 
-save_image -area $die_microns -width 1600 doc/images/congestion.png
+save_image -area $die_microns -width 1600 $::env(PICTURE)
 
 # ----------------------------------------------------------------------------
 # Density along the central column

@@ -12,8 +12,8 @@ foreach lef $sram_lefs {
 read_def $place_def
 
 # Cells and macros without the supply rails, which would cover them
-file mkdir doc/images
+file mkdir [file dirname $::env(PICTURE)]
 save_image -width 1000 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    doc/images/placed.png
+    $::env(PICTURE)

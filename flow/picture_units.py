@@ -16,6 +16,8 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--width", type=int, default=1600)
 parser.add_argument("--report", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--final", action="store_true")
+parser.add_argument("--congestion")
 args = parser.parse_args()
 
 
@@ -42,8 +44,14 @@ units = [
     ("Demappers",              0x8c564b, ["u_demap_h.", "u_demap_v."]),
     ("Packer and LLR output",  0xff7f0e, ["u_packer.", "u_llr_out."]),
     ("Registers and port",     0x17becf, ["u_regs.", "u_reg_port."]),
-    ("Top level and ports",    0x7f7f7f, []),
 ]
+if args.final:
+    units += [
+        ("Pilot estimator H",  0xbcbd22, ["u_pilot_h."]),
+        ("Pilot estimator V",  0xdbdb8d, ["u_pilot_v."]),
+        ("Joint loop",         0xff00ff, ["u_joint."]),
+    ]
+units.append(("Top level and ports", 0x7f7f7f, []))
 top_level = len(units) - 1
 physical_masters = re.compile(r"__(tapvpwrvgnd|decap|fill|diode)_")
 
@@ -111,12 +119,12 @@ for record in components_match.group(1).split(";"):
 
 # Driver and loads of every net between cells; ports and supplies aside
 drivers = {}
-loads = collections.defaultdict(list)
 fanout = collections.defaultdict(list)
 fanin = collections.defaultdict(list)
 terminal = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 for record in re.split(r";\s*\n", nets_match.group(1)):
     record = record.split("+")[0]
+    net = re.match(r"\s*-\s+(\S+)", record)
     source = None
     sinks = []
     for inst, pin in terminal.findall(record):
@@ -129,6 +137,8 @@ for record in re.split(r";\s*\n", nets_match.group(1)):
             sinks.append(inst)
     if source is None:
         continue
+    if net:
+        drivers[net.group(1).replace("\\", "")] = source
     for sink in sinks:
         fanout[source].append(sink)
         fanin[sink].append(source)
@@ -197,6 +207,7 @@ text_layer = layout.layer(102, 0)
 
 area = collections.Counter()
 count = collections.Counter()
+centres = collections.defaultdict(list)
 macros = []
 for name, (x, y, orientation) in locations.items():
     width, height = sizes[masters[name]]
@@ -210,6 +221,7 @@ for name, (x, y, orientation) in locations.items():
         top.shapes(unit_layers[unit_of[name]]).insert(box)
         area[unit_of[name]] += width * height
         count[unit_of[name]] += 1
+        centres[unit_of[name]].append((box.center().x / dbu, box.center().y / dbu, width * height))
 
 die_box = db.Box(*die)
 frame = max(1, die_box.width() // 400)
@@ -288,3 +300,54 @@ with open(args.report, "w") as report:
     report.write("\nUnit found\n")
     for label, number in how.items():
         report.write(f"{label:24s} {number:7d}\n")
+
+    # Places of the units against the middle channel between the north and
+    # the south row of macros, by cell area
+    middle = die_box.center().y
+    channel_south = max((box.top for _, box in macros if box.center().y < middle), default=die_box.bottom) / dbu
+    channel_north = min((box.bottom for _, box in macros if box.center().y > middle), default=die_box.top) / dbu
+    middle_line = (channel_south + channel_north) / 2
+    report.write(f"\nPlaces by cell area; middle channel y {channel_south:.1f} to {channel_north:.1f} um, "
+                 f"middle line y {middle_line:.1f} um\n")
+    report.write(f"{'unit':24s} {'x um':>7s} {'y um':>7s} {'y - line':>9s} {'y 10% to 90%':>16s} {'in channel':>11s}\n")
+    for index, (name, _, _) in enumerate(units):
+        cells = sorted(centres[index], key=lambda centre: centre[1])
+        whole = sum(cell_area for _, _, cell_area in cells)
+        if not whole:
+            continue
+        mean_x = sum(x * cell_area for x, _, cell_area in cells) / whole
+        mean_y = sum(y * cell_area for _, y, cell_area in cells) / whole
+        inside = sum(cell_area for _, y, cell_area in cells if channel_south <= y <= channel_north) / whole
+        running = 0.0
+        low = high = None
+        for _, y, cell_area in cells:
+            running += cell_area
+            if low is None and running >= 0.1 * whole:
+                low = y
+            if high is None and running >= 0.9 * whole:
+                high = y
+        report.write(f"{name:24s} {mean_x:7.0f} {mean_y:7.0f} {mean_y - middle_line:+9.0f} "
+                     f"{low:7.0f} to {high:5.0f} {100 * inside:10.0f}%\n")
+
+    # Signal nets through each congested gcell of a router report, by the
+    # unit of their driver
+    if args.congestion:
+        entry = re.compile(r"violation type: (\w+) congestion\s+srcs: (.*?)\s+comment: capacity:(\d+) usage:(\d+) "
+                           r"congestion:(\d+)\s+bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)", re.S)
+        with open(args.congestion) as file:
+            found = entry.findall(file.read())
+        report.write(f"\nCongested gcells of {args.congestion}: {len(found)} edges, "
+                     f"{sum(int(item[4]) for item in found)} tracks\n")
+        for direction, sources, capacity, usage, over, x, y in sorted(found, key=lambda item: (float(item[5]), float(item[6]))):
+            nets = collections.Counter()
+            for net in re.findall(r"net:(\S+)", sources):
+                net = net.replace("\\", "")
+                driver = drivers.get(net)
+                if net.startswith("clknet") or "_clk" in net:
+                    nets["clock"] += 1
+                elif driver is None:
+                    nets["port or unknown"] += 1
+                else:
+                    nets[units[unit_of[driver]][0] if driver in unit_of else "unassigned"] += 1
+            listing = ", ".join(f"{name} {number}" for name, number in nets.most_common())
+            report.write(f"({float(x):7.1f}, {float(y):6.1f}) {direction[0]} {capacity:>3s}/{usage:<3s} +{over}  {listing}\n")

@@ -13,8 +13,8 @@ read_def $final_def
 
 # Signal wiring over the cells and macros; the supply straps and rails would
 # cover it.
-file mkdir doc/images
+file mkdir [file dirname $::env(PICTURE)]
 save_image -width 1200 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    doc/images/routed.png
+    $::env(PICTURE)
