@@ -14,39 +14,72 @@ SETTINGS    := flow/settings.tcl flow/libraries.tcl
 # Revisions
 # ----------------------------------------------------------------------------
 
-# REVISION=base (the default) builds from rtl/ in build/xpic. REVISION=final
-# builds in build/xpic_final from a copy of rtl/, model/ and tb/ with
-# final/base.patch applied and the files of final/rtl and final/tb added. The
-# flow takes the final revision's folders and settings file from the
-# environment, which the base revision leaves unset.
+# REVISION=base (the default) builds from rtl/ in build/xpic. The other
+# revisions build in their own folder from a copy of rtl/, model/ and tb/:
+# the final revision applies final/base.patch and adds the files of final/rtl
+# and final/tb, and each functional ECO applies its patch in eco/ on top of
+# the revision that it changes. The flow takes such a revision's folders and
+# settings file from the environment, which the base revision leaves unset.
+# An ECO's layout starts from the routed database of the revision in
+# START_REVISION, and flow/eco.mk makes it, so the flow's own layout stages
+# are not defined for it.
 REVISION    ?= base
 
 ifeq ($(REVISION),base)
-BUILD       := build/$(DESIGN)
-RTL_DIR     := rtl
-RTL         := $(sort $(wildcard rtl/*.sv))
-SOURCES     := $(RTL)
-CONFIG      := signoff/$(DESIGN).toml
-CI_OUT      := build/signoff/ci_function
-EARLY_OUT   := build/signoff/early
+BUILD          := build/$(DESIGN)
+RTL_DIR        := rtl
+RTL            := $(sort $(wildcard rtl/*.sv))
+SOURCES        := $(RTL)
+CONFIG         := signoff/$(DESIGN).toml
+CI_OUT         := build/signoff/ci_function
+EARLY_OUT      := build/signoff/early
 unexport XPIC_BUILD XPIC_RTL XPIC_SETTINGS
 else ifeq ($(REVISION),final)
-BUILD       := build/$(DESIGN)_final
-SOURCE      := $(BUILD)/src
-RTL_DIR     := $(SOURCE)/rtl
-BASE_FILES  := $(sort $(shell find rtl model tb -type f -not -path '*/__pycache__/*'))
-NEW_FILES   := $(sort $(wildcard final/rtl/*.sv final/tb/*))
-RTL         := $(sort $(patsubst %,$(SOURCE)/%,$(wildcard rtl/*.sv)) $(patsubst final/%,$(SOURCE)/%,$(filter final/rtl/%,$(NEW_FILES))))
-SOURCES     := $(patsubst %,$(SOURCE)/%,$(BASE_FILES)) $(patsubst final/%,$(SOURCE)/%,$(NEW_FILES))
-CONFIG      := signoff/$(DESIGN)_final.toml
-CI_OUT      := build/signoff/final_ci_function
-EARLY_OUT   := build/signoff/final_early
-SETTINGS    += final/settings.tcl
-export XPIC_BUILD    := $(BUILD)
-export XPIC_RTL      := $(RTL_DIR)
+BUILD          := build/$(DESIGN)_final
+CONFIG         := signoff/$(DESIGN)_final.toml
+CI_OUT         := build/signoff/final_ci_function
+EARLY_OUT      := build/signoff/final_early
+FINAL_PATCH    := final/base.patch
+ECO_PATCH      :=
+else ifeq ($(REVISION),base_eco1)
+BUILD          := build/$(DESIGN)_eco1
+CONFIG         := signoff/$(DESIGN)_eco1.toml
+CI_OUT         := build/signoff/eco1_ci_function
+EARLY_OUT      := build/signoff/eco1_early
+FINAL_PATCH    :=
+ECO_PATCH      := eco/base_eco1.patch
+START_REVISION := base
+else ifeq ($(REVISION),final_eco1)
+BUILD          := build/$(DESIGN)_final_eco1
+CONFIG         := signoff/$(DESIGN)_final_eco1.toml
+CI_OUT         := build/signoff/final_eco1_ci_function
+EARLY_OUT      := build/signoff/final_eco1_early
+FINAL_PATCH    := final/base.patch
+ECO_PATCH      := eco/final_eco1.patch
+START_REVISION := final
+else
+$(error REVISION is base, final, base_eco1 or final_eco1, not $(REVISION))
+endif
+
+# Patched copies
+# SOURCES also names the files that a patch adds.
+ifneq ($(REVISION),base)
+SOURCE         := $(BUILD)/src
+RTL_DIR        := $(SOURCE)/rtl
+BASE_FILES     := $(sort $(shell find rtl model tb -type f -not -path '*/__pycache__/*'))
+NEW_FILES      := $(if $(FINAL_PATCH),$(sort $(wildcard final/rtl/*.sv final/tb/*)))
+PATCHES        := $(FINAL_PATCH) $(ECO_PATCH)
+PATCHED        := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(PATCHES))
+SOURCES        := $(sort $(patsubst %,$(SOURCE)/%,$(BASE_FILES) $(PATCHED)) $(patsubst final/%,$(SOURCE)/%,$(NEW_FILES)))
+RTL            := $(filter $(SOURCE)/rtl/%.sv,$(SOURCES))
+export XPIC_BUILD := $(BUILD)
+export XPIC_RTL   := $(RTL_DIR)
+ifneq ($(FINAL_PATCH),)
+SETTINGS       += final/settings.tcl
 export XPIC_SETTINGS := final/settings.tcl
 else
-$(error REVISION is base or final, not $(REVISION))
+unexport XPIC_SETTINGS
+endif
 endif
 
 LOGS        := $(BUILD)/logs
@@ -57,7 +90,7 @@ SRAM_LEFS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 SRAM_GDS    := $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
 VIEWS       := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 
-.PHONY: all ci ci-base ci-final ci-revision ci-function signoff signoff-base signoff-final signoff-revision own-checks \
+.PHONY: all ci ci-revision ci-function ci-layout sources signoff signoff-revision own-checks function-checks \
         synth floorplan pdn scan place check-floorplan check-floorplan-faults check-stage check-stage-faults early \
         picture cts route gds timing handoff clean FORCE
 .DELETE_ON_ERROR:
@@ -69,27 +102,67 @@ all: place check-floorplan
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Both revisions, one after the other. The final revision runs even when the
-# base fails, and the target fails if either does.
+# Revisions in the order of sign-off. The flow lays out the first two, and
+# each ECO changes the routed layout of one of them.
+REVISIONS   := base final base_eco1 final_eco1
+LAID_OUT    := base final
+
+# CI runs the function checks of every revision and the flow of each laid-out
+# revision side by side, each part in a make of its own with its own output
+# folder and a fixed number of cores, on the machine's 15 cores. The patched
+# sources are copied first, because two parts read each copy. Every part
+# runs, its wall time is printed, and the target fails if any part does.
+CI_THREADS  := 4
+
+# The four function runs take 15 cores between them. The patched revisions'
+# benches take about twice as long to build as the base's, so those runs get
+# four cores and the base's three (run ci_2).
+CI_JOBS     := $(if $(filter base,$(REVISION)),3,4)
+CI_PARTS    := $(addprefix ci-function-,$(REVISIONS)) $(addprefix ci-layout-,$(LAID_OUT))
+
+# The project's own checks of the function, which need no layout
+FUNCTION_CHECKS := check-cycle-bounds check-cycle-bounds-faults check-xcheck-faults
+
+.PHONY: $(CI_PARTS)
+
+CI_RESULTS  := build/ci
+
 ci:
-	@status=0; \
-	$(MAKE) REVISION=base ci-revision || status=1; \
-	$(MAKE) REVISION=final ci-revision || status=1; \
-	exit $$status
+	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
+	@for revision in $(filter-out base,$(REVISIONS)); do \
+	    $(MAKE) --no-print-directory REVISION=$$revision sources || exit 1; \
+	done
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) --output-sync=recurse $(CI_PARTS) || true
+	@cat $(CI_RESULTS)/*.txt
+	@passed=$$(grep -l " PASS$$" $(CI_RESULTS)/*.txt | wc -l); \
+	echo "$$passed passed, $$(( $(words $(CI_PARTS)) - passed )) failed"; \
+	test $$passed = $(words $(CI_PARTS))
 
-ci-base:
-	$(MAKE) REVISION=base ci-revision
+# $(call ci_part,COMMAND) runs one part and records its wall time and verdict
+ci_part = start=$$(date +%s); status=PASS; \
+          $(1) || status=FAIL; \
+          echo "$@ $$(( $$(date +%s) - start )) s $$status" | tee $(CI_RESULTS)/$@.txt; \
+          test $$status = PASS
 
-ci-final:
-	$(MAKE) REVISION=final ci-revision
+$(addprefix ci-function-,$(REVISIONS)): ci-function-%:
+	@$(call ci_part,$(MAKE) --no-print-directory -k -j 1 REVISION=$* ci-function $(FUNCTION_CHECKS))
 
-# Function checks of the sign-off command, the flow through placement with
-# its checks, equivalence of the placed netlist with the RTL, and the early
-# sign-off of constraints and taps on the placed layout.
-ci-revision: ci-function place check-floorplan check-floorplan-faults check-stage check-stage-faults equiv equiv-fault early
+$(addprefix ci-layout-,$(LAID_OUT)): ci-layout-%:
+	@$(call ci_part,$(MAKE) --no-print-directory -j 1 REVISION=$* THREADS=$(CI_THREADS) ci-layout)
 
+# One revision alone
+ci-revision: ci-function $(FUNCTION_CHECKS) $(if $(START_REVISION),,ci-layout)
+
+# Function checks of the sign-off command, on the sources alone
 ci-function: $(SOURCES)
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)
+
+# The flow through placement with its checks, equivalence of the placed
+# netlist with the RTL, and the early sign-off of constraints and taps on the
+# placed layout
+ci-layout: place check-floorplan check-floorplan-faults check-stage check-stage-faults equiv equiv-fault early
+
+sources: $(SOURCES)
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -98,33 +171,38 @@ ci-function: $(SOURCES)
 # A stage runs again only when the content of its inputs changes. Each stamp
 # holds a hash of the stage's input files and tool versions, and is rewritten
 # only when that hash moves, so file dates alone never start a stage. A stamp
-# waits for the stages before it, and a stage waits only for its stamp.
+# waits for the stages before it, and a stage waits only for its stamp. The
+# new hash goes to a file of the shell's own, since two makes that CI runs
+# side by side may check one stamp at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; \
+	{ echo '$(TOOL_VERSIONS)'; sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 # ----------------------------------------------------------------------------
-# Final revision sources
+# Patched sources
 # ----------------------------------------------------------------------------
 
-# The copy is assembled in a scratch folder and moved into place whole. The
+# The copy is assembled in a scratch folder and moved into place whole. Every
 # patch must apply without fuzz, and a new file must not replace a base file.
-ifeq ($(REVISION),final)
+# The ECO's patch applies last, to the revision that it changes.
+ifneq ($(REVISION),base)
 $(SOURCE)/inputs.stamp: FORCE
-	$(call stamp,$(BASE_FILES) $(NEW_FILES) final/base.patch)
+	$(call stamp,$(BASE_FILES) $(NEW_FILES) $(PATCHES))
 
 $(SOURCES) &: $(SOURCE)/inputs.stamp
 	rm -rf $(SOURCE)/next
 	mkdir -p $(SOURCE)/next
 	cp -r rtl model tb $(SOURCE)/next/
-	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(SOURCE)/next < final/base.patch
+	$(if $(FINAL_PATCH),patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(SOURCE)/next < $(FINAL_PATCH))
 	@for file in $(NEW_FILES); do \
 	    target=$(SOURCE)/next/$${file#final/}; \
 	    test ! -e $$target || { echo "$$file would replace a base file"; exit 1; }; \
 	    cp $$file $$target; \
 	done
+	$(if $(ECO_PATCH),patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(SOURCE)/next < $(ECO_PATCH))
 	rm -rf $(SOURCE)/rtl $(SOURCE)/model $(SOURCE)/tb
 	mv $(SOURCE)/next/rtl $(SOURCE)/next/model $(SOURCE)/next/tb $(SOURCE)/
 	rmdir $(SOURCE)/next
@@ -170,6 +248,8 @@ pdn:       $(BUILD)/pdn/$(DESIGN).odb
 scan:      $(BUILD)/scan/$(DESIGN).odb
 place:     $(BUILD)/place/$(DESIGN).def
 
+# An ECO revision takes its layout from flow/eco.mk.
+ifeq ($(START_REVISION),)
 $(BUILD)/floorplan/inputs.stamp: FORCE $(BUILD)/synth/$(DESIGN).v
 	$(call stamp,flow/floorplan.tcl flow/pin_order.tcl $(SETTINGS) $(VIEWS) $(BUILD)/synth/$(DESIGN).v)
 
@@ -193,6 +273,7 @@ $(BUILD)/place/inputs.stamp: FORCE $(BUILD)/scan/$(DESIGN).odb
 
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.stamp
 	$(PNR) -log $(LOGS)/place.log flow/place.tcl > /dev/null
+endif
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final views
@@ -203,6 +284,7 @@ route:  $(BUILD)/final/$(DESIGN).def
 gds:    $(BUILD)/final/$(DESIGN).gds
 timing: $(BUILD)/final/timing/summary.rpt
 
+ifeq ($(START_REVISION),)
 $(BUILD)/cts/inputs.stamp: FORCE $(BUILD)/place/$(DESIGN).def
 	$(call stamp,flow/cts.tcl flow/corners.tcl $(SETTINGS) $(PNR_OPTIONS) $(SDC) $(VIEWS) $(BUILD)/place/$(DESIGN).odb)
 
@@ -215,6 +297,7 @@ $(BUILD)/route/inputs.stamp: FORCE $(BUILD)/cts/$(DESIGN).odb
 
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/route/inputs.stamp
 	$(PNR) -log $(LOGS)/route.log flow/route.tcl > /dev/null
+endif
 
 # The DEF streamed with the kit's cell layouts and the SRAM layouts
 CELL_GDS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -253,12 +336,12 @@ PARASITICS  := $(HANDOFF)/$(DESIGN)_max.spef $(HANDOFF)/$(DESIGN)_min.spef
 handoff: $(HANDOFF)/$(DESIGN).gds $(BLOCK_VIEWS) $(MODELS) $(PARASITICS)
 
 $(HANDOFF)/inputs.stamp: FORCE $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/timing/summary.rpt
-	$(call stamp,flow/handoff.tcl flow/timing_model.tcl flow/handoff_gds.py $(SETTINGS) $(SDC) $(VIEWS) $(CORNER_LIBS) \
+	$(call stamp,flow/handoff.tcl flow/timing_model.tcl $(SETTINGS) $(SDC) $(VIEWS) $(CORNER_LIBS) \
 	    $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN)_max.spef $(BUILD)/final/$(DESIGN)_min.spef)
 
-# The final GDS with its pin shapes on the drawing layers too
+# The signed-off GDS as it is
 $(HANDOFF)/$(DESIGN).gds: $(HANDOFF)/inputs.stamp
-	$(PYTHON) flow/handoff_gds.py --gds $(BUILD)/final/$(DESIGN).gds --out $@ > $(LOGS)/handoff_gds.log 2>&1 || { tail -20 $(LOGS)/handoff_gds.log; exit 1; }
+	cp $(BUILD)/final/$(DESIGN).gds $@
 
 # Abstract, netlists, constraints by mode and nominal parasitics
 $(BLOCK_VIEWS) &: $(HANDOFF)/inputs.stamp
@@ -364,13 +447,20 @@ sram-figures: $(HANDOFF)/$(DESIGN)_nom.spef $(BUILD)/final/timing/summary.rpt
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
-# Floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/place/$(DESIGN).def
+# Floorplan and scan targets on the placed design, or on an ECO's routed one
+ifeq ($(START_REVISION),)
+CHECK_DEF   := $(BUILD)/place/$(DESIGN).def
+else
+CHECK_DEF   := $(BUILD)/final/$(DESIGN).def
+export CHECK_DEF
+endif
+
+check-floorplan: $(CHECK_DEF)
 	$(OPENROAD) -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl > /dev/null || { grep -E '^(PASS|FAIL)' $(LOGS)/check_floorplan.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(LOGS)/check_floorplan.log
 
 # The same check must fail on the planted faults, each in its own line.
-check-floorplan-faults: $(BUILD)/place/$(DESIGN).def
+check-floorplan-faults: $(CHECK_DEF)
 	! CHECK_EDIT=tests/cases/floorplan_faults.tcl $(OPENROAD) -log $(LOGS)/check_floorplan_faults.log flow/check_floorplan.tcl > /dev/null
 	@for check in macro_slots macro_halo channel_blockage pin_sides scan_chains; do \
 	    grep -q "^FAIL $$check " $(LOGS)/check_floorplan_faults.log || { echo "fault in $$check not found"; exit 1; }; \
@@ -379,12 +469,12 @@ check-floorplan-faults: $(BUILD)/place/$(DESIGN).def
 
 # Constraints that match nothing, unconstrained endpoints, illegal macros and
 # unconnected supplies on the placed layout
-check-stage: $(BUILD)/place/$(DESIGN).def
+check-stage: $(CHECK_DEF)
 	$(OPENROAD) -log $(LOGS)/check_stage.log flow/check_stage.tcl > /dev/null || { grep -E '^(PASS|FAIL)' $(LOGS)/check_stage.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(LOGS)/check_stage.log
 
 # The same check must fail on the planted faults, each in its own line.
-check-stage-faults: $(BUILD)/place/$(DESIGN).def
+check-stage-faults: $(CHECK_DEF)
 	! CHECK_EDIT=tests/cases/stage_faults.tcl $(OPENROAD) -log $(LOGS)/check_stage_faults.log flow/check_stage.tcl > /dev/null
 	@for check in sdc_matches constrained clocked macros_legal supplies; do \
 	    grep -q "^FAIL $$check " $(LOGS)/check_stage_faults.log || { echo "fault in $$check not found"; exit 1; }; \
@@ -393,62 +483,87 @@ check-stage-faults: $(BUILD)/place/$(DESIGN).def
 
 # Constraints and taps against the limits, on the placed layout
 early: $(BUILD)/place/$(DESIGN).def
-	signoff run $(CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(EARLY_OUT)
+	signoff run $(CONFIG) --early $(BUILD)/place/$(DESIGN).def -j $(THREADS) --out $(EARLY_OUT)
 
-# Pictures of the placed and the routed layout for the documents
-picture: doc/images/placed.png doc/images/routed.png doc/images/placed_units.png doc/images/congestion.png
+# Pictures of the placed and the routed layout for the documents, named
+# after the revision: doc/images/placed.png for the base and
+# doc/images/final_placed.png for the final revision
+IMAGES      := doc/images/$(patsubst base_,,$(REVISION)_)
+PICTURES    := $(foreach name,placed routed placed_units congestion,$(IMAGES)$(name).png)
 
-doc/images/placed.png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
+picture: $(PICTURES)
+
+$(IMAGES)placed.png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
+	PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
 	convert $@ -colors 64 PNG8:$@
 
-doc/images/routed.png: $(BUILD)/final/$(DESIGN).def flow/routed_picture.tcl
+$(IMAGES)routed.png: $(BUILD)/final/$(DESIGN).def flow/routed_picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/routed_picture.log flow/routed_picture.tcl > /dev/null
+	PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/routed_picture.log flow/routed_picture.tcl > /dev/null
 	convert $@ -colors 64 PNG8:$@
 
-# Placement coloured by unit, and the global route's congestion map with the
-# gcells that the route stage reports as congested
-doc/images/placed_units.png: $(BUILD)/place/$(DESIGN).def flow/picture_units.py $(filter %.lef,$(VIEWS))
+# Placement coloured by unit (with the pilot estimators and the joint loop
+# in the final revision), and the global route's congestion map with the
+# gcells that the route stage's router reports as congested, before and
+# after its repair. The units of the nets through those gcells are found on
+# the clock-tree database, where the first global route ran.
+$(IMAGES)placed_units.png: $(BUILD)/place/$(DESIGN).def $(BUILD)/congestion/first_route.rpt flow/picture_units.py $(filter %.lef,$(VIEWS))
 	@mkdir -p $(@D) $(BUILD)/picture
 	$(PYTHON) flow/picture_units.py --def $(BUILD)/place/$(DESIGN).def \
-	    --lef $(CELL_LEF) $(filter %.lef,$(VIEWS)) \
+	    --lef $(CELL_LEF) $(filter %.lef,$(VIEWS)) $(if $(FINAL_PATCH),--final) \
 	    --report $(BUILD)/picture/units.rpt --out $@ > $(LOGS)/picture_units.log 2>&1 || { tail -20 $(LOGS)/picture_units.log; exit 1; }
+	$(PYTHON) flow/picture_units.py --def $(BUILD)/congestion/cts.def \
+	    --lef $(CELL_LEF) $(filter %.lef,$(VIEWS)) $(if $(FINAL_PATCH),--final) --congestion $(BUILD)/congestion/first_route.rpt \
+	    --report $(BUILD)/picture/first_route_units.rpt --out $(BUILD)/picture/cts_units.png > $(LOGS)/picture_first_route.log 2>&1 \
+	    || { tail -20 $(LOGS)/picture_first_route.log; exit 1; }
 	convert $@ -colors 64 PNG8:$@
 
-doc/images/congestion.png: $(BUILD)/place/$(DESIGN).def $(BUILD)/final/$(DESIGN).def flow/congestion_map.tcl flow/settings.tcl
+$(BUILD)/congestion/first_route.rpt: $(BUILD)/cts/$(DESIGN).odb flow/first_route.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -log $(LOGS)/congestion_map.log flow/congestion_map.tcl > /dev/null
+	$(PNR) -log $(LOGS)/first_route.log flow/first_route.tcl > /dev/null
+
+$(IMAGES)congestion.png: $(BUILD)/place/$(DESIGN).def $(BUILD)/final/$(DESIGN).def $(BUILD)/congestion/first_route.rpt \
+                         flow/congestion_map.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -log $(LOGS)/congestion_map.log flow/congestion_map.tcl > /dev/null
 	convert $@ -colors 64 PNG8:$@
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both revisions, the base first. The final revision runs even when the base
-# fails, and the target fails if either does.
+# Every revision in order, the base first. Each runs even when one before it
+# fails, and the target fails if any does.
 signoff:
 	@status=0; \
-	$(MAKE) REVISION=base signoff-revision || status=1; \
-	$(MAKE) REVISION=final signoff-revision || status=1; \
+	for revision in $(REVISIONS); do \
+	    $(MAKE) REVISION=$$revision signoff-revision || status=1; \
+	done; \
 	exit $$status
 
-signoff-base:
-	$(MAKE) REVISION=base signoff-revision
-
-signoff-final:
-	$(MAKE) REVISION=final signoff-revision
+$(addprefix signoff-,$(REVISIONS)): signoff-%:
+	$(MAKE) REVISION=$* signoff-revision
 
 # The whole sign-off run on the routed layout, then the project's own checks
 # of what the command does not measure, each beside its planted fault. Every
-# check runs; the target fails if the command or any check failed.
+# check runs; the target fails if the command or any check failed. An ECO
+# has no placement stage of its own, so its floorplan and stage checks read
+# its routed layout.
+ifeq ($(START_REVISION),)
 OWN_CHECKS := check-floorplan check-floorplan-faults check-stage check-stage-faults \
               check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults \
               check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults
+else
+OWN_CHECKS := check-floorplan check-floorplan-faults check-stage check-stage-faults \
+              check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults \
+              check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults \
+              check-eco-registers-faults
+endif
 
 # The final revision's pins and outline are compared with the base's routed
-# layout, which is brought up to date first.
+# layout, which is brought up to date first. An ECO's layout and its start
+# come from flow/eco.mk, which gives signoff-revision its prerequisites.
 ifeq ($(REVISION),final)
 FROZEN_START := build/$(DESIGN)/final/$(DESIGN).def
 
@@ -456,13 +571,19 @@ $(FROZEN_START): FORCE
 	$(MAKE) REVISION=base route
 endif
 
+ifeq ($(START_REVISION),)
 signoff-revision: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/timing/summary.rpt $(FROZEN_START)
+endif
+
+signoff-revision:
 	signoff run $(CONFIG) -j $(THREADS); echo $$? > $(BUILD)/signoff.rc
 	$(MAKE) -k $(OWN_CHECKS); echo $$? > $(BUILD)/own_checks.rc
 	@test "$$(cat $(BUILD)/signoff.rc)" = 0 || { echo "sign-off command failed"; exit 1; }
 	@test "$$(cat $(BUILD)/own_checks.rc)" = 0 || { echo "an own check failed"; exit 1; }
 
 own-checks: $(OWN_CHECKS)
+
+function-checks: $(FUNCTION_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Equivalence and the project's own checks
@@ -471,8 +592,14 @@ own-checks: $(OWN_CHECKS)
 include tools/equiv.mk
 include tests/tests.mk
 
-# The simulations read the revision's RTL, which the final revision copies
+# The simulations read the revision's RTL, which a patched revision copies
 check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults: $(RTL)
+
+# ----------------------------------------------------------------------------
+# Functional ECOs
+# ----------------------------------------------------------------------------
+
+-include flow/eco.mk
 
 clean:
 	rm -rf $(BUILD)
