@@ -20,7 +20,7 @@ START_BUILD     := $(if $(filter base,$(START_REVISION)),build/$(DESIGN),build/$
 ECO_START       := $(START_BUILD)/final/$(DESIGN).odb
 FROZEN_START    := $(START_BUILD)/final/$(DESIGN).def
 
-.PHONY: eco eco-start
+.PHONY: eco eco-start eco-picture check-eco-registers-faults
 
 eco: $(BUILD)/final/$(DESIGN).def
 
@@ -52,6 +52,17 @@ $(ECO_DIR)/names.tcl: $(ECO_DIR)/difference/difference.v $(BUILD)/synth/$(DESIGN
                       $(START_BUILD)/final/$(DESIGN).v
 	python3 flow/eco_registers.py $(START_BUILD)/final/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v $< $(ECO_MAP) $@
 
+# The same check must stop when the map joins the flush copies to another
+# gate's clock.
+ECO_CLOCK_CASE  := tests/cases/eco_wrong_clock_map.tcl
+
+check-eco-registers-faults: $(ECO_DIR)/difference/difference.v $(BUILD)/synth/$(DESIGN).v $(START_BUILD)/final/$(DESIGN).v
+	! ECO_MAP_UNDER_TEST=$(ECO_MAP) python3 flow/eco_registers.py $(START_BUILD)/final/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v \
+	    $< $(ECO_CLOCK_CASE) $(ECO_DIR)/names_fault.tcl > $(ECO_DIR)/names_fault.txt 2>&1
+	@grep -q "start_gain_h\[0\].* is clocked by u_deskew.u_gate_flush.u_cell in the patched synthesis, the ECO gives it u_regs.u_gate_ref_tap.u_cell" \
+	    $(ECO_DIR)/names_fault.txt || { cat $(ECO_DIR)/names_fault.txt; echo "wrong clock not found"; exit 1; }
+	@echo "planted clock fault found"
+
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
@@ -67,5 +78,16 @@ $(BUILD)/final/$(DESIGN).def: $(ECO_DIR)/inputs.stamp
 	@cat $(ECO_DIR)/summary.rpt
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/$(DESIGN).def
+
+# Sign-off of the ECO build: its layout, views, timing and start
+signoff-revision: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/timing/summary.rpt $(FROZEN_START)
+
+# Placement picture with the new cells marked
+ECO_PICTURE     := doc/images/$(REVISION)_placed.png
+
+eco-picture: $(BUILD)/final/$(DESIGN).def $(FROZEN_START) flow/eco_picture.py
+	@mkdir -p $(LOGS)
+	$(PYTHON) flow/eco_picture.py --start $(FROZEN_START) --def $(BUILD)/final/$(DESIGN).def \
+	    --lef $(CELL_LEF) $(filter %.lef,$(VIEWS)) --prefix $(ECO_NAME)_ --width 1200 --out $(ECO_PICTURE)
 
 endif
