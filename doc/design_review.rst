@@ -172,7 +172,57 @@ The plan's section on revisions was read once before design work, which gave row
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 
 
-4 Weaknesses found by probing
+4 Functional ECO 1
+==================
+
+The plan's section on the input level range (release 1.1) was read once
+before design work by one reviewer who had no part in it and was given the
+requirements, the plan and release 1.0's documents and RTL. The reading
+worked cases through a reduced single-branch model, and the bit-exact model
+then measured each case in run level_model_1. The rows are listed in the
+following table. The bench runs named in the fifth column are written for
+the ECO builds and have not yet been recorded.
+
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| E1    | Gain error and one gain for two     | high   | A start gain for each branch   | Model run level_model_1: g     | level_model_1: cold      |
+|       | radios. 1024-QAM at level 0.5 with  |        | (START_GAIN_H, START_GAIN_V),  | swept over +-2 dB at levels    | 1024-QAM -0.05 to +0.15  |
+|       | g 1 dB low settles at a false point |        | g = 1 / level. The capture     | 0.5 and 0.73, cold and ladder  | dB at 0.5, below it no   |
+|       | with almost every decision wrong;   |        | range of g is measured for     | starts. Bench level_split;     | lock (77 to 94% wrong);  |
+|       | one setting for H at 0.5 and V at   |        | every modulation and given in  | gain_edges (both edges and one | ladder -1.55 dB to       |
+|       | 0.8 gives V an effective gain of    |        | integration rules I9 and I10.  | run outside).                  | beyond +2 dB. Bench: run |
+|       | 1.55.                               |        |                                |                                | pending                  |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| E2    | At level 0.5 with g = 2 each LMS    | high   | Integral step rounded to       | Model run level_model_1: 1024- | level_model_1: 17 to 25  |
+|       | update is a quarter of its relative |        | nearest, ties up, at the       | and 256-QAM at 0.5, exact g, 8 | wrong per seed without a |
+|       | size, and the NCO's rounding bias   |        | commit (specification 11.2).   | seeds of 200,000 symbols, both | remedy, 70 to 96 with    |
+|       | (W2) turns the constellation faster |        | The LMS_STEP rule was measured | remedies. Bench drift_hold.    | the LMS_STEP rule, 0     |
+|       | than the reference tap follows.     |        | worse and is not taken.        |                                | with the rounding.       |
+|       |                                     |        |                                |                                | Bench: run pending       |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| E3    | The level range reached 1.0, where  | med.   | Level range 0.5 to 0.73        | Model run level_model_1:       | level_model_1: clean 0.5 |
+|       | the 1024-QAM corners clip beyond    |        | (integration rule I8), with    | levels 0.5 to 1.0, cold and    | to 0.73 ladder to 40 deg |
+|       | about 4 degrees of carrier phase    |        | acquisition from QPSK frames   | ladder starts at 0 to 45       | and turning; cold starts |
+|       | and are decided one level inward.   |        | (rule I10).                    | degrees, a turning carrier.    | at 20 and 45 deg fail    |
+|       |                                     |        |                                | Bench level_range;             | (W5). Bench: run pending |
+|       |                                     |        |                                | level_phase.                   |                          |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| E4    | New registers on the wrong clock. A | med.   | Each field on its own write-   | Equivalence of the ECO netlist | run pending              |
+|       | START_GAIN flop on REF_TAP's gated  |        | gated clock, the copies on the | with the patched RTL; bench    |                          |
+|       | clock loses a write of 2.0 and      |        | deskew's flush clock; fields   | gain_writes; scan shift        |                          |
+|       | loads 3 LSB when REF_TAP = 3 is     |        | in write-data bits 12:0; new   | through every chain of the ECO |                          |
+|       | written.                            |        | core flops on the core chains  | builds; sign-off timing in     |                          |
+|       |                                     |        | only.                          | shift mode.                    |                          |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| E5    | The claim of equality with release  | low    | Claim limited to LLR words and | Release 1.0 bench runs on each | model against the ECO    |
+|       | 1.0 fails at 0x0F and at any NCO    |        | llr_last against the change's  | ECO build against the change's | RTL (level_model_1       |
+|       | change, and one patch cannot apply  |        | model, and to every register   | model with the map checks      | record): base runs pass; |
+|       | to both revisions without fuzz.     |        | except ID, 0x20 and 0x21       | replaced; bench registers;     | final runs wait for the  |
+|       |                                     |        | (interface 2.4). One patch per | make applies each patch        | ID check. Bench          |
+|       |                                     |        | revision.                      | without fuzz.                  | registers: run pending   |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+
+
+5 Weaknesses found by probing
 =============================
 
 The following weaknesses were found by probe simulations of the final
@@ -196,17 +246,46 @@ corner amplitude, which is a change of the pilot format and so of the far-end
 modem; it is not made. The runs stay in the bench as listed misses and print
 their decision counts (``+decisions_report``); without that option they fail.
 
-W2. Base revision, kept because its RTL is frozen: the NCO frequency drifts
-by the rounding of ``pd >>> KI`` (about half a step a update, always the same
+W2. Release 1.0, kept because its RTL is frozen: the NCO frequency drifts
+by the rounding of ``pd >>> KI`` (about half a step an update, always the same
 sign), and the equalizer's coefficients absorb part of a static rotation (a
 coefficient moved by -428 at +10 degrees), so the loop and the equalizer share
-the phase.
+the phase. Release 1.1 rounds the step (row E2).
 
-W3. Base revision: the equalizer's decision-directed gain acquisition fails
+W3. Release 1.0: the equalizer's decision-directed gain acquisition fails
 when the input gain is 0.78 or lower (64-QAM, 1,846 to 1,936 of 2,400
-decisions wrong in the probes). The specification sets no input level range;
-integration rule I8 states the level that the bench uses.
+decisions wrong in the probes). Release 1.1 adds the start gains and a level
+range (rows E1 and E3).
 
 W4. Row F6 (16-QAM lock near 28 degrees at long periods) is documented, not
 driven by a bench run; row F10 (the order of the two pilot register writes)
 is documented, not driven by a bench run.
+
+W5. Release 1.1 meets the plan's target of carrier phases up to 45 degrees
+only for a tracked carrier and after a QPSK start. A cold start at the target
+modulation captured every seed only up to 40 degrees at QPSK, 15 at 16-QAM,
+8 at 64-QAM, 4 at 256-QAM and 0 at 1024-QAM, where 2 degrees already fails
+(run level_model_1). At 45 degrees, even after a QPSK start, at least one
+branch of every run locked a quarter turn off, which the base revision does
+not detect. Integration rule I10 asks for a QPSK start, and the bench run
+level_phase must use one to pass at 20 and 45 degrees.
+
+W6. At a cold start the 1024-QAM capture range of g is -0.05 to +0.15 dB at
+level 0.5 and -0.05 to +0.80 dB at 0.73, so g = 1 / level lies at its lower
+edge (at that g the corners sit at 0.97 of the slicer's corners). Bench run
+gain_edges must set its low edge no lower than 1 / level. The edges at 16-QAM
+and 64-QAM at level 0.5, the upper cold edge at 1024-QAM and level 0.5, and
+the ladder's edge at 1024-QAM are set by single wrong decisions in one of
+three seeds, not by a false lock.
+
+W7. The reduced model of the review overstated row E2 (5 of 6 seeds 99.5%
+wrong): the bit-exact model loses no lock without a remedy but decides 17 to
+25 of 400,000 symbols wrongly in every seed. Its capture figures (0.955 to
+1.05 of effective gain at 1024-QAM) are close to the measured 0.964 to 1.064
+at level 0.73.
+
+W8. Not checked: the rounding's guard at the maximum frequency (no run drives
+f to 2^23 - 1, and the model without the guard still passes the bench), the
+rounding in the final revision's joint mode beyond the pilot runs against the
+model, and the level range of the final revision (run level_model_1 uses the
+base model with pilots off).

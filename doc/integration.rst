@@ -35,12 +35,33 @@ I6     The block's supplies are its met5 straps (``vccd1``, ``vssd1``). The
 I7     The far-end transmitter must frame codewords with continuous packing
        (specification, section 6.1): the LLRs of a symbol pair that remain
        after a codeword's end begin the next codeword.
-I8     The front end's gain control holds the input level near the bench's
-       (channel gain 0.97, which puts the constellation's corners just
-       inside the input's full scale). In probe simulations the equalizer
-       did not acquire at 64-QAM with the input at 0.78 of that level or
-       lower (design review, W3); no lower bound has been measured beyond
-       that.
+I8     The front end's gain control holds each radio's input between 0.5
+       and 0.73 of the testbench's level, at which the constellation's
+       corners lie at 0.97 of the slicer's corner levels. In that range no
+       constellation reaches the input's full scale at any carrier phase,
+       and release 1.1 decided every symbol at every modulation (run
+       level_model_1, specification, section 11.3). Release 1.0 has no start
+       gain: it acquired 64-QAM and above only near the testbench's level
+       (not at 0.78 or below), and there 256-QAM and 1024-QAM clip once the
+       carrier has turned by a few degrees.
+I9     Software writes ``START_GAIN_H`` and ``START_GAIN_V`` with
+       g = 1 / level of each radio and then ``DESKEW`` with ``RESTART`` set.
+       The errors of the level and of g together must stay within the
+       capture range of the start used (rule I10): at a cold start from
+       -0.05 to +0.15 dB of 1 / level at 1024-QAM and level 0.5 (+0.8 dB at
+       0.73), -0.35 to +1.45 dB at 256-QAM, -0.5 dB to beyond +2 dB at
+       64-QAM, -1.05 dB to beyond +2 dB at 16-QAM and beyond +-2 dB at QPSK.
+       After a ladder start g may be from -1.55 dB to beyond +2 dB off at
+       every modulation. ``LMS_STEP`` needs no change with the level.
+I10    The far end brings each link up at QPSK and raises the modulation one
+       step at a time, each for at least two frames of 2,048 symbols, as run
+       level_model_1 did. A cold start at 1024-QAM needs the carrier within 2
+       degrees of the axes and g within the narrow range of rule I9, which
+       no front end guarantees. The ladder acquired every modulation from
+       start phases up to 40 degrees. Near 45 degrees the loop can lock a
+       quarter turn off. The base revision does not detect this, so the
+       decoder's frame synchronization must, and the final revision's pilots
+       end it.
 ====== ========================================================================
 
 2 Timing at the pins
@@ -86,3 +107,15 @@ The pilot format (block length, period, LFSR polynomial and seeds, pilot
 points) belongs to the far-end modem. It is held in registers and must be
 confirmed against that modem before pilots are turned on. Seeds are written
 while ``PILOT.EN`` is clear, and ``PILOT.EN`` is set in a second write.
+
+5 Release 1.1
+=============
+
+Release 1.1 of each revision adds ``START_GAIN_H`` and ``START_GAIN_V`` at
+0x20 and 0x21 and reads revision 0x11 (base, 0x5850_1107) or 0x12 (final,
+0x5850_1207) in ``ID``. Every other register reads as in release 1.0, and
+the ports, pins, outline and timing budgets are unchanged. The phase loop's
+integral step is rounded, so the LLR words differ from release 1.0's for the
+same input even with the start gains at their reset value of 1.0. Software
+written for release 1.0 runs unchanged, and rules I8 to I10 give the wider
+level range that the start gains open.

@@ -78,7 +78,8 @@ write takes effect at the next frame-start pair (specification, section 3.2).
 Addr   Name             Type Reset        Effect    Fields
 ====== ================ ==== ============ ========= ==============================
 0x00   ID               RO   0x5850_0107            [31:16] 0x5850, [15:8]
-                                                    revision, [7:0] COPOL_TAPS
+                                                    revision (section 2.4),
+                                                    [7:0] COPOL_TAPS
 0x01   CTRL             RW   0x0000_0003  frame     [0] LMS_EN, [1] PLL_EN
 0x02   MODULATION       RW   0x0000_0000  frame     [2:0] 0 QPSK, 1 16-QAM,
                                                     2 64-QAM, 3 256-QAM,
@@ -149,6 +150,48 @@ and then sets ``PILOT.EN``, and changes the block or period only together with
 estimates take the values of a block when its last output completes, and keep
 them until the next block's last output completes or a reset.
 
+2.4 Release 1.1 registers
+-------------------------
+
+Release 1.1 adds a start gain for each branch to both revisions, at addresses
+that are unmapped in both, and rounds the phase loop's integral step
+(specification, section 11). Every other register is as in sections 2.2 and
+2.3. The new registers are listed in the following table; "restart" means
+that a write takes effect at the next flush with ``DESKEW.RESTART`` set.
+
+====== ================ ==== ============ ========= ==============================
+Addr   Name             Type Reset        Effect    Fields
+====== ================ ==== ============ ========= ==============================
+0x20   START_GAIN_H     RW   0x0000_0800  restart   [12:0] g of branch H, unsigned
+                                                    2.11 (0x0800 = 1.0, 0 to
+                                                    3.9995)
+0x21   START_GAIN_V     RW   0x0000_0800  restart   [12:0] g of branch V, as
+                                                    START_GAIN_H
+====== ================ ==== ============ ========= ==============================
+
+Bits 31 to 13 read 0 and ignore writes, and a field reads back the value
+written. Each field is copied at every flush, on the clock edge that copies
+``REF_TAP``. At a flush whose ``DESKEW`` write had ``RESTART`` set, the
+reference tap of branch H restarts at g_H x 2^10 + 0j on the coefficient scale
+(2^21 = 1.0, so ``COEF`` reads g_H x 4 in its upper half-word), that of branch
+V at g_V x 2^10, and every other coefficient at zero. A flush without
+``RESTART`` takes the copies and changes no coefficient. ``core_rst_n``
+returns both fields and both copies to 0x0800 and loads 1.0 into the
+reference tap, as in release 1.0. ``reg_rst_n`` alone leaves them unchanged.
+Addresses 0x22 to 0x7F remain unmapped.
+
+The revision field of ``ID`` tells the four builds apart. The values are
+listed in the following table.
+
+===================== ======== ==============
+Build                 Revision ``ID`` (T = 7)
+===================== ======== ==============
+Base, release 1.0     0x01     0x5850_0107
+Final, release 1.0    0x02     0x5850_0207
+Base, release 1.1     0x11     0x5850_1107
+Final, release 1.1    0x12     0x5850_1207
+===================== ======== ==============
+
 3 Requests that meet
 ====================
 
@@ -197,6 +240,16 @@ start between the writes (final revision)   the first write's value with the
 PILOT_EST read as a block's last output     the old or the new estimate (order
 completes (final revision)                  free); q and C'_Q always from the
                                             same block
+START_GAIN write during traffic (release    the value reads back at once; the
+1.1)                                        coefficients take it at the next
+                                            flush with RESTART
+START_GAIN and REF_TAP written before one   both copies are taken at that
+DESKEW write with RESTART (release 1.1)     flush: the new reference tap
+                                            restarts at the new gain
+START_GAIN write, then a DESKEW write       the copies are taken and no
+without RESTART (release 1.1)               coefficient changes; a later flush
+                                            with RESTART takes the fields as
+                                            they are then
 =========================================== ===================================
 
 After a buffer overrun the deskew goes on reading both buffers in order, one
@@ -235,6 +288,13 @@ access                          ``reg_clk`` synchronizer completes with its
 ``reg_rst_n`` during an access  the access is abandoned at the pins; no
                                 acknowledge reaches the master
 Both together                   both domains start from reset values
+``core_rst_n`` during a flush   the flush is lost; the start gains, their
+(release 1.1)                   copies and the coefficients take their reset
+                                values (1.0 at the reference tap), whatever
+                                the flush would have restarted
+``reg_rst_n`` during a          the write takes effect or not (order free),
+``START_GAIN`` or ``DESKEW``    never partly; the core keeps the start gains
+write (release 1.1)
 First access after a reset      accepted and completed normally
 =============================== ==============================================
 

@@ -23,7 +23,8 @@ acknowledge port on the north edge.
 The block is implemented flat as one level, ``xpic``, on sky130hd at 78 MHz.
 The base revision holds about 36,000 standard cells and six SRAM macros. The
 final revision adds pilot-aided common-phase tracking (section 10) in the same
-outline and pins.
+outline and pins. Release 1.1 of both revisions, a functional ECO, adds a
+start gain for each branch and widens the input level range (section 11).
 
 The sizing parameter is ``COPOL_TAPS`` (T), the number of co-polar taps per
 branch. The plan's value was 9; 7 to 11 are accepted. It is 7 in this
@@ -111,7 +112,8 @@ accumulator sums every tap's complex product exactly::
     y_Q   = sat_12( (acc_Q + 4096) >>> 13 )
 
 After a reset, and at a flush with ``DESKEW.RESTART`` set, the co-polar tap c
-of each branch is 2^21 + 0j and every other coefficient is zero.
+of each branch is 2^21 + 0j and every other coefficient is zero. In release
+1.1 the flush takes the branch's start gain instead (section 11.1).
 
 3.4 Phase rotation, decision and error
 --------------------------------------
@@ -150,7 +152,7 @@ The phase detector and the second-order loop filter are::
     phi = (phi + f + (pd >>> KP)) mod 2^24
 
 where the new f is used in the phase update. KP and KI are ``PLL_GAIN``
-fields. With ``CTRL.PLL_EN`` clear in an output's frame, that output leaves f
+fields. Release 1.1 rounds the integral step (section 11.2). With ``CTRL.PLL_EN`` clear in an output's frame, that output leaves f
 and phi unchanged. After a reset, and at a flush with ``DESKEW.RESTART`` set,
 phi and f are zero.
 
@@ -657,7 +659,198 @@ at the next frame-start pair. A flush discards the updates, quadrant steps and
 estimates of the outputs that have not completed (section 4.3). A reset
 returns every pilot register and estimate to its reset value.
 
-11 Verification and sign-off
+11 Release 1.1: input level range
+=================================
+
+Release 1.0 restarts every branch with 1.0 on the reference tap and slices
+with fixed levels, so decision-directed acquisition holds only near the
+testbench's input level, at which the constellation's corners lie at 0.97 of
+the slicer's corner levels. Release 1.1 is a functional ECO of both released
+revisions. It adds a start gain for each branch and rounds the phase loop's
+integral step, and leaves every other function, port and cycle bound as it
+is. In this section the level of an input is its amplitude relative to the
+testbench's level (level 1.0 is a channel gain of 0.97).
+
+11.1 Start gains
+----------------
+
+``START_GAIN_H`` and ``START_GAIN_V`` (interface description, section 2.4)
+each hold an unsigned 2.11 gain g from 0 to 3.9995 (0x0800 is 1.0). Each
+field is copied at every flush, on the clock edge that copies ``REF_TAP``. At
+a flush with ``DESKEW.RESTART`` set, co-polar tap c of each branch restarts
+at::
+
+    w_I = g * 2^10        (2^21 is 1.0)
+    w_Q = 0
+
+with g from ``START_GAIN_H`` for branch H and from ``START_GAIN_V`` for branch
+V, and every other coefficient restarts at zero. A flush without
+``DESKEW.RESTART`` takes the copies and changes no coefficient. A reset loads
+the fields and their copies with 0x0800 and tap c with 2^21, as in release
+1.0. With both fields at 0x0800 the restart is that of release 1.0.
+
+Software sets g = 1 / level for each radio, from the level at which the
+front end's gain control holds that radio, and writes ``DESKEW`` with
+``RESTART`` set after both fields.
+
+11.2 Rounding of the integral step
+----------------------------------
+
+With ``CTRL.PLL_EN`` set the loop of section 3.5 becomes::
+
+    f'  = sat_24( f + (pd >>> KI) )
+    phi = (phi + f' + (pd >>> KP)) mod 2^24
+    r   = bit KI - 1 of pd if KI > 0 and f' < 2^23 - 1, else 0
+    f   = f' + r
+
+The phase update takes f' and the stored frequency takes f' + r, so the
+integral step is rounded to nearest with ties up, and r reaches the phase one
+update later. In the final revision the same bit r is taken from each loop's
+input u (section 10.4), or from the mean m in both branches while
+``PILOT.JOINT`` is set, so both frequency registers stay equal. A reset and a
+flush with ``DESKEW.RESTART`` set still load f and phi with zero.
+
+Release 1.0's floor shift gives the integrator a bias of half a step in every
+update, which turns the NCO at a steady rate while the reference tap turns
+the other way to follow it (design review, W2). At level 0.5 with g = 2 each
+relative LMS update is a quarter of its size at level 1.0, the tap lags, and
+1024-QAM decides 17 to 25 of 400,000 symbols (H and V) wrongly after
+acquisition in every seed (run level_model_1). An ``LMS_STEP`` two steps
+smaller restores the relative update, but it doubles the turning rate and
+adds coefficient noise, which gives 70 to 96 wrong decisions. With the
+rounding no seed decides a symbol wrongly, so release 1.1 rounds the step
+and keeps ``LMS_STEP`` as in release 1.0 at every level. Because the NCO changes, release 1.1's LLR words
+differ from release 1.0's for the same input, also with the start gains at
+0x0800. The figures are listed in the following table (8 seeds of 200,000
+symbols at level 0.5, g = 2.0, wrong decisions of H and V after
+acquisition).
+
+========================================= ======== ============== ==============
+Remedy                                    LMS_STEP 1024-QAM,      256-QAM,
+                                                   wrong by seed  seeds clean
+========================================= ======== ============== ==============
+Start gain alone (release 1.0 NCO)        10       17 to 25       8 of 8
+``LMS_STEP`` rule, 10 - round(2 log2 g)   8        70 to 96       6 of 8
+Rounded integral step (this section)      10       0              8 of 8
+========================================= ======== ============== ==============
+
+11.3 Level range and acquisition
+--------------------------------
+
+The model of release 1.1 was run with the testbench's channel (cross-polar
+leakage 0.015, noise of 0.08 U at the input, carrier drift 2e-6 and
+-1.5e-6 radian a symbol) at levels 0.5 to 1.0, in run level_model_1. A run is
+clean when both branches decide 1,000 outputs in a row as sent within the
+first half of the run and no output wrongly from then on. The results with
+g = 1 / level are given in the following table, as clean runs of 3 (100,000
+symbols each). Cold means that the far end sends the target modulation from
+the first frame after the restart. Ladder means that it sends QPSK first and
+raises the modulation one step every two frames. Turning means a carrier
+offset of 2e-5 radian a symbol, under which the tracked constellation turns
+through 115 degrees. Start phases and offsets are those of H, and V takes the
+opposite sign.
+
+========== ===== ====== ====== ====== ======= ======= ======= ======= ========
+Modulation Level Cold   Cold   Cold   Ladder  Ladder  Ladder  Ladder  Turning
+                 0 deg  20 deg 45 deg 0 deg   20 deg  40 deg  45 deg  0 deg
+========== ===== ====== ====== ====== ======= ======= ======= ======= ========
+QPSK       0.5   3      3      0 (q)  3       3       3       0 (q)   3
+QPSK       0.6   3      3      0 (q)  3       3       3       0 (q)   3
+QPSK       0.73  3      3      0 (q)  3       3       3       0 (q)   3
+QPSK       0.78  3      3      0 (q)  3       3       3       0 (q)   3
+QPSK       1.0   3      3      0 (q)  3       3       3       0 (q)   3
+16-QAM     0.5   3      3      0      3       3       3       0 (q)   3
+16-QAM     0.6   3      3      0      3       3       3       0 (q)   3
+16-QAM     0.73  3      2      0      3       3       3       0 (q)   3
+16-QAM     0.78  3      3      0      3       3       3       0 (q)   3
+16-QAM     1.0   3      2      0      3       3       3       0 (q)   3
+64-QAM     0.5   3      1      0 (q)  3       3       3       0 (q)   3
+64-QAM     0.6   3      0      0 (q)  3       3       3       0 (q)   3
+64-QAM     0.73  3      0      0 (q)  3       3       3       0 (q)   3
+64-QAM     0.78  3      0      0 (q)  3       3       3       0 (q)   3
+64-QAM     1.0   3      0      0      3       0 (c)   0 (c)   0 (c,q) 0 (c)
+256-QAM    0.5   3      3      0      3       3       3       0 (q)   3
+256-QAM    0.6   3      3      0      3       3       3       0 (q)   3
+256-QAM    0.73  3      3      0      3       3       3       0 (q)   3
+256-QAM    0.78  3      3      0      3       3       3       0 (q)   3
+256-QAM    1.0   0 (c)  0      0      0 (c)   0 (c)   0 (c)   0 (c,q) 0 (c)
+1024-QAM   0.5   3      0      0      3       3       3       0 (q)   3
+1024-QAM   0.6   3      0      0      3       3       3       0 (q)   3
+1024-QAM   0.73  3      0      0      3       3       3       0 (q)   3
+1024-QAM   0.78  3      0      0      3       3       0 (c)   0 (c,q) 0 (c)
+1024-QAM   1.0   0 (c)  0      0      0 (c)   0 (c)   0 (c)   0 (c,q) 0 (c)
+========== ===== ====== ====== ====== ======= ======= ======= ======= ========
+
+(q) marks a lock a quarter turn away from the sent constellation in at least
+one branch. (c) marks wrong decisions after acquisition at a level and turn at
+which the constellation reaches the input's full scale.
+
+Every modulation decides every symbol from 0.5 to 0.73 of the testbench's
+level, at any phase that the loop tracks. At 0.73 a 1024-QAM corner turned by
+45 degrees reaches 0.73 x 0.97 x 496 x sqrt(2) = 497 of the input's 511. At
+0.78 it passes 511 beyond about 29 degrees, and 1024-QAM decides wrongly in
+the 40-degree and turning runs. At 1.0, 256-QAM and 1024-QAM decide wrongly
+even from a start at 0 degrees once the testbench's drift has turned the
+carrier by a few degrees, so release 1.0's own level holds only while the
+carrier stays near the axes.
+
+A cold start captures only a small carrier phase at the dense constellations,
+because the slicer's decisions at a turned constellation pull the loop the
+wrong way. The start phases that every seed captured at levels 0.5 and 0.73
+are given in the following table (3 seeds of 40,000 symbols at each phase).
+
+========== ===========================================
+Modulation Start phase captured in every cold start
+========== ===========================================
+QPSK       up to 40 degrees
+16-QAM     up to 15 degrees
+64-QAM     up to 8 degrees
+256-QAM    up to 4 degrees (and again 15 to 30 degrees)
+1024-QAM   0 degrees only (2 degrees fails)
+========== ===========================================
+
+Links are therefore brought up with QPSK frames and then stepped up, which
+acquires every modulation from start phases up to 40 degrees. At 45 degrees
+the constellation lies midway between two quarter turns, and the loop locks
+at either. The base revision cannot tell them apart, so the decoder's frame
+synchronization must. The final revision's pilots end such a lock at the
+first block (section 10.3).
+
+The capture range of g, the error of g against 1 / level that still gives a
+clean run, is given in the following table (3 seeds of 40,000 symbols at each
+0.05 dB step from -2 to +2 dB, each edge the last step that every seed passed,
+counted outward from 0 dB). The error includes that of the front end's
+level.
+
+========== ===== =============== =============== ==============================
+Modulation Level Cold start (dB) Ladder (dB)     Just outside, cold start
+========== ===== =============== =============== ==============================
+QPSK       0.5   beyond +-2      beyond +-2
+QPSK       0.73  beyond +-2      beyond +-2
+16-QAM     0.5   -1.05 to >+2    beyond +-2      1 wrong decision in 1 of 3
+16-QAM     0.73  beyond +-2      beyond +-2
+64-QAM     0.5   -0.50 to >+2    beyond +-2      1 wrong decision in 1 of 3
+64-QAM     0.73  -1.15 to >+2    beyond +-2      no lock, 77% wrong, 1 of 3
+256-QAM    0.5   -0.35 to +1.45  beyond +-2      below: no lock, 75% wrong,
+                                                 1 of 3; above: late
+                                                 acquisition, 1 of 3
+256-QAM    0.73  -0.40 to >+2    beyond +-2      no lock, 78% wrong, 1 of 3
+1024-QAM   0.5   -0.05 to +0.15  -1.55 to >+2    below: no lock, 77 to 94%
+                                                 wrong, 3 of 3; above: 1 wrong
+                                                 decision in 1 of 3
+1024-QAM   0.73  -0.05 to +0.80  beyond +-2      below: no lock, 82 to 93%
+                                                 wrong, 3 of 3; above: no
+                                                 lock, 77 to 78% wrong, 2 of 3
+========== ===== =============== =============== ==============================
+
+Below the range the decisions at the outer levels fall one level inward, each
+such decision pulls the gain further down, and the LMS settles at a false
+point with three quarters or more of the decisions wrong. The range is
+narrow at 1024-QAM and its low edge sits at g = 1 / level, because at that g
+the corners lie at 0.97 of the slicer's corners. A ladder start learns the
+gain at QPSK, where it is not critical.
+
+12 Verification and sign-off
 ============================
 
 The reference model (``model/``) computes every LLR word of section 3 from

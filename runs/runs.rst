@@ -40,6 +40,7 @@ signoff_6     7          sign-off     +0.691     0        +0.085    12       0  
 final_sign_3  7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
 release_1     7          sign-off     +0.691     0        +0.085    12       0      486,523
 release_1     7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
+level_model_1 7          model        --         --       --        --       --     --
 ============= ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
