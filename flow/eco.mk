@@ -35,11 +35,11 @@ $(FROZEN_START) $(ECO_START) $(START_BUILD)/final/$(DESIGN).v: eco-start
 # ----------------------------------------------------------------------------
 
 $(ECO_DIR)/difference/inputs.stamp: FORCE $(VIEWS)
-	$(call stamp,$(ECO_DIFFERENCE) $(ECO_SDC) $(RTL_DIR)/xpic_clock_gate.sv $(SETTINGS) $(SYNTH_SCRIPT) $(VIEWS))
+	$(call stamp,$(ECO_DIFFERENCE) $(ECO_SDC) rtl/xpic_clock_gate.sv $(SETTINGS) $(SYNTH_SCRIPT) $(VIEWS))
 
 $(ECO_DIR)/difference/difference.v: $(ECO_DIR)/difference/inputs.stamp
 	@rm -rf $(ECO_DIR)/difference/rtl && mkdir -p $(ECO_DIR)/difference/rtl $(LOGS)
-	cp $(ECO_DIFFERENCE) $(RTL_DIR)/xpic_clock_gate.sv $(ECO_DIR)/difference/rtl/
+	cp $(ECO_DIFFERENCE) rtl/xpic_clock_gate.sv $(ECO_DIR)/difference/rtl/
 	$(SYNTH) $(SYNTH_SCRIPT) synth_netlist=$@ design=$(ECO_TOP) rtl_dir=$(ECO_DIR)/difference/rtl \
 	    sdc_func=$(ECO_SDC) > $(LOGS)/eco_difference.log 2>&1 || { tail -20 $(LOGS)/eco_difference.log; exit 1; }
 
