@@ -10,7 +10,7 @@
 ifneq ($(filter $(REVISION),base_eco1 final_eco1),)
 
 ECO_NAME        := eco1
-ECO_MAP         := eco/xpic_eco1_map.tcl
+ECO_MAP         := $(if $(filter final_eco1,$(REVISION)),eco/xpic_final_eco1_map.tcl,eco/xpic_eco1_map.tcl)
 ECO_DIFFERENCE  := eco/xpic_eco1_difference.sv
 ECO_SDC         := eco/xpic_eco1_difference.sdc
 ECO_TOP         := xpic_eco1_difference
