@@ -87,7 +87,7 @@ Function checks, base_eco1   --         668        573        644
 Function checks, final_eco1  --         525        626        718
 Flow and checks, base        203        258        317        270
 Flow and checks, final       191        279        340        297
-Whole run                    1,291      671        629        721 
+Whole run                    1,291      671        629        721
 ============================ ========== ========== ========== ==========
 
 The core counts are those of base, final, base_eco1 and final_eco1. The

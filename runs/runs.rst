@@ -18,30 +18,33 @@ and the rows freeze_1 to signoff_5 give the 11 gcell edges of that report,
 which hold 12 tracks (run congestion_1; 9 tracks after repair). The runs are
 listed in the following table.
 
-============= ========== ============ ========== ======== ========= ======== ====== ============
-Run           Taps       Stage        WNS        TNS      Hold      Overflow DRC    Cell area
-                         reached                                                    (um2)
-============= ========== ============ ========== ======== ========= ======== ====== ============
-taps          7 to 11    synthesis    --         --       --        --       --     see record
-place_1       9          placement    +0.584     0        +0.353    not run  --     494,352
-place_2       7          placement    +0.544     0        +0.482    not run  --     471,485
-route_1       7          GDS          +0.686     0        +0.067    5        0      485,257
-signoff_1     7          sign-off     +0.686     0        +0.067    5        14     485,257
-freeze_1      7          GDS          +0.412     0        +0.084    11       --     486,523
-signoff_2     7          sign-off     +0.691     0        +0.085    11       0      486,523
-signoff_3     7          sign-off     +0.691     0        +0.085    11       0      486,523
-signoff_4     7          sign-off     +0.691     0        +0.085    11       0      486,523
-congestion_1  7          GDS          --         --       --        12       0      486,523
-final_1       7 (final)  GDS          +0.254     0        +0.074    49       0      526,024
-final_signoff 7 (final)  sign-off     +0.681     0        +0.071    49       0      526,024
-final_sign_2  7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
-signoff_5     7          sign-off     +0.691     0        +0.085    11       0      486,523
-signoff_6     7          sign-off     +0.691     0        +0.085    12       0      486,523
-final_sign_3  7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
-release_1     7          sign-off     +0.691     0        +0.085    12       0      486,523
-release_1     7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
-level_model_1 7          model        --         --       --        --       --     --
-============= ========== ============ ========== ======== ========= ======== ====== ============
+================== ========== ============ ========== ======== ========= ======== ====== ============
+Run                Taps       Stage        WNS        TNS      Hold      Overflow DRC    Cell area
+                              reached                                                    (um2)
+================== ========== ============ ========== ======== ========= ======== ====== ============
+taps               7 to 11    synthesis    --         --       --        --       --     see record
+place_1            9          placement    +0.584     0        +0.353    not run  --     494,352
+place_2            7          placement    +0.544     0        +0.482    not run  --     471,485
+route_1            7          GDS          +0.686     0        +0.067    5        0      485,257
+signoff_1          7          sign-off     +0.686     0        +0.067    5        14     485,257
+freeze_1           7          GDS          +0.412     0        +0.084    11       --     486,523
+signoff_2          7          sign-off     +0.691     0        +0.085    11       0      486,523
+signoff_3          7          sign-off     +0.691     0        +0.085    11       0      486,523
+signoff_4          7          sign-off     +0.691     0        +0.085    11       0      486,523
+congestion_1       7          GDS          --         --       --        12       0      486,523
+final_1            7 (final)  GDS          +0.254     0        +0.074    49       0      526,024
+final_signoff      7 (final)  sign-off     +0.681     0        +0.071    49       0      526,024
+final_sign_2       7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
+signoff_5          7          sign-off     +0.691     0        +0.085    11       0      486,523
+signoff_6          7          sign-off     +0.691     0        +0.085    12       0      486,523
+final_sign_3       7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
+release_1          7          sign-off     +0.691     0        +0.085    12       0      486,523
+release_1          7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
+level_model_1      7          model        --         --       --        --       --     --
+ci_2               7          placement    --         --       --        --       --     --
+final_congestion_1 7 (final)  GDS          --         --       --        49       0      --
+gds_pins_1         7          DRC, LVS     --         --       --        --       0      --
+================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
 deskew change before it answered sign-off's rtl check (run signoff_1). From
