@@ -452,7 +452,8 @@ ifeq ($(START_REVISION),)
 CHECK_DEF   := $(BUILD)/place/$(DESIGN).def
 else
 CHECK_DEF   := $(BUILD)/final/$(DESIGN).def
-export CHECK_DEF
+CHECK_ROUTED := 1
+export CHECK_DEF CHECK_ROUTED
 endif
 
 check-floorplan: $(CHECK_DEF)
@@ -533,6 +534,10 @@ $(IMAGES)congestion.png: $(BUILD)/place/$(DESIGN).def $(BUILD)/final/$(DESIGN).d
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_ARGS passes options to the command, such as --record for a
+# configuration's first run.
+SIGNOFF_ARGS ?=
+
 # Every revision in order, the base first. Each runs even when one before it
 # fails, and the target fails if any does.
 signoff:
@@ -576,7 +581,7 @@ signoff-revision: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/timing/summary.rpt
 endif
 
 signoff-revision:
-	signoff run $(CONFIG) -j $(THREADS); echo $$? > $(BUILD)/signoff.rc
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.rc
 	$(MAKE) -k $(OWN_CHECKS); echo $$? > $(BUILD)/own_checks.rc
 	@test "$$(cat $(BUILD)/signoff.rc)" = 0 || { echo "sign-off command failed"; exit 1; }
 	@test "$$(cat $(BUILD)/own_checks.rc)" = 0 || { echo "an own check failed"; exit 1; }

@@ -225,7 +225,10 @@ lassign [split $clock_layers -] clock_bottom clock_top
 if {[[[ord::get_db_tech] findLayer $clock_top] getRoutingLevel] > $top_level} {
     lappend layer_failures "clock layers reach $clock_top"
 }
+# An ECO's layout is read after routing, where every net has its wires.
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
 foreach net [$block getNets] {
+    if {$routed} break
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} {
         lappend layer_failures "[$net getName] is routed before the router"
@@ -251,6 +254,13 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100 * $cells / $free}]
+
+# An ECO adds cells to a routed layout in the same outline, so it is held
+# to the final revision's placement limit, which the plan gives for the
+# outline's fullest build.
+if {$routed} {
+    set max_utilization 48.0
+}
 verdict utilization [expr {$utilization <= $max_utilization}] "[format %.1f $utilization] % of the core less macros (at most $max_utilization)"
 
 # ----------------------------------------------------------------------------

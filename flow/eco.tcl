@@ -13,7 +13,8 @@ set eco_start_db $::env(XPIC_ECO_START)
 # the size that the tree builder gave the register file's gates.
 set eco_clock_gate  sky130_fd_sc_hd__sdlclkp_4
 set eco_hold_buffer sky130_fd_sc_hd__dlygate4sd3_1
-set eco_setup_margin 0.5
+set eco_clock_buffer sky130_fd_sc_hd__clkbuf_16
+set eco_setup_margin 0.7
 set eco_dir      $build_dir/eco
 set eco_prefix   $::env(XPIC_ECO_NAME)
 source $::env(XPIC_ECO_MAP)
@@ -336,6 +337,15 @@ foreach y [dict keys $fills] {
 }
 set fill_masters [lmap name $filler_masters {$db findMaster $name}]
 
+# Cells that need a free site beside them (npc.2 next to conb_1 and and2_0),
+# by the edges of the released ones in each row
+set padded_edges [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $npc_padded_masters} continue
+    set box [$inst getBBox]
+    dict lappend padded_edges [$box yMin] [$box xMin] [$box xMax]
+}
+
 set removed_fill {}
 set added_fill   {}
 set fill_count   0
@@ -386,7 +396,7 @@ proc fill_edges {y} {
 
 # Cost of a place: distance to the target, and 10 um for each fill cell cut
 # in part, which costs new fill cells.
-proc best_place {width tx ty} {
+proc best_place {width tx ty {padded 0}} {
     set best {}
     set best_cost 1e30
     set cut_penalty [expr {10.0 * $::dbu}]
@@ -400,7 +410,11 @@ proc best_place {width tx ty} {
             if {$to - $from < $width} continue
             set x [expr {round(($tx - $width / 2.0 - $from) / $::site_width) * $::site_width + $from}]
             set x [expr {max($from, min($x, $to - $width))}]
-            foreach candidate [list $x $from [expr {$to - $width}]] {
+            set edges_here [expr {[dict exists $::padded_edges $y] ? [dict get $::padded_edges $y] : {}}]
+            foreach candidate [list $x $from [expr {$to - $width}] [expr {$from + $::site_width}] [expr {$to - $width - $::site_width}]] {
+                if {$candidate < $from || $candidate + $width > $to} continue
+                if {$padded && ($candidate == $from || $candidate + $width == $to)} continue
+                if {[lsearch -exact $edges_here $candidate] >= 0 || [lsearch -exact $edges_here [expr {$candidate + $width}]] >= 0} continue
                 set cost [expr {$dy + abs($candidate + $width / 2.0 - $tx)}]
                 if {[lsearch -exact $edges $candidate] < 0} { set cost [expr {$cost + $cut_penalty}] }
                 if {[lsearch -exact $edges [expr {$candidate + $width}]] < 0} { set cost [expr {$cost + $cut_penalty}] }
@@ -489,8 +503,12 @@ proc neighbour_centre {inst placed} {
 }
 
 proc place_at {inst tx ty} {
-    set width [[$inst getMaster] getWidth]
-    lassign [best_place $width $tx $ty] x y
+    set width  [[$inst getMaster] getWidth]
+    set padded [expr {[[$inst getMaster] getName] in $::npc_padded_masters}]
+    lassign [best_place $width $tx $ty $padded] x y
+    if {$padded} {
+        dict lappend ::padded_edges $y $x [expr {$x + $width}]
+    }
     take_fill $x $y $width
     $inst setOrient [dict get $::row_orient $y]
     $inst setLocation $x $y
@@ -578,12 +596,12 @@ puts "eco: $tapped inputs moved to nearer buffered copies"
 # ----------------------------------------------------------------------------
 
 # A register on an existing gated clock joins the nearest leaf of that
-# gate's tree, with the new registers spread evenly over the leaves, so that the gate's output
+# gate's tree, at most four new registers a leaf, so that the gate's output
 # and each leaf keep close to their released load. The gate that the map
 # names for the port must be the one behind the net.
-proc clock_leaves {gate} {
+proc clock_leaves {root} {
     set leaves {}
-    set nets [list [pin_net $gate GCLK]]
+    set nets [list $root]
     while {[llength $nets]} {
         set net  [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -606,13 +624,21 @@ proc clock_leaves {gate} {
     return $leaves
 }
 
+# A port without a gate takes the core clock's tree, one new clock gate a
+# leaf, so that no leaf of the released tree gains more than one load.
 dict for {port gate_name} $eco_clock_cells {
-    if {$gate_name eq ""} continue
-    set gate    [cell_by_pattern $gate_name]
-    set leaves  [clock_leaves $gate]
     set port_net [dict get $port_nets $port]
-    if {[lsearch -exact $leaves $port_net] < 0 && $port_net ne [pin_net $gate GCLK]} {
-        error "clock port $port takes [$port_net getName], which is not behind [$gate getName]"
+    if {$gate_name eq ""} {
+        if {[clock_port $port_net] ne "core_clk"} {
+            error "clock port $port takes [$port_net getName], which is not on core_clk"
+        }
+        set leaves [clock_leaves [[$block findBTerm core_clk] getNet]]
+    } else {
+        set gate   [cell_by_pattern $gate_name]
+        set leaves [clock_leaves [pin_net $gate GCLK]]
+        if {[lsearch -exact $leaves $port_net] < 0 && $port_net ne [pin_net $gate GCLK]} {
+            error "clock port $port takes [$port_net getName], which is not behind [$gate getName]"
+        }
     }
     set clocked {}
     foreach inst $new_cells {
@@ -621,7 +647,54 @@ dict for {port gate_name} $eco_clock_cells {
             lappend clocked $inst
         }
     }
-    set per_leaf [expr {max(4, ([llength $clocked] + [llength $leaves] - 1) / [llength $leaves])}]
+    # More than four new registers on a gate get a branch of their own, two
+    # clock buffers deep like the released tree's leaves: one beside the gate,
+    # so that its output gains a short stub only, and leaves at their centres.
+    if {$gate_name ne "" && [llength $clocked] > 4} {
+        set root   [odb::dbInst_create $block [$db findMaster $eco_clock_buffer] "${eco_prefix}_${port}_root"]
+        set trunk  [odb::dbNet_create $block "${eco_prefix}_${port}_trunk"]
+        [$root findITerm A] connect [pin_net $gate GCLK]
+        [$root findITerm X] connect $trunk
+        set box [$gate getBBox]
+        lappend new_cells $root
+        lappend new_nets $trunk
+        place_at $root [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+
+        # Leaf buffers of up to 13 registers each, taken west to east
+        set located {}
+        foreach inst $clocked {
+            set box [$inst getBBox]
+            lappend located [list $inst [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+        set located [lmap item [lsort -integer -index 1 $located] {lindex $item 0}]
+        set groups [expr {([llength $located] + 12) / 13}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set first  [expr {$group * [llength $located] / $groups}]
+            set last   [expr {($group + 1) * [llength $located] / $groups - 1}]
+            set buffer [odb::dbInst_create $block [$db findMaster $eco_clock_buffer] "${eco_prefix}_${port}_leaf_$group"]
+            set branch [odb::dbNet_create $block "${eco_prefix}_${port}_$group"]
+            [$buffer findITerm A] connect $trunk
+            [$buffer findITerm X] connect $branch
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach inst [lrange $located $first $last] {
+                [$inst findITerm CLK] disconnect
+                [$inst findITerm CLK] connect $branch
+                set box [$inst getBBox]
+                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            }
+            set count [expr {$last - $first + 1}]
+            lappend new_cells $buffer
+            lappend new_nets $branch
+            place_at $buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        }
+        global_connect
+        lappend changed_nets [pin_net $gate GCLK]
+        puts "eco: [llength $clocked] registers on [$gate getName] take a branch of $groups leaves"
+        continue
+    }
+    set per_leaf [expr {$gate_name eq "" ? 1 : 4}]
     set added [dict create]
     foreach inst $clocked {
         set iterm [$inst findITerm CLK]
@@ -641,6 +714,33 @@ dict for {port gate_name} $eco_clock_cells {
         $iterm connect $leaf
         lappend changed_nets $leaf
     }
+}
+
+# Each new clock gate drives its registers through a clock buffer at their
+# centre, since the gate alone left a slew of 0.34 ns on them at
+# tt_025C_1v80 against the limit of 0.15 ns (run eco1_signoff_1).
+set clock_buffers {}
+foreach inst $new_cells {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set net    [pin_net $inst GCLK]
+    set buffer [insert_buffer -buffer_cell $eco_clock_buffer -net [get_nets [$net getName]] \
+        -buffer_name ${eco_prefix}_clkbuf -net_name ${eco_prefix}_gclk]
+    set buffer [$block findInst [get_full_name $buffer]]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[pin_net $buffer X] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    $buffer setPlacementStatus NONE
+    lappend new_cells $buffer
+    lappend clock_buffers $buffer
+    place_at $buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    lappend changed_nets [pin_net $buffer A] [pin_net $buffer X]
 }
 
 # ----------------------------------------------------------------------------
