@@ -51,7 +51,7 @@ for {set step 0} {$step < 200 && !$cut} {incr step} {
     }
     if {$next eq ""} {
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match *__buf_* [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {__(buf|dlygate[0-9a-z]*|clkdlybuf[0-9a-z]*)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
                 set net [[[$iterm getInst] findITerm X] getNet]
             }
         }
