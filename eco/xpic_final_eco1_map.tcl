@@ -6,3 +6,6 @@
 # input; everything else joins as in the base revision.
 set eco_filter_stage {u_phase_%s.u_step0_gate.u_cell u_joint.loop_input_%s u_phase_%s.exchange_ki}
 source eco/xpic_eco1_map.tcl
+
+# Repair leaves the registers' old D nets alone (flow/eco.tcl).
+set eco_hold_old_d_nets 1

@@ -157,6 +157,7 @@ dict for {port query} $eco_inputs {
 # The D pins taken over: the old net feeds the difference, a new net drives
 # the pin.
 set changed_nets {}
+set old_d_nets   {}
 foreach {old new name} $eco_d_pins {
     set inst  [register $name]
     set iterm [$inst findITerm D]
@@ -165,6 +166,7 @@ foreach {old new name} $eco_d_pins {
         error "$name has no D net"
     }
     dict set port_nets $old $net
+    lappend old_d_nets $net
     set driven [odb::dbNet_create $block [escaped "${eco_prefix}_[string map {. _} $name]_d"]]
     $iterm disconnect
     $iterm connect $driven
@@ -804,6 +806,14 @@ set_dont_touch [get_cells *]
 unset_dont_touch [get_cells [lmap inst $new_cells {$inst getName}]]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_nets [dict keys $touched_names]]
+
+# A register's old D net lost its register and gained the new gate beside
+# it. Where the map asks for it (the final revision), such nets stay held,
+# because a buffer that repair put on one stood far from its weak released
+# driver (2.48 ns of slew, run eco1_signoff_2).
+if {[info exists eco_hold_old_d_nets] && $eco_hold_old_d_nets} {
+    set_dont_touch [get_nets [lmap net $old_d_nets {$net getName}]]
+}
 set nets_before [dict create]
 foreach net [$block getNets] {
     dict set nets_before [$net getName] 1

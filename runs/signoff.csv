@@ -31,3 +31,19 @@ xpic_final,setup_slack_ns,0.682892
 xpic_final,synth_cells,42466
 xpic_final,timed_endpoints,31230
 xpic_final,wire_length_um,2.34979e+06
+xpic_eco1,bench_steady_from_ns,17799.7
+xpic_eco1,bench_steady_to_ns,222267
+xpic_eco1,bench_symbol_rate_mbaud,26.042
+xpic_eco1,cell_area_um2,494906
+xpic_eco1,core_area_um2,2.62232e+06
+xpic_eco1,die_area_um2,2.71612e+06
+xpic_eco1,excepted_endpoints,5430
+xpic_eco1,exceptions,12
+xpic_eco1,hold_slack_ns,0.085163
+xpic_eco1,max_delays_ns,87.8
+xpic_eco1,period_ns,12.8
+xpic_eco1,power_mw,87.4677
+xpic_eco1,setup_slack_ns,0.381085
+xpic_eco1,synth_cells,39929
+xpic_eco1,timed_endpoints,28485
+xpic_eco1,wire_length_um,2.32002e+06
