@@ -7,5 +7,6 @@
 set eco_filter_stage {u_phase_%s.u_step0_gate.u_cell u_joint.loop_input_%s u_phase_%s.exchange_ki}
 source eco/xpic_eco1_map.tcl
 
-# Repair leaves the registers' old D nets alone (flow/eco.tcl).
-set eco_hold_old_d_nets 1
+# Three passes of repair: one left a repair buffer far from its released
+# driver on this layout (2.48 ns of slew, run eco1_signoff_2).
+set eco_repair_passes 3

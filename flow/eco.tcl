@@ -796,98 +796,101 @@ foreach inst $new_cells {
 # nets. What repair then adds, resizes or removes is placed in fill, or its
 # sites filled again, like the rest.
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
-
-set touched_names [dict create]
-foreach net [concat $changed_nets $new_nets [dict values $port_nets]] {
-    dict set touched_names [$net getName] 1
-}
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells [lmap inst $new_cells {$inst getName}]]
-set_dont_touch [get_nets *]
-unset_dont_touch [get_nets [dict keys $touched_names]]
-
-# A register's old D net lost its register and gained the new gate beside
-# it. Where the map asks for it (the final revision), such nets stay held,
-# because a buffer that repair put on one stood far from its weak released
-# driver (2.48 ns of slew, run eco1_signoff_2).
-if {[info exists eco_hold_old_d_nets] && $eco_hold_old_d_nets} {
-    set_dont_touch [get_nets [lmap net $old_d_nets {$net getName}]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-    dict set nets_before [$net getName] 1
-}
-
-# Released cells and fill are locked, since repair legalizes what it
-# changes and would otherwise shift them.
-set status [dict create]
-foreach inst [$block getInsts] {
-    if {[dict exists $released $inst] || [[$inst getMaster] isFiller]} {
-        dict set status $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-}
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again -skip_cell_moves
-dict for {inst placement} $status {
-    $inst setPlacementStatus $placement
-}
-unset_dont_touch [get_cells *]
-unset_dont_touch [get_nets *]
-
-# New cells after repair, and the nets that they and the ECO touch
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {![dict exists $released $inst] && ![[$inst getMaster] isFiller]} {
-        lappend new_cells $inst
-    }
-}
-set changed_nets {}
-foreach name [dict keys $touched_names] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        lappend changed_nets $net
-    }
-}
-set new_nets {}
-foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[dict exists $nets_before [$net getName]] && ![dict exists $touched_names [$net getName]]} {
-            error "repair put [$inst getName] on [$net getName], which the ECO did not touch"
-        }
-        lappend changed_nets $net
-    }
-}
-set port_nets [dict create]
-
-# Sites of removed or resized cells go back to fill, and those cells and the
-# cells that repair added are placed again.
-set to_place {}
-dict for {name place} $placed {
-    lassign $place x y width
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getWidth] == $width && [$inst getLocation] eq [list $x $y]} continue
-    set pieces [fill_gap $y $x [expr {$x + $width}]]
-    dict set fills $y [lsort -integer -index 0 [concat [dict get $fills $y] $pieces]]
-    dict unset placed $name
-    if {$inst ne "NULL"} {
-        lappend to_place $inst
-    }
-}
 set repair_cells 0
-foreach inst $new_cells {
-    if {![dict exists $placed [$inst getName]] && [lsearch -exact $to_place $inst] < 0} {
-        lappend to_place $inst
-        incr repair_cells
+
+# Later passes see the wires of the cells that the pass before placed in
+# fill, which can stand further from their loads than repair chose. The map
+# sets the number of passes (one unless it says otherwise).
+set repair_passes [expr {[info exists eco_repair_passes] ? $eco_repair_passes : 1}]
+for {set repair_pass 0} {$repair_pass < $repair_passes} {incr repair_pass} {
+    estimate_parasitics -placement
+
+
+    set touched_names [dict create]
+    foreach net [concat $changed_nets $new_nets [dict values $port_nets]] {
+        dict set touched_names [$net getName] 1
     }
-}
-foreach inst $to_place {
-    set box [$inst getBBox]
-    $inst setPlacementStatus NONE
-    place_at $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set_dont_touch [get_cells *]
+    unset_dont_touch [get_cells [lmap inst $new_cells {$inst getName}]]
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_nets [dict keys $touched_names]]
+
+    set nets_before [dict create]
+    foreach net [$block getNets] {
+        dict set nets_before [$net getName] 1
+    }
+
+    # Released cells and fill are locked, since repair legalizes what it
+    # changes and would otherwise shift them.
+    set status [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $released $inst] || [[$inst getMaster] isFiller]} {
+            dict set status $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    repair_design
+    if {$repair_pass == 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again -skip_cell_moves
+    }
+    dict for {inst placement} $status {
+        $inst setPlacementStatus $placement
+    }
+    unset_dont_touch [get_cells *]
+    unset_dont_touch [get_nets *]
+
+    # New cells after repair, and the nets that they and the ECO touch
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $released $inst] && ![[$inst getMaster] isFiller]} {
+            lappend new_cells $inst
+        }
+    }
+    set changed_nets {}
+    foreach name [dict keys $touched_names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend changed_nets $net
+        }
+    }
+    set new_nets {}
+    foreach inst $new_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[dict exists $nets_before [$net getName]] && ![dict exists $touched_names [$net getName]]} {
+                error "repair put [$inst getName] on [$net getName], which the ECO did not touch"
+            }
+            lappend changed_nets $net
+        }
+    }
+    set port_nets [dict create]
+
+    # Sites of removed or resized cells go back to fill, and those cells and the
+    # cells that repair added are placed again.
+    set to_place {}
+    dict for {name place} $placed {
+        lassign $place x y width
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getWidth] == $width && [$inst getLocation] eq [list $x $y]} continue
+        set pieces [fill_gap $y $x [expr {$x + $width}]]
+        dict set fills $y [lsort -integer -index 0 [concat [dict get $fills $y] $pieces]]
+        dict unset placed $name
+        if {$inst ne "NULL"} {
+            lappend to_place $inst
+        }
+    }
+    foreach inst $new_cells {
+        if {![dict exists $placed [$inst getName]] && [lsearch -exact $to_place $inst] < 0} {
+            lappend to_place $inst
+            incr repair_cells
+        }
+    }
+    foreach inst $to_place {
+        set box [$inst getBBox]
+        $inst setPlacementStatus NONE
+        place_at $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
 }
 puts "eco: repair added $repair_cells cells and placed [llength $to_place] again"
 check_placement -verbose
