@@ -180,45 +180,77 @@ before design work by one reviewer who had no part in it and was given the
 requirements, the plan and release 1.0's documents and RTL. The reading
 worked cases through a reduced single-branch model, and the bit-exact model
 then measured each case in run level_model_1. The rows are listed in the
-following table. The bench runs named in the fifth column are written for
-the ECO builds and have not yet been recorded.
+following table, each with the runs that cover it.
 
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | E1    | Gain error and one gain for two     | high   | A start gain for each branch   | Model run level_model_1: g     | level_model_1: cold      |
 |       | radios. 1024-QAM at level 0.5 with  |        | (START_GAIN_H, START_GAIN_V),  | swept over +-2 dB at levels    | 1024-QAM -0.05 to +0.15  |
-|       | g 1 dB low settles at a false point |        | g = 1 / level. The capture     | 0.5 and 0.73, cold and ladder  | dB at 0.5, below it no   |
-|       | with almost every decision wrong;   |        | range of g is measured for     | starts. Bench level_split;     | lock (77 to 94% wrong);  |
-|       | one setting for H at 0.5 and V at   |        | every modulation and given in  | gain_edges (both edges and one | ladder -1.55 dB to       |
-|       | 0.8 gives V an effective gain of    |        | integration rules I9 and I10.  | run outside).                  | beyond +2 dB. Bench: run |
-|       | 1.55.                               |        |                                |                                | pending                  |
+|       | g 1 dB low settles at a false point |        | g = 1 / level. The capture     | 0.5 and 0.73, cold and ladder  | dB at 0.5, below it a    |
+|       | with almost every decision wrong;   |        | range of g is measured for     | starts. Bench level_split;     | false lock (77 to 94%    |
+|       | one setting for H at 0.5 and V at   |        | every modulation and given in  | gain_edges (both edges and one | wrong); ladder -1.55 dB  |
+|       | 0.8 gives V an effective gain of    |        | integration rules I9 and I10.  | run outside).                  | to beyond +2 dB. Bench   |
+|       | 1.55.                               |        |                                |                                | level_split and          |
+|       |                                     |        |                                |                                | gain_edges pass in sign- |
+|       |                                     |        |                                |                                | off (runs eco1_signoff_2 |
+|       |                                     |        |                                |                                | and _4, gain_edges at    |
+|       |                                     |        |                                |                                | seed 8); gain_edges      |
+|       |                                     |        |                                |                                | misses a cold edge at    |
+|       |                                     |        |                                |                                | level 0.5 on seeds 5 and |
+|       |                                     |        |                                |                                | 7 (run gain_edges_seeds, |
+|       |                                     |        |                                |                                | W6).                     |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | E2    | At level 0.5 with g = 2 each LMS    | high   | Integral step rounded to       | Model run level_model_1: 1024- | level_model_1: 17 to 25  |
 |       | update is a quarter of its relative |        | nearest, ties up, at the       | and 256-QAM at 0.5, exact g, 8 | wrong per seed without a |
 |       | size, and the NCO's rounding bias   |        | commit (specification 11.2).   | seeds of 200,000 symbols, both | remedy, 70 to 96 with    |
 |       | (W2) turns the constellation faster |        | The LMS_STEP rule was measured | remedies. Bench drift_hold.    | the LMS_STEP rule, 0     |
-|       | than the reference tap follows.     |        | worse and is not taken.        |                                | with the rounding.       |
-|       |                                     |        |                                |                                | Bench: run pending       |
+|       | than the reference tap follows.     |        | worse and is not taken.        |                                | with the rounding. Bench |
+|       |                                     |        |                                |                                | drift_hold passes on     |
+|       |                                     |        |                                |                                | both ECO builds (runs    |
+|       |                                     |        |                                |                                | eco1_signoff_2 and _4)   |
+|       |                                     |        |                                |                                | and fails on the RTL     |
+|       |                                     |        |                                |                                | without the rounding.    |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | E3    | The level range reached 1.0, where  | med.   | Level range 0.5 to 0.73        | Model run level_model_1:       | level_model_1: clean 0.5 |
-|       | the 1024-QAM corners clip beyond    |        | (integration rule I8), with    | levels 0.5 to 1.0, cold and    | to 0.73 ladder to 40 deg |
-|       | about 4 degrees of carrier phase    |        | acquisition from QPSK frames   | ladder starts at 0 to 45       | and turning; cold starts |
-|       | and are decided one level inward.   |        | (rule I10).                    | degrees, a turning carrier.    | at 20 and 45 deg fail    |
-|       |                                     |        |                                | Bench level_range;             | (W5). Bench: run pending |
-|       |                                     |        |                                | level_phase.                   |                          |
+|       | the 1024-QAM corners clip beyond    |        | (integration rule I8), with    | levels 0.5 to 1.0, cold and    | to 0.73 with the ladder  |
+|       | about 4 degrees of carrier phase    |        | acquisition from QPSK frames   | ladder starts at 0 to 45       | to 40 deg and a turning  |
+|       | and are decided one level inward.   |        | (rule I10).                    | degrees, a turning carrier.    | carrier; cold starts at  |
+|       |                                     |        |                                | Bench level_range;             | 20 and 45 deg fail (W5). |
+|       |                                     |        |                                | level_phase.                   | Bench level_range,       |
+|       |                                     |        |                                |                                | level_phase and          |
+|       |                                     |        |                                |                                | level_turn pass (runs    |
+|       |                                     |        |                                |                                | eco1_signoff_2 and _4);  |
+|       |                                     |        |                                |                                | at 45 deg a branch may   |
+|       |                                     |        |                                |                                | settle a quarter turn    |
+|       |                                     |        |                                |                                | off (W5).                |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
-| E4    | New registers on the wrong clock. A | med.   | Each field on its own write-   | Equivalence of the ECO netlist | run pending              |
-|       | START_GAIN flop on REF_TAP's gated  |        | gated clock, the copies on the | with the patched RTL; bench    |                          |
-|       | clock loses a write of 2.0 and      |        | deskew's flush clock; fields   | gain_writes; scan shift        |                          |
-|       | loads 3 LSB when REF_TAP = 3 is     |        | in write-data bits 12:0; new   | through every chain of the ECO |                          |
-|       | written.                            |        | core flops on the core chains  | builds; sign-off timing in     |                          |
-|       |                                     |        | only.                          | shift mode.                    |                          |
+| E4    | New registers on the wrong clock. A | med.   | Each field on its own write-   | Equivalence of the ECO netlist | Registers and clocks     |
+|       | START_GAIN flop on REF_TAP's gated  |        | gated clock, the copies on the | with the patched RTL; bench    | checked against the      |
+|       | clock loses a write of 2.0 and      |        | deskew's flush clock; fields   | gain_writes; scan shift        | patched synthesis before |
+|       | loads 3 LSB when REF_TAP = 3 is     |        | in write-data bits 12:0; new   | through every chain of the ECO | the ECO                  |
+|       | written.                            |        | core flops on the core chains  | builds; sign-off timing in     | (flow/eco_registers.py,  |
+|       |                                     |        | only.                          | shift mode.                    | planted wrong clock      |
+|       |                                     |        |                                |                                | found). Equivalence      |
+|       |                                     |        |                                |                                | passes on the base ECO   |
+|       |                                     |        |                                |                                | build; on the final one  |
+|       |                                     |        |                                |                                | 19 registers of an       |
+|       |                                     |        |                                |                                | untouched multiplier     |
+|       |                                     |        |                                |                                | stay undecided (pending, |
+|       |                                     |        |                                |                                | tool row). Bench         |
+|       |                                     |        |                                |                                | gain_writes, scan shift  |
+|       |                                     |        |                                |                                | through every chain and  |
+|       |                                     |        |                                |                                | shift-mode timing pass   |
+|       |                                     |        |                                |                                | (runs eco1_signoff_2 and |
+|       |                                     |        |                                |                                | _4).                     |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
-| E5    | The claim of equality with release  | low    | Claim limited to LLR words and | Release 1.0 bench runs on each | model against the ECO    |
-|       | 1.0 fails at 0x0F and at any NCO    |        | llr_last against the change's  | ECO build against the change's | RTL (level_model_1       |
-|       | change, and one patch cannot apply  |        | model, and to every register   | model with the map checks      | record): base runs pass; |
-|       | to both revisions without fuzz.     |        | except ID, 0x20 and 0x21       | replaced; bench registers;     | final runs wait for the  |
-|       |                                     |        | (interface 2.4). One patch per | make applies each patch        | ID check. Bench          |
-|       |                                     |        | revision.                      | without fuzz.                  | registers: run pending   |
+| E5    | The claim of equality with release  | low    | Claim limited to LLR words and | Release 1.0 bench runs on each | Every release 1.0 run    |
+|       | 1.0 fails at 0x0F and at any NCO    |        | llr_last against the change's  | ECO build against the change's | passes on both ECO       |
+|       | change, and one patch cannot apply  |        | model, and to every register   | model with the map checks      | builds against the       |
+|       | to both revisions without fuzz.     |        | except ID, 0x20 and 0x21       | replaced; bench registers;     | change's model, with the |
+|       |                                     |        | (interface 2.4). One patch per | make applies each patch        | map checks of ID, 0x20   |
+|       |                                     |        | revision.                      | without fuzz.                  | and 0x21 replaced (runs  |
+|       |                                     |        |                                |                                | eco1_signoff_2 and _4);  |
+|       |                                     |        |                                |                                | make applies each patch  |
+|       |                                     |        |                                |                                | with no fuzz.            |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 
 

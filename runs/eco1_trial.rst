@@ -29,7 +29,8 @@ Trial Base / final                          Setup     Hold      Cause and the ch
                                                                 clears at a restart (AND into bit 21), and
                                                                 a register's D pin weighs eight in placement.
 2     as 1, new gates by their registers     +0.30    -0.878    The new clock gates' sdlclkp_1 drove 13
-      (base)                                            (slow)   registers directly, 0.53 ns late. Gates
+      (base)                                                    registers directly, 0.53 ns late (hold at
+                                                                ss_100C_1v60). Gates
                                                                 are taken at sdlclkp_4 and new data pins get
                                                                 delay cells to the flow's 0.10 ns margin.
 3     as 2, delay cells (base)              +0.298    -0.069    The flush copies on the flush gate's own

@@ -2,9 +2,9 @@
 .. gain_edges_seeds.rst  Bench run gain_edges over eight seeds
 .. ============================================================================
 
-==========================================================
+============================================================
 Run gain_edges_seeds: the capture-range edges, seeds 1 to 8
-==========================================================
+============================================================
 
 The bench run ``gain_edges`` of the base ECO build (sources of commit
 1e037cc: the release RTL with ``eco/base_eco1.patch``) was run in the RTL

@@ -44,6 +44,18 @@ level_model_1      7          model        --         --       --        --     
 ci_2               7          placement    --         --       --        --       --     --
 final_congestion_1 7 (final)  GDS          --         --       --        49       0      --
 gds_pins_1         7          DRC, LVS     --         --       --        --       0      --
+eco1_trial         7          ECO route    +0.133     0        +0.058    --       0      see record
+eco1_equiv_1       7          equiv        --         --       --        --       --     --
+eco1_equiv_2       7          equiv        --         --       --        --       --     --
+gain_edges_seeds   7          bench        --         --       --        --       --     --
+handoff_3          7, all     hand-off     --         --       --        --       --     --
+eco1_signoff_1     7          sign-off     +0.691     0        +0.085    12       0      486,523
+eco1_signoff_1     7 (final)  sign-off     +0.683     0        +0.077    49       0      526,261
+eco1_signoff_1     7          ECO sign-off fail       --       --        82       1      --
+eco1_signoff_2     7          ECO sign-off +0.381     0        +0.085    82       0      494,906
+eco1_signoff_2     7 (final)  ECO sign-off fail       --       --        --       --     --
+eco1_signoff_3     7 (final)  ECO sign-off fail       --       --        --       --     --
+eco1_signoff_4     7 (final)  ECO sign-off +0.425     0        +0.074    173      0      534,112
 ================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The

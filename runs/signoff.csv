@@ -47,3 +47,19 @@ xpic_eco1,setup_slack_ns,0.381085
 xpic_eco1,synth_cells,39929
 xpic_eco1,timed_endpoints,28485
 xpic_eco1,wire_length_um,2.32002e+06
+xpic_final_eco1,bench_steady_from_ns,17799.7
+xpic_final_eco1,bench_steady_to_ns,222267
+xpic_final_eco1,bench_symbol_rate_mbaud,26.042
+xpic_final_eco1,cell_area_um2,534112
+xpic_final_eco1,core_area_um2,2.62232e+06
+xpic_final_eco1,die_area_um2,2.71612e+06
+xpic_final_eco1,excepted_endpoints,5968
+xpic_final_eco1,exceptions,12
+xpic_final_eco1,hold_slack_ns,0.073561
+xpic_final_eco1,max_delays_ns,87.8
+xpic_final_eco1,period_ns,12.8
+xpic_final_eco1,power_mw,87.4728
+xpic_final_eco1,setup_slack_ns,0.425086
+xpic_final_eco1,synth_cells,43058
+xpic_final_eco1,timed_endpoints,31554
+xpic_final_eco1,wire_length_um,2.44799e+06
