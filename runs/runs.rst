@@ -56,6 +56,8 @@ eco1_signoff_2     7          ECO sign-off +0.381     0        +0.085    82     
 eco1_signoff_2     7 (final)  ECO sign-off fail       --       --        --       --     --
 eco1_signoff_3     7 (final)  ECO sign-off fail       --       --        --       --     --
 eco1_signoff_4     7 (final)  ECO sign-off +0.425     0        +0.074    173      0      534,112
+eco1_release_1     7          ECO release  +0.381     0        +0.085    82       0      494,906
+ci_3               7, all     placement    --         --       --        --       --     --
 ================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
