@@ -85,7 +85,7 @@ touch (run eco1_equiv_1, 74 s; run eco1_equiv_2 with patience 10, 287 s)::
 
 The patched RTL's synthesis builds that multiplier differently from the
 released netlist, and the prover's SAT search does not close the pair. An
-own eqcheck run of the ECO netlist against the patched RTL, with the released
+own run of the equivalence checker on the ECO netlist against the patched RTL, with the released
 synthesis's stages as hints, ended without a verdict after its budget of
 900 s (240 points undecided, exit 2). The item stands in ``signoff/pending``
 as a tool row; the sign-off rtl check compares the netlist with the patched
