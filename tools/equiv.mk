@@ -81,3 +81,68 @@ equiv-fault: equiv
 	    echo "FAIL the fault of $(EQUIV_FAULT) was not rejected (exit $$status)"; exit 1; \
 	fi
 	@echo "fault of $(EQUIV_FAULT) rejected"
+
+# ----------------------------------------------------------------------------
+# ECO reference built like the released synthesis (trial)
+# ----------------------------------------------------------------------------
+
+# The synthesis of a patched RTL builds its operators anew, and the sign-off
+# equivalence check may then leave a multiplier that the ECO did not touch
+# undecided. This trial synthesizes the patched RTL with gatesyn told to build
+# each operator as the start revision's run did (its choices.txt), and runs
+# only sign-off's equivalence check against that netlist. It is a trial: the
+# configuration's reference stays the plain synthesis of the patched RTL.
+ifneq ($(START_REVISION),)
+.PHONY: equiv-eco-like
+
+LIKE_DIR   := $(BUILD)/synth_like
+LIKE_START := $(if $(filter base,$(START_REVISION)),build/$(DESIGN),build/$(DESIGN)_$(START_REVISION))
+
+$(LIKE_DIR)/$(DESIGN).v: $(BUILD)/synth/$(DESIGN).v $(LIKE_START)/synth/$(DESIGN).v
+	@mkdir -p $(LOGS)
+	@test -s $(LIKE_START)/synth/choices.txt || { echo "no choices file in $(LIKE_START)/synth"; exit 1; }
+	$(SYNTH) $(SYNTH_SCRIPT) synth_netlist=$@ like_choices=$(LIKE_START)/synth/choices.txt \
+	    > $(LOGS)/synth_like.log 2>&1 || { tail -20 $(LOGS)/synth_like.log; exit 1; }
+	@grep 'FLOW-063' $(LOGS)/synth_like.log || { echo "the run did not report the operators built as the choices file tells"; exit 1; }
+
+equiv-eco-like: $(LIKE_DIR)/$(DESIGN).v $(BUILD)/final/$(DESIGN).def
+	signoff run $(CONFIG) --only equiv -D reference=$< -j $(THREADS) --out build/signoff/$(REVISION)_equiv_like
+endif
+
+# ----------------------------------------------------------------------------
+# ECO netlist against the patched RTL in words (trial)
+# ----------------------------------------------------------------------------
+
+# gatesyn writes the patched RTL as read, in word-level cells beside its
+# netlist's flip-flops, and eqcheck compares the ECO's routed netlist with it
+# register by register. WORDS_HINTS may name a folder of synthesis stages
+# (such as the start revision's) to guide the search.
+ifneq ($(START_REVISION),)
+.PHONY: equiv-eco-words
+
+WORDS_DIR    := $(BUILD)/equiv_words
+WORDS_BUDGET ?= 1800
+WORDS_HINTS  ?=
+
+$(BUILD)/synth_words/words.v: $(BUILD)/synth/$(DESIGN).v
+	@mkdir -p $(LOGS) $(dir $@)
+	$(SYNTH) $(SYNTH_SCRIPT) synth_netlist=$(dir $@)$(DESIGN).v words_file=$@ \
+	    > $(LOGS)/synth_words.log 2>&1 || { tail -20 $(LOGS)/synth_words.log; exit 1; }
+	@test -s $@ || { echo "no word-level text written, see $(LOGS)/synth_words.log"; exit 1; }
+
+equiv-eco-words: $(BUILD)/synth_words/words.v $(BUILD)/final/$(DESIGN).def
+	@rm -rf $(WORDS_DIR)
+	@mkdir -p $(WORDS_DIR)/inputs
+	tclsh tools/equiv_netlist.tcl $< $(WORDS_DIR)/inputs/words.v "$(EQUIV_PORTS)"
+	tclsh tools/equiv_netlist.tcl $(BUILD)/final/$(DESIGN).v $(WORDS_DIR)/inputs/netlist.v "$(EQUIV_PORTS)"
+	@sed -e 's|@TOP@|$(DESIGN)|' \
+	     -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(realpath $(EQUIV_LIBS)),'$(lib)'))|" \
+	     -e "s|@HINTS@|$(if $(WORDS_HINTS),hints: ['$(realpath $(WORDS_HINTS))'],# no hints)|" \
+	     -e 's|@THREADS@|$(THREADS)|' \
+	     -e 's|@BUDGET@|$(WORDS_BUDGET)|' \
+	     tools/equiv_words.yaml.in > $(WORDS_DIR)/words.yaml
+	@cd "$$(readlink -f $(WORDS_DIR))" && { eqcheck --config words.yaml > words.out 2>&1 || { \
+	    status=$$?; grep -E 'Verdict' words.out || tail -5 words.out; \
+	    echo "FAIL no proof of $(BUILD)/final/$(DESIGN).v against the patched RTL (exit $$status)"; exit 1; }; }
+	@grep 'Verdict' $(WORDS_DIR)/words.out
+endif

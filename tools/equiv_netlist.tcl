@@ -34,7 +34,13 @@ foreach port $ports {
         error "$in_file: no output declaration of $port"
     }
     set width [expr {[lindex $range 0] < 0 ? "" : [string range $text {*}$range]}]
-    set text [string replace $text {*}$declaration "\n wire $width$port;"]
+    # A text that declares the port's wire as well (gatesyn's word-level
+    # reference) keeps that declaration alone.
+    if {[regexp "\n\\s*wire\\s+(\\\[\[^\\\]\]*\\\]\\s*)?$port\\s*;" $text]} {
+        set text [string replace $text {*}$declaration ""]
+    } else {
+        set text [string replace $text {*}$declaration "\n wire $width$port;"]
+    }
 }
 
 # ----------------------------------------------------------------------------

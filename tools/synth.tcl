@@ -47,7 +47,15 @@ set_reset_inputs {core_rst_n reg_rst_n}
 # scan outputs one by one.
 set_tie_cells -high [list $tie_master HI] -low [list $tie_master LO] -per_port
 
-read_rtl -top $design [lsort [glob $rtl_dir/*.sv]]
+# words_file asks for the design as read, in word-level cells beside the
+# netlist's flip-flops, as a reference for eqcheck (tools/equiv.mk,
+# equiv-eco-words). gatesyn wants the language's free values fixed on reading
+# for it, so such a run is a trial and its netlist is not used.
+set undefined_words {}
+if {[info exists words_file] && $words_file ne ""} {
+    set undefined_words [list -undefined fixed]
+}
+read_rtl -top $design {*}$undefined_words [lsort [glob $rtl_dir/*.sv]]
 link_design
 
 # Instantiated clock gates stay, even one whose enable is constant.
@@ -58,7 +66,20 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 # ----------------------------------------------------------------------------
 
 read_sdc -read_dir /opt/signoff $sdc_func
-synthesize -effort high -stages $report_dir/stages
+# The choices file records how each operator was built. A later run on a
+# changed RTL that names it in like_choices builds its operators the same way
+# where they are unchanged: a reference closer to a layout made from this run
+# (tools/equiv.mk, equiv-eco-like). The netlist of a run is the same with and
+# without the report.
+set build_options {}
+if {[info exists like_choices] && $like_choices ne ""} {
+    lappend build_options -like $like_choices
+}
+if {[info exists words_file] && $words_file ne ""} {
+    lappend build_options -words $words_file
+}
+synthesize -effort high -stages $report_dir/stages {*}$build_options
+report_choices > $report_dir/choices.txt
 
 report_results                > $report_dir/results.rpt
 report_cell_usage             > $report_dir/cells.rpt
