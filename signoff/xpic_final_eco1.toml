@@ -6,8 +6,14 @@ include = "signoff/xpic_final_eco1.limits.toml"
 design  = "eco/final_eco1.json"
 patience = 3
 
+# The equivalence check's reference: the synthesis of the patched RTL. Another
+# build of it may be named on the command line (-D reference=FILE), as the
+# trial of tools/equiv.mk does.
+[vars]
+reference = "build/xpic_final_eco1/synth/xpic.v"
+
 [files]
-synth = "build/xpic_final_eco1/synth/xpic.v"
+synth = "$reference"
 def   = "build/xpic_final_eco1/final/xpic.def"
 gds   = "build/xpic_final_eco1/final/xpic.gds"
 
