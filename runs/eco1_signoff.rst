@@ -2,9 +2,9 @@
 .. eco1_signoff.rst  Sign-off of the four builds of release 1.1
 .. ============================================================================
 
-======================================================
-Runs eco1_signoff_1 to _4: sign-off of release 1.1
-======================================================
+======================================================================
+Runs eco1_signoff_1 to _5 and eco1_release_2: sign-off of release 1.1
+======================================================================
 
 1 Runs
 ======
@@ -123,8 +123,42 @@ SRAM clock arrivals, and the register-clock fault case), each beside its
 planted fault. The placement pictures with the new cells marked are
 ``doc/images/base_eco1_placed.png`` and ``final_eco1_placed.png``.
 
-4 Not run
-=========
+4 Clean rerun at command version 1.6d (run eco1_signoff_5)
+===========================================================
 
-``signoff run --release`` on the ECO configurations: see the README's
-status.
+``make signoff`` ran again in a new clone of commit b1bbc69 with an empty
+build folder, at eight threads, sign-off command 1.6d (1 h 28 min from
+06:39 to 08:07 UTC). Every layout was rebuilt from the RTL and the ECO
+patches; the final ECO layout came out byte for byte the same as the one
+that make rebuilt in the working folder, and every figure of section 3
+came out the same to the last digit that the reports print (setup, hold,
+shift setup, IR drop, power, cell area, cells added, removed, moved and
+resized, nets rerouted, coverage, mutants)::
+
+    SIGNOFF PASS xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS xpic_final: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS xpic_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN xpic_final_eco1 (not signed off): 30 passed; open: equiv; not applicable: rebuilt, levels, faults
+
+The base ECO now counts 31 checks (the record check judges its row). The
+own checks passed on all four builds but for the final ECO's utilization,
+48.4% against 48.0% (``signoff/pending``; the cause is in that row: the
+ECO's synthesized difference alone takes release 1.0's 47.72% to 48.21%).
+The final ECO's bench runs took 44 s in all (a note over the command's
+40 s; 56 s in run eco1_signoff_4 on a busier machine). The further
+equivalence attempts are in ``runs/eco1_equiv.rst``.
+
+5 Release bars on the final ECO build (run eco1_release_2)
+==========================================================
+
+``signoff run signoff/xpic_final_eco1.toml --release -j 8`` in the same
+clone, on the build of run eco1_signoff_5 (23 min 42 s). Under the release
+bars nothing may be pending, so the equivalence item fails; every other
+check passed, mutants and coverage at the release bars among them::
+
+    ERROR equiv        5 of 6 items passed, 786 s
+    PASS  mutants      2 of 2 items passed, 1204 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL xpic_final_eco1 (not signed off): 30 passed; failed: equiv; not applicable: rebuilt, levels, faults
+
+The base ECO build passed the release bars in run eco1_release_1.

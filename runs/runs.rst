@@ -58,6 +58,16 @@ eco1_signoff_3     7 (final)  ECO sign-off fail       --       --        --     
 eco1_signoff_4     7 (final)  ECO sign-off +0.425     0        +0.074    173      0      534,112
 eco1_release_1     7          ECO release  +0.381     0        +0.085    82       0      494,906
 ci_3               7, all     placement    --         --       --        --       --     --
+eco1_equiv_3       7 (final)  equiv        --         --       --        --       --     --
+eco1_equiv_4       7 (final)  equiv        --         --       --        --       --     --
+eco1_equiv_5       7 (final)  equiv        --         --       --        --       --     --
+eco1_equiv_6       7 (final)  equiv        --         --       --        --       --     --
+eco1_equiv_7       7 (final)  equiv        --         --       --        --       --     --
+eco1_signoff_5     7          sign-off     +0.691     0        +0.085    12       0      486,523
+eco1_signoff_5     7 (final)  sign-off     +0.683     0        +0.077    49       0      526,261
+eco1_signoff_5     7          ECO sign-off +0.381     0        +0.085    82       0      494,906
+eco1_signoff_5     7 (final)  ECO sign-off +0.425     0        +0.074    173      0      534,112
+eco1_release_2     7 (final)  ECO release  +0.425     0        +0.074    173      0      534,112
 ================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
