@@ -307,8 +307,23 @@ level 0.5 and -0.05 to +0.80 dB at 0.73, so g = 1 / level lies at its lower
 edge (at that g the corners sit at 0.97 of the slicer's corners). Bench run
 gain_edges must set its low edge no lower than 1 / level. The edges at 16-QAM
 and 64-QAM at level 0.5, the upper cold edge at 1024-QAM and level 0.5, and
-the ladder's edge at 1024-QAM are set by single wrong decisions in one of
-three seeds, not by a false lock.
+the ladder's edge at 1024-QAM are set by single wrong decisions in one seed,
+not by a false lock. Run level_model_2 measured the edges again on 12 seeds:
+every edge held but two at 64-QAM, whose cold range is -0.50 to +1.50 dB at
+level 0.5 (beyond +2 dB on 3 seeds) and -1.10 dB to beyond +2 dB at 0.73
+(-1.15 on 3 seeds); the specification and rule I9 give the 12-seed figures.
+The new 64-QAM edge at level 0.5 is set by single wrong decisions on one
+seed at +1.55 and +1.60 dB and on another at +1.65 dB, while every seed
+passes from +1.70 to +2.00 dB: at these edges single decisions go wrong now
+and then rather than the loop failing to capture. Bench run gain_edges still
+starts 64-QAM at level 0.5 with V at +2.00 dB, outside the corrected range
+(H at -0.50 dB in the same run), and that case decides 1 of 2,000 symbols
+wrongly on seeds 5 and 7 (run gain_edges_seeds); the run is not changed and
+the miss stays listed. Its miss at the cold 1024-QAM edges on
+seed 5 (814 of 2,000 wrong) is not explained by the seed count, since all 12
+model seeds pass at those edges; the bench's channel draw and its judgement
+(2,000 decisions) differ from the model run's (40,000 symbols), and the
+cause is not found.
 
 W7. The reduced model of the review overstated row E2 (5 of 6 seeds 99.5%
 wrong): the bit-exact model loses no lock without a remedy but decides 17 to

@@ -49,8 +49,9 @@ I9     Software writes ``START_GAIN_H`` and ``START_GAIN_V`` with
        The errors of the level and of g together must stay within the
        capture range of the start used (rule I10): at a cold start from
        -0.05 to +0.15 dB of 1 / level at 1024-QAM and level 0.5 (+0.8 dB at
-       0.73), -0.35 to +1.45 dB at 256-QAM, -0.5 dB to beyond +2 dB at
-       64-QAM, -1.05 dB to beyond +2 dB at 16-QAM and beyond +-2 dB at QPSK.
+       0.73), -0.35 to +1.45 dB at 256-QAM, -0.5 to +1.5 dB at 64-QAM,
+       -1.05 dB to beyond +2 dB at 16-QAM and beyond +-2 dB at QPSK (run
+       level_model_2, 12 seeds).
        After a ladder start g may be from -1.55 dB to beyond +2 dB off at
        every modulation. ``LMS_STEP`` needs no change with the level.
 I10    The far end brings each link up at QPSK and raises the modulation one

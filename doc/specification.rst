@@ -817,30 +817,35 @@ synchronization must. The final revision's pilots end such a lock at the
 first block (section 10.3).
 
 The capture range of g, the error of g against 1 / level that still gives a
-clean run, is given in the following table (3 seeds of 40,000 symbols at each
-0.05 dB step from -2 to +2 dB, each edge the last step that every seed passed,
-counted outward from 0 dB). The error includes that of the front end's
-level.
+clean run, is given in the following table (12 seeds of 40,000 symbols at
+each 0.05 dB step from -2 to +2 dB, each edge the last step that every seed
+passed, counted outward from 0 dB; run level_model_2, which narrowed two
+cold edges of 64-QAM that run level_model_1 had set on 3 seeds). The error
+includes that of the front end's level.
 
 ========== ===== =============== =============== ==============================
 Modulation Level Cold start (dB) Ladder (dB)     Just outside, cold start
 ========== ===== =============== =============== ==============================
 QPSK       0.5   beyond +-2      beyond +-2
 QPSK       0.73  beyond +-2      beyond +-2
-16-QAM     0.5   -1.05 to >+2    beyond +-2      1 wrong decision in 1 of 3
+16-QAM     0.5   -1.05 to >+2    beyond +-2      1 wrong decision in 1 of 12
 16-QAM     0.73  beyond +-2      beyond +-2
-64-QAM     0.5   -0.50 to >+2    beyond +-2      1 wrong decision in 1 of 3
-64-QAM     0.73  -1.15 to >+2    beyond +-2      no lock, 77% wrong, 1 of 3
-256-QAM    0.5   -0.35 to +1.45  beyond +-2      below: no lock, 75% wrong,
-                                                 1 of 3; above: late
-                                                 acquisition, 1 of 3
-256-QAM    0.73  -0.40 to >+2    beyond +-2      no lock, 78% wrong, 1 of 3
-1024-QAM   0.5   -0.05 to +0.15  -1.55 to >+2    below: no lock, 77 to 94%
-                                                 wrong, 3 of 3; above: 1 wrong
-                                                 decision in 1 of 3
-1024-QAM   0.73  -0.05 to +0.80  beyond +-2      below: no lock, 82 to 93%
-                                                 wrong, 3 of 3; above: no
-                                                 lock, 77 to 78% wrong, 2 of 3
+64-QAM     0.5   -0.50 to +1.50  beyond +-2      below and above: 1 wrong
+                                                 decision in 1 of 12
+64-QAM     0.73  -1.10 to >+2    beyond +-2      no lock, 78% wrong, 1 of 12
+256-QAM    0.5   -0.35 to +1.45  beyond +-2      below: no lock, 75 to 77%
+                                                 wrong, 3 of 12; above: late
+                                                 acquisition, 1 of 12
+256-QAM    0.73  -0.40 to >+2    beyond +-2      no lock, 76 to 87% wrong,
+                                                 3 of 12
+1024-QAM   0.5   -0.05 to +0.15  -1.55 to >+2    below: no lock or late
+                                                 acquisition, 12 of 12;
+                                                 above: 1 wrong decision in
+                                                 1 of 12
+1024-QAM   0.73  -0.05 to +0.80  beyond +-2      below: no lock, 81 to 98%
+                                                 wrong, 12 of 12; above: no
+                                                 lock or late acquisition,
+                                                 5 of 12
 ========== ===== =============== =============== ==============================
 
 Below the range the decisions at the outer levels fall one level inward, each

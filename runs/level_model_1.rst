@@ -95,6 +95,9 @@ The false lock below the range leaves three quarters or more of the
 decisions wrong. At 1024-QAM the range begins at 1 / level, where the corners
 lie at 0.97 of the slicer's corners.
 
+Run level_model_2 repeated this sweep on 12 seeds: two cold 64-QAM edges
+moved (-0.50 to +1.50 dB at level 0.5, -1.10 dB at 0.73), the others held.
+
 4 Start phase and level range (row E3)
 ======================================
 
