@@ -352,6 +352,92 @@ def level_report(results, options):
                "\n".join(details)))
 
 
+# Capture range of specification section 11.3 (12 seeds, run level_model_2):
+# (modulation, level) -> (low, high) in dB, +-2 where it reaches beyond the
+# sweep. The rate set starts many seeds at these edges.
+SPEC_COLD = {(0, 0.5): (-2.0, 2.0), (0, 0.73): (-2.0, 2.0),
+             (1, 0.5): (-1.05, 2.0), (1, 0.73): (-2.0, 2.0),
+             (2, 0.5): (-0.50, 1.50), (2, 0.73): (-1.10, 2.0),
+             (3, 0.5): (-0.35, 1.45), (3, 0.73): (-0.40, 2.0),
+             (4, 0.5): (-0.05, 0.15), (4, 0.73): (-0.05, 0.80)}
+SPEC_LADDER = {(4, 0.5): (-1.55, 2.0)}
+RATE_FINE = (-0.30, 1.00)
+
+
+def rate_cases(options):
+    """Many seeds at each stated edge and at exact g, cold and ladder, and a
+    fine cold 1024-QAM sweep; both branches take the same error of g."""
+    points = []
+    for (modulation, level), (low, high) in sorted(SPEC_COLD.items()):
+        for offset in (low, 0.0, high):
+            points.append(("cold", modulation, level, offset))
+        ladder_low, ladder_high = SPEC_LADDER.get((modulation, level), (-2.0, 2.0))
+        for offset in (ladder_low, 0.0, ladder_high):
+            points.append(("ladder", modulation, level, offset))
+    for level in (0.5, 0.73):
+        steps = int(round((RATE_FINE[1] - RATE_FINE[0]) / options.sweep_step))
+        for index in range(steps + 1):
+            offset = round(RATE_FINE[0] + index * options.sweep_step, 2)
+            if ("cold", 4, level, offset) not in points:
+                points.append(("cold", 4, level, offset))
+    cases = []
+    for start, modulation, level, offset in points:
+        for seed in range(options.rate_first_seed, options.rate_first_seed + options.rate_seeds):
+            args = {"seed": seed, "modulation": modulation, "level": level, "gain_db": "%.2f" % offset,
+                    "symbols": options.capture_symbols, "step": RESET_STEP, "nco": options.nco}
+            if start == "ladder":
+                args["ladder"] = 2
+            cases.append({"set": "rates", "variant": start, "offset": offset, "args": args})
+    return cases
+
+
+def upper_bound(failures, runs, confidence=0.95):
+    """One-sided upper confidence bound of a binomial rate (Clopper-Pearson)."""
+    if failures >= runs:
+        return 1.0
+
+    def at_most(rate):
+        total = 0.0
+        for count in range(failures + 1):
+            total += math.comb(runs, count) * rate ** count * (1.0 - rate) ** (runs - count)
+        return total
+
+    low, high = failures / runs, 1.0
+    for _ in range(60):
+        middle = (low + high) / 2.0
+        if at_most(middle) > 1.0 - confidence:
+            low = middle
+        else:
+            high = middle
+    return high
+
+
+def rate_report(results, options):
+    groups = {}
+    for r in results:
+        key = (r["variant"], r["args"]["modulation"], r["args"]["level"], r["offset"])
+        groups.setdefault(key, []).append(r)
+    rows = []
+    for key in sorted(groups, key=lambda k: (k[0] != "cold", k[1], k[2], k[3])):
+        chosen = groups[key]
+        lock = [r for r in chosen if any(word in ("lock", "turn", "late") for word in short(r))]
+        turn = [r for r in chosen if "turn" in short(r)]
+        noisy = [r for r in chosen if r not in lock and not clean(r)]
+        most = max([r["result"]["wrong_after_h"] + r["result"]["wrong_after_v"] for r in noisy] or [0])
+        rows.append([key[0], MODULATIONS[key[1]], key[2], "%+.2f" % key[3], len(chosen),
+                     sum(1 for r in chosen if clean(r)), len(lock),
+                     "%.2f%%" % (100.0 * upper_bound(len(lock), len(chosen))), len(turn), len(noisy), most])
+    return ("Lock failures at the stated capture-range edges, seeds %d to %d of %d symbols, both branches at the "
+            "same error of g, NCO rounding %s; a run fails to lock when a branch never decides 1,000 outputs in a "
+            "row as sent or does so only after half the run (of which a quarter turn off), and otherwise has "
+            "isolated wrong decisions when it decides an output wrongly after that; the bound is the one-sided "
+            "95%% upper bound of the rate of lock failures:\n"
+            % (options.rate_first_seed, options.rate_first_seed + options.rate_seeds - 1, options.capture_symbols,
+               options.nco)
+            + table(["Start", "Modulation", "Level", "dB", "Runs", "Clean", "No lock", "Bound", "Quarter",
+                     "Isolated", "Most wrong"], rows))
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -373,6 +459,8 @@ def main():
     parser.add_argument("--sweep-step", type=float, default=0.05)
     parser.add_argument("--level-seeds", type=int, default=3)
     parser.add_argument("--level-symbols", type=int, default=100000)
+    parser.add_argument("--rate-seeds", type=int, default=1000)
+    parser.add_argument("--rate-first-seed", type=int, default=1)
     options = parser.parse_args()
 
     build = os.path.join(ROOT, "build", "level_range", options.run)
@@ -381,7 +469,8 @@ def main():
     model = os.path.abspath(options.model) if options.model else eco_model(build)
 
     sets = options.sets.split(",")
-    makers = {"e2": e2_cases, "capture": capture_cases, "phase": phase_cases, "levels": level_cases}
+    makers = {"e2": e2_cases, "capture": capture_cases, "phase": phase_cases, "levels": level_cases,
+              "rates": rate_cases}
     cases = []
     for name in sets:
         if name not in makers:
@@ -410,6 +499,8 @@ def main():
         reports.append(phase_report([r for r in results if r["set"] == "phase"], options))
     if "levels" in sets:
         reports.append(level_report([r for r in results if r["set"] == "levels"], options))
+    if "rates" in sets:
+        reports.append(rate_report([r for r in results if r["set"] == "rates"], options))
     text = "\n\n".join(reports)
     with open(os.path.join(build, "tables.txt"), "w") as handle:
         handle.write(text + "\n")
