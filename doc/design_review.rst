@@ -198,6 +198,14 @@ following table, each with the runs that cover it.
 |       |                                     |        |                                |                                | level 0.5 on seeds 5 and |
 |       |                                     |        |                                |                                | 7 (run gain_edges_seeds, |
 |       |                                     |        |                                |                                | W6).                     |
+|       |                                     |        |                                |                                | level_model_3 (1,000     |
+|       |                                     |        |                                |                                | seeds a point): cold     |
+|       |                                     |        |                                |                                | 1024-QAM 0.00 to +0.75   |
+|       |                                     |        |                                |                                | dB at 0.5, 0.00 to +0.70 |
+|       |                                     |        |                                |                                | at 0.73, no lock failure |
+|       |                                     |        |                                |                                | inside; 37 of 1,000 fail |
+|       |                                     |        |                                |                                | at -0.05 dB (0.5); every |
+|       |                                     |        |                                |                                | ladder start locked.     |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | E2    | At level 0.5 with g = 2 each LMS    | high   | Integral step rounded to       | Model run level_model_1: 1024- | level_model_1: 17 to 25  |
 |       | update is a quarter of its relative |        | nearest, ties up, at the       | and 256-QAM at 0.5, exact g, 8 | wrong per seed without a |
@@ -302,28 +310,30 @@ branch of every run locked a quarter turn off, which the base revision does
 not detect. Integration rule I10 asks for a QPSK start, and the bench run
 level_phase must use one to pass at 20 and 45 degrees.
 
-W6. At a cold start the 1024-QAM capture range of g is -0.05 to +0.15 dB at
-level 0.5 and -0.05 to +0.80 dB at 0.73, so g = 1 / level lies at its lower
-edge (at that g the corners sit at 0.97 of the slicer's corners). Bench run
-gain_edges must set its low edge no lower than 1 / level. The edges at 16-QAM
-and 64-QAM at level 0.5, the upper cold edge at 1024-QAM and level 0.5, and
-the ladder's edge at 1024-QAM are set by single wrong decisions in one seed,
-not by a false lock. Run level_model_2 measured the edges again on 12 seeds:
-every edge held but two at 64-QAM, whose cold range is -0.50 to +1.50 dB at
-level 0.5 (beyond +2 dB on 3 seeds) and -1.10 dB to beyond +2 dB at 0.73
-(-1.15 on 3 seeds); the specification and rule I9 give the 12-seed figures.
-The new 64-QAM edge at level 0.5 is set by single wrong decisions on one
-seed at +1.55 and +1.60 dB and on another at +1.65 dB, while every seed
-passes from +1.70 to +2.00 dB: at these edges single decisions go wrong now
-and then rather than the loop failing to capture. Bench run gain_edges still
-starts 64-QAM at level 0.5 with V at +2.00 dB, outside the corrected range
-(H at -0.50 dB in the same run), and that case decides 1 of 2,000 symbols
-wrongly on seeds 5 and 7 (run gain_edges_seeds); the run is not changed and
-the miss stays listed. Its miss at the cold 1024-QAM edges on
-seed 5 (814 of 2,000 wrong) is not explained by the seed count, since all 12
-model seeds pass at those edges; the bench's channel draw and its judgement
-(2,000 decisions) differ from the model run's (40,000 symbols), and the
-cause is not found.
+W6. At a cold start the 1024-QAM capture range of g is narrow and begins at
+g = 1 / level (at that g the corners sit at 0.97 of the slicer's corners).
+Runs level_model_1 and _2 set each edge at the last 0.05 dB step that 3 and
+then 12 seeds ran clean, which cannot tell a rate of a few percent from zero
+and which also counts an isolated wrong decision after lock against an edge.
+Run level_model_3 started 1,000 seeds at each edge: the cold 1024-QAM range
+is 0.00 to +0.75 dB at level 0.5 and 0.00 to +0.70 dB at 0.73 with no lock
+failure in 1,000 starts at any step inside; at -0.05 dB, the former low edge,
+3.7% of starts at level 0.5 and 0.3% at 0.73 fail to lock, and the former
+upper edge at 0.5 (+0.15 dB) and the 64-QAM edge at 0.5 (+1.50 dB) had been
+set by isolated wrong decisions. These come from the testbench's noise at
+half the signal, about one decision in 1e7 at 1024-QAM and level 0.5 and
+none at 0.73, whatever g is. At the low cold edges of 256-QAM and of 64-QAM
+at 0.73, 1 to 3 starts of 1,000 fail to lock; every ladder start at its
+edges locked. The specification and rules I8 and I9 give these figures.
+
+Bench run gain_edges is not changed. Its cold 1024-QAM case at level 0.5
+starts H at -0.05 dB, where 3.7% of starts fail to lock: its miss on bench
+seed 5 (814 of 2,000 wrong, run gain_edges_seeds) is such a start, H never
+locking while V locked at once (traced in a scratch copy of the bench; a
+scratch repeat of that start, 40 starts on bench seeds 1 to 4, failed once).
+Its 64-QAM case at level 0.5 starts V at +2.00 dB, outside the range, and
+decides 1 of 2,000 symbols wrongly on bench seeds 5 and 7. Sign-off runs
+seed 8, which passes; the misses on seeds 5 and 7 stay listed.
 
 W7. The reduced model of the review overstated row E2 (5 of 6 seeds 99.5%
 wrong): the bit-exact model loses no lock without a remedy but decides 17 to

@@ -40,7 +40,10 @@ I8     The front end's gain control holds each radio's input between 0.5
        corners lie at 0.97 of the slicer's corner levels. In that range no
        constellation reaches the input's full scale at any carrier phase,
        and release 1.1 decided every symbol at every modulation (run
-       level_model_1, specification, section 11.3). Release 1.0 has no start
+       level_model_1, specification, section 11.3). Over 1,000 seeds (run
+       level_model_3) about one decision in 1e7 went wrong after lock at
+       1024-QAM and level 0.5, from the testbench's noise at half the
+       signal, and none at 0.73. Release 1.0 has no start
        gain: it acquired 64-QAM and above only near the testbench's level
        (not at 0.78 or below), and there 256-QAM and 1024-QAM clip once the
        carrier has turned by a few degrees.
@@ -48,12 +51,18 @@ I9     Software writes ``START_GAIN_H`` and ``START_GAIN_V`` with
        g = 1 / level of each radio and then ``DESKEW`` with ``RESTART`` set.
        The errors of the level and of g together must stay within the
        capture range of the start used (rule I10): at a cold start from
-       -0.05 to +0.15 dB of 1 / level at 1024-QAM and level 0.5 (+0.8 dB at
-       0.73), -0.35 to +1.45 dB at 256-QAM, -0.5 to +1.5 dB at 64-QAM,
-       -1.05 dB to beyond +2 dB at 16-QAM and beyond +-2 dB at QPSK (run
-       level_model_2, 12 seeds).
+       0.00 to +0.75 dB of 1 / level at 1024-QAM and level 0.5 (0.00 to
+       +0.70 dB at 0.73; no start of 1,000 failed to lock at any step
+       inside, run level_model_3), -0.35 to +1.45 dB at 256-QAM, -0.5 to
+       +1.5 dB at 64-QAM, -1.05 dB to beyond +2 dB at 16-QAM and beyond
+       +-2 dB at QPSK (run level_model_2, 12 seeds; at the low edges of
+       256-QAM and of 64-QAM at 0.73, 1 to 3 cold starts of 1,000 failed
+       to lock in run level_model_3). A g just below 1 / level fails a
+       cold 1024-QAM start: 3.7% of starts at -0.05 dB and level 0.5.
        After a ladder start g may be from -1.55 dB to beyond +2 dB off at
-       every modulation. ``LMS_STEP`` needs no change with the level.
+       every modulation (all 30,000 ladder starts of run level_model_3 at
+       these edges and at exact g locked). ``LMS_STEP`` needs no change
+       with the level.
 I10    The far end brings each link up at QPSK and raises the modulation one
        step at a time, each for at least two frames of 2,048 symbols, as run
        level_model_1 did. A cold start at 1024-QAM needs the carrier within 2

@@ -786,7 +786,14 @@ one branch. (c) marks wrong decisions after acquisition at a level and turn at
 which the constellation reaches the input's full scale.
 
 Every modulation decides every symbol from 0.5 to 0.73 of the testbench's
-level, at any phase that the loop tracks. At 0.73 a 1024-QAM corner turned by
+level, at any phase that the loop tracks, in runs of this length. Over 1,000
+seeds of 40,000 symbols (run level_model_3) the block decides about one
+output in 1e7 wrongly after lock at 1024-QAM and level 0.5 (166 of 1.68e9
+decisions; 0.4% to 1.2% of runs have one such decision, never two), up to
+3e-8 at 16- to 256-QAM and level 0.5, and none of 3.7e9 decisions at level
+0.73. These isolated decisions do not depend on g: they come from the
+testbench's noise, which stays at 0.08 U of the input while the signal is
+halved. At 0.73 a 1024-QAM corner turned by
 45 degrees reaches 0.73 x 0.97 x 496 x sqrt(2) = 497 of the input's 511. At
 0.78 it passes 511 beyond about 29 degrees, and 1024-QAM decides wrongly in
 the 40-degree and turning runs. At 1.0, 256-QAM and 1024-QAM decide wrongly
@@ -816,37 +823,45 @@ at either. The base revision cannot tell them apart, so the decoder's frame
 synchronization must. The final revision's pilots end such a lock at the
 first block (section 10.3).
 
-The capture range of g, the error of g against 1 / level that still gives a
-clean run, is given in the following table (12 seeds of 40,000 symbols at
-each 0.05 dB step from -2 to +2 dB, each edge the last step that every seed
-passed, counted outward from 0 dB; run level_model_2, which narrowed two
-cold edges of 64-QAM that run level_model_1 had set on 3 seeds). The error
-includes that of the front end's level.
+The capture range of g is the error of g against 1 / level within which a
+start locks. The error includes that of the front end's level. Run
+level_model_2 swept it on 12 seeds of 40,000 symbols at each 0.05 dB step
+from -2 to +2 dB, each edge the last step that every seed ran clean. Run
+level_model_3 then started 1,000 seeds at each of those edges and at exact
+g, cold and ladder, and swept the cold 1024-QAM range on 1,000 seeds at each
+step. It counts a start that never locks (or locks only after half the run)
+apart from a locked run with an isolated wrong decision, which the 12-seed
+criterion had also counted against an edge. The following table gives the
+range and the starts of 1,000 that failed to lock at its edges (at the
+1024-QAM cold ranges, at the steps just outside).
 
-========== ===== =============== =============== ==============================
-Modulation Level Cold start (dB) Ladder (dB)     Just outside, cold start
-========== ===== =============== =============== ==============================
-QPSK       0.5   beyond +-2      beyond +-2
-QPSK       0.73  beyond +-2      beyond +-2
-16-QAM     0.5   -1.05 to >+2    beyond +-2      1 wrong decision in 1 of 12
-16-QAM     0.73  beyond +-2      beyond +-2
-64-QAM     0.5   -0.50 to +1.50  beyond +-2      below and above: 1 wrong
-                                                 decision in 1 of 12
-64-QAM     0.73  -1.10 to >+2    beyond +-2      no lock, 78% wrong, 1 of 12
-256-QAM    0.5   -0.35 to +1.45  beyond +-2      below: no lock, 75 to 77%
-                                                 wrong, 3 of 12; above: late
-                                                 acquisition, 1 of 12
-256-QAM    0.73  -0.40 to >+2    beyond +-2      no lock, 76 to 87% wrong,
-                                                 3 of 12
-1024-QAM   0.5   -0.05 to +0.15  -1.55 to >+2    below: no lock or late
-                                                 acquisition, 12 of 12;
-                                                 above: 1 wrong decision in
-                                                 1 of 12
-1024-QAM   0.73  -0.05 to +0.80  beyond +-2      below: no lock, 81 to 98%
-                                                 wrong, 12 of 12; above: no
-                                                 lock or late acquisition,
-                                                 5 of 12
-========== ===== =============== =============== ==============================
+========== ===== ==================== ================ ==================================
+Modulation Level Cold start (dB)      Ladder (dB)      Starts of 1,000 that failed to lock
+========== ===== ==================== ================ ==================================
+QPSK       0.5   beyond +-2           beyond +-2       none at +-2, cold or ladder
+QPSK       0.73  beyond +-2           beyond +-2       none at +-2
+16-QAM     0.5   -1.05 to >+2         beyond +-2       none at -1.05 and +2
+16-QAM     0.73  beyond +-2           beyond +-2       none at +-2
+64-QAM     0.5   -0.50 to +1.50       beyond +-2       none at -0.50 and +1.50
+64-QAM     0.73  -1.10 to >+2         beyond +-2       cold: 3 at -1.10, none at +2
+256-QAM    0.5   -0.35 to +1.45       beyond +-2       cold: 1 at -0.35, none at +1.45
+256-QAM    0.73  -0.40 to >+2         beyond +-2       cold: 2 at -0.40, none at +2
+1024-QAM   0.5   0.00 to +0.75        -1.55 to >+2     cold: 37 at -0.05, 53 at +0.80,
+                                                       every start at -0.15 and below;
+                                                       ladder: none at -1.55 and +2
+1024-QAM   0.73  0.00 to +0.70        beyond +-2       cold: 3 at -0.05, 2 at +0.75,
+                                                       48 at +0.80, 842 at -0.10
+========== ===== ==================== ================ ==================================
+
+Inside the cold 1024-QAM ranges no start of 1,000 failed at any step, and
+every ladder start of the run locked (30,000 starts at the edges and at
+exact g, every modulation, both levels); no start locked a quarter turn off.
+The other edges are run level_model_2's, at which the table's starts failed
+(0.1% to 0.3% of cold starts at the low edges of 64-QAM at 0.73 and
+256-QAM). Run level_model_2 had given -0.05 to +0.15 dB at 1024-QAM and level
+0.5 and -0.05 to +0.80 dB at 0.73: at -0.05 dB 3.7% and 0.3% of cold starts
+fail to lock, and the upper edge at 0.5 had been set by one isolated wrong
+decision.
 
 Below the range the decisions at the outer levels fall one level inward, each
 such decision pulls the gain further down, and the LMS settles at a false

@@ -70,6 +70,7 @@ eco1_signoff_5     7 (final)  ECO sign-off +0.425     0        +0.074    173    
 eco1_release_2     7 (final)  ECO release  +0.425     0        +0.074    173      0      534,112
 ci_4               7, all     placement    --         --       --        --       --     --
 level_model_2      7          model        --         --       --        --       --     --
+level_model_3      7          model        --         --       --        --       --     --
 ================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
