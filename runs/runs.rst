@@ -71,6 +71,7 @@ eco1_release_2     7 (final)  ECO release  +0.425     0        +0.074    173    
 ci_4               7, all     placement    --         --       --        --       --     --
 level_model_2      7          model        --         --       --        --       --     --
 level_model_3      7          model        --         --       --        --       --     --
+ci_5               7, all     placement    --         --       --        --       --     --
 ================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
