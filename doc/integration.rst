@@ -39,8 +39,8 @@ I8     The front end's gain control holds each radio's input between 0.5
        and 0.73 of the testbench's level, at which the constellation's
        corners lie at 0.97 of the slicer's corner levels. In that range no
        constellation reaches the input's full scale at any carrier phase,
-       and release 1.1 decided every symbol at every modulation (run
-       level_model_1, specification, section 11.3). Over 1,000 seeds (run
+       and release 1.1 acquired every modulation (run level_model_1,
+       specification, section 11.3). Over 1,000 seeds (run
        level_model_3) about one decision in 1e7 went wrong after lock at
        1024-QAM and level 0.5, from the testbench's noise at half the
        signal, and none at 0.73. Release 1.0 has no start

@@ -785,8 +785,9 @@ QPSK       1.0   3      3      0 (q)  3       3       3       0 (q)   3
 one branch. (c) marks wrong decisions after acquisition at a level and turn at
 which the constellation reaches the input's full scale.
 
-Every modulation decides every symbol from 0.5 to 0.73 of the testbench's
-level, at any phase that the loop tracks, in runs of this length. Over 1,000
+Every modulation acquires from 0.5 to 0.73 of the testbench's level, at any
+phase that the loop tracks, and decided every symbol in the runs of this
+table (run level_model_1, 40,000 symbols each). Over 1,000
 seeds of 40,000 symbols (run level_model_3) the block decides about one
 output in 1e7 wrongly after lock at 1024-QAM and level 0.5 (166 of 1.68e9
 decisions; 0.4% to 1.2% of runs have one such decision, never two), up to
