@@ -566,6 +566,12 @@ OWN_CHECKS := check-floorplan check-floorplan-faults check-stage check-stage-fau
               check-eco-registers-faults
 endif
 
+# The final ECO's own proof of the product cone that sign-off's equivalence
+# item leaves undecided (run cone_proof_1)
+ifeq ($(REVISION),final_eco1)
+OWN_CHECKS += check-cone check-cone-faults
+endif
+
 # The final revision's pins and outline are compared with the base's routed
 # layout, which is brought up to date first. An ECO's layout and its start
 # come from flow/eco.mk, which gives signoff-revision its prerequisites.
@@ -595,6 +601,7 @@ function-checks: $(FUNCTION_CHECKS)
 # ----------------------------------------------------------------------------
 
 include tools/equiv.mk
+include tools/cone.mk
 include tests/tests.mk
 
 # The simulations read the revision's RTL, which a patched revision copies
