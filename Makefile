@@ -447,13 +447,15 @@ sram-figures: $(HANDOFF)/$(DESIGN)_nom.spef $(BUILD)/final/timing/summary.rpt
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
-# Floorplan and scan targets on the placed design, or on an ECO's routed one
+# Floorplan and scan targets on the placed design, or on an ECO's or spare
+# build's routed one, which flow/utilization_limits.tcl holds by revision
 ifeq ($(START_REVISION),)
 CHECK_DEF   := $(BUILD)/place/$(DESIGN).def
 else
 CHECK_DEF   := $(BUILD)/final/$(DESIGN).def
 CHECK_ROUTED := 1
-export CHECK_DEF CHECK_ROUTED
+CHECK_REVISION := $(REVISION)
+export CHECK_DEF CHECK_ROUTED CHECK_REVISION
 endif
 
 check-floorplan: $(CHECK_DEF)

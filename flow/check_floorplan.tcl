@@ -2,11 +2,15 @@
 # check_floorplan.tcl  Hold the placed xpic to its floorplan and scan targets
 # ============================================================================
 # Reads the placed DEF, or the DEF named by CHECK_DEF, and sources the edit
-# script named by CHECK_EDIT first, if any. Prints one line for each check and
-# ends with an error if any fails.
+# script named by CHECK_EDIT first, if any. A routed layout (CHECK_ROUTED) is
+# held to the utilization limit of its revision (CHECK_REVISION) in
+# flow/utilization_limits.tcl. Prints one line for each check and ends with
+# an error if any fails.
 
 source flow/settings.tcl
 source flow/pin_order.tcl
+source flow/utilization_limits.tcl
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : ""}]
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -241,6 +245,42 @@ verdict routing_layers [expr {[llength $layer_failures] == 0}] [expr {[llength $
 # Utilization
 # ----------------------------------------------------------------------------
 
+# Area of a spare list: a CSV file with a header row, a master column and an
+# optional count column
+proc list_area {path} {
+    if {![file readable $path]} {
+        return [list 0 0 "spare list $path not found"]
+    }
+    set channel [open $path]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    set header [lmap field [split [lindex $lines 0] ,] {string trim $field}]
+    set master_column [lsearch -exact $header master]
+    set count_column  [lsearch -exact $header count]
+    if {$master_column < 0} {
+        return [list 0 0 "spare list $path has no master column"]
+    }
+    set area  0.0
+    set cells 0
+    set row   1
+    foreach line [lrange $lines 1 end] {
+        incr row
+        set fields [lmap field [split $line ,] {string trim $field}]
+        if {[llength $fields] != [llength $header]} {
+            return [list 0 0 "line $row of $path has [llength $fields] fields for [llength $header] columns"]
+        }
+        set name  [lindex $fields $master_column]
+        set count [expr {$count_column < 0 ? 1 : [lindex $fields $count_column]}]
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL" || ![string is integer -strict $count]} {
+            return [list 0 0 "line $row of $path names no known master with a whole count: $line"]
+        }
+        set area  [expr {$area + $count * double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}]
+        incr cells $count
+    }
+    return [list $area $cells ""]
+}
+
 # Standard cells less taps, end caps and fill, over the core less the macros
 set free  [expr {double([$core xMax] - [$core xMin]) * ([$core yMax] - [$core yMin])}]
 set cells 0.0
@@ -255,13 +295,38 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $cells / $free}]
 
-# An ECO adds cells to a routed layout in the same outline, so it is held
-# to the final revision's placement limit, which the plan gives for the
-# outline's fullest build.
-if {$routed} {
-    set max_utilization 48.0
+# A build on a routed layout is held to its own entry of the routed limits.
+if {!$routed} {
+    verdict utilization [expr {$utilization <= $max_utilization}] "[format %.2f $utilization] % of the core less macros (at most $max_utilization)"
+} elseif {![info exists routed_limit($revision)]} {
+    verdict utilization 0 "[format %.3f $utilization] % of the core less macros, and no routed limit for revision '$revision'"
+} else {
+    lassign $routed_limit($revision) start start_figure added allowance
+    set problems {}
+    if {![string is double -strict $start_figure]} {
+        lappend problems "no routed utilization of $start given"
+    }
+    if {[regexp {^([0-9.]+)/([0-9.]+)$} $allowance whole numerator denominator]} {
+        set allowance [expr {double($numerator) / $denominator}]
+    }
+    if {[string is double -strict $added]} {
+        set added_area $added
+        set listed ""
+    } else {
+        lassign [list_area $added] added_area count problem
+        if {$problem ne ""} {
+            lappend problems $problem
+        }
+        set listed " in $count cells of $added"
+    }
+    if {[llength $problems]} {
+        verdict utilization 0 "[format %.3f $utilization] % of the core less macros, [join $problems {; }]"
+    } else {
+        set limit [expr {$start_figure + 100 * $added_area * $allowance * $dbu * $dbu / $free}]
+        verdict utilization [expr {$utilization <= $limit}] [format "%.3f %% of the core less macros (at most %.3f: %s %.3f + %.1f um2%s x %.2f)" \
+            $utilization $limit $start $start_figure $added_area $listed $allowance]
+    }
 }
-verdict utilization [expr {$utilization <= $max_utilization}] "[format %.1f $utilization] % of the core less macros (at most $max_utilization)"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -335,12 +400,49 @@ proc feeds_only_flops {inst} {
     return [expr {$data > 0}]
 }
 
-set scan_flops {}
+# Spare tie nets: spare_c<NNN>_lo and _hi, driven by that cluster's tie cell
+proc spare_tie_net {net} {
+    if {$net eq "NULL" || ![regexp {^(spare_c[0-9]+)_(lo|hi)$} [$net getName] whole cluster]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            return [expr {[$driver getName] eq "${cluster}_tie" && [[$driver getMaster] getName] eq $::tie_master}]
+        }
+    }
+    return 0
+}
+
+# Design and spare flops
+# A spare flop (spare_c<NNN>_<index> or spare_id_*) whose clock is on a spare
+# tie net is unused and stays off the chains. Once its clock is on a real
+# clock it is a design flop, and the chains must hold it.
+set scan_flops  {}
+set spare_flops {}
+set spare_failures {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set name [$inst getName]
+    if {![regexp {^spare_(c[0-9]+_[0-9]+|id_.+)$} $name]
+        || ![string match sky130_fd_sc_hd__sdfrtp_* [[$inst getMaster] getName]]
+        || ![spare_tie_net [[$inst findITerm CLK] getNet]]} {
         lappend scan_flops $inst
+        continue
+    }
+    lappend spare_flops $inst
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && ![spare_tie_net [$iterm getNet]]} {
+            lappend spare_failures "$name $pin is off the spare tie nets"
+        }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [net_loads [$iterm getNet]]] > 0} {
+            lappend spare_failures "$name $pin has a load"
+        }
     }
 }
+set spare_count "[llength $spare_flops] unused spare flops"
+verdict spare_flops [expr {[llength $spare_failures] == 0}] [expr {[llength $spare_failures] ? "$spare_count; [join [lrange $spare_failures 0 4] {; }]" : "$spare_count, off the chains, inputs tied, outputs open"}]
 
 set chain_failures {}
 set on_chain {}
@@ -391,10 +493,14 @@ for {set chain 0} {$chain <= $reg_chain} {incr chain} {
     }
     lappend lengths $length
 }
-if {[llength $on_chain] != [llength $scan_flops]} {
-    lappend chain_failures "[llength $on_chain] of [llength $scan_flops] scan flops on the chains"
+foreach inst $on_chain {
+    set chained($inst) 1
 }
-verdict scan_chains [expr {[llength $chain_failures] == 0}] [expr {[llength $chain_failures] ? [join [lrange $chain_failures 0 4] "; "] : "[expr {$reg_chain + 1}] chains of $lengths flops"}]
+set off_chain [lmap inst $scan_flops {expr {[info exists chained($inst)] ? [continue] : [$inst getName]}}]
+if {[llength $off_chain]} {
+    set chain_failures [linsert $chain_failures 0 "[llength $off_chain] of [llength $scan_flops] design scan flops off the chains ([join [lrange $off_chain 0 2] {, }])"]
+}
+verdict scan_chains [expr {[llength $chain_failures] == 0}] [expr {[llength $chain_failures] ? [join [lrange $chain_failures 0 4] "; "] : "[llength $scan_flops] design scan flops in [expr {$reg_chain + 1}] chains of $lengths"}]
 
 # ----------------------------------------------------------------------------
 # Verdict
