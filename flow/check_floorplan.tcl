@@ -252,7 +252,12 @@ proc list_area {path} {
         return [list 0 0 "spare list $path not found"]
     }
     set channel [open $path]
-    set lines [split [string trim [read $channel]] "\n"]
+    set lines {}
+    foreach line [split [string trim [read $channel]] "\n"] {
+        if {[string trim $line] ne "" && ![string match "#*" $line]} {
+            lappend lines $line
+        }
+    }
     close $channel
     set header [lmap field [split [lindex $lines 0] ,] {string trim $field}]
     set master_column [lsearch -exact $header master]

@@ -33,11 +33,11 @@ set routed_limit(final_eco1)  {final        47.724  5326.358                  13
 
 # Starts: release 1.1's routed base ECO build (494,905.9 um2, 44.8797%) and
 # final ECO build (534,112.3 um2, 48.4351%). The added area is that of the
-# committed spare list, a CSV file with a header row, a master column and an
-# optional count column, whose masters the check looks up in the cell
+# committed spare list, a CSV file with comment lines (#), a header row, a
+# master column and an optional count column, whose masters the check looks up in the cell
 # library. Spare cells take no repair, so the allowance is 1.
-set routed_limit(base_spare)  {base_eco1    44.880  eco/spare_list_base.csv   1}
-set routed_limit(final_spare) {final_eco1   48.436  eco/spare_list_final.csv  1}
+set routed_limit(base_spare)  {base_eco1    44.880  eco/base_spare_list.csv   1}
+set routed_limit(final_spare) {final_eco1   48.436  eco/final_spare_list.csv  1}
 
 # ----------------------------------------------------------------------------
 # Metal-only ECO 2

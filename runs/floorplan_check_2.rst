@@ -62,8 +62,8 @@ Build       Start       Start (%)  Added area                    Allowance Limit
 =========== =========== ========== ============================= ========= ==========
 base_eco1   base        44.120     5,326.4 um2                   2         45.086
 final_eco1  final       47.724     5,326.4 um2                   2         48.690
-base_spare  base_eco1   44.880     ``eco/spare_list_base.csv``   1         from list
-final_spare final_eco1  48.436     ``eco/spare_list_final.csv``  1         from list
+base_spare  base_eco1   44.880     ``eco/base_spare_list.csv``   1         from list
+final_spare final_eco1  48.436     ``eco/final_spare_list.csv``  1         from list
 base_eco2   base_spare  not yet    none                          1         start
 final_eco2  final_spare not yet    none                          1         start
 =========== =========== ========== ============================= ========= ==========
