@@ -57,6 +57,22 @@ EARLY_OUT      := build/signoff/final_eco1_early
 FINAL_PATCH    := final/base.patch
 ECO_PATCH      := eco/final_eco1.patch
 START_REVISION := final
+else ifeq ($(REVISION),base_eco2)
+BUILD          := build/$(DESIGN)_eco2
+CONFIG         := signoff/$(DESIGN)_eco2.toml
+CI_OUT         := build/signoff/eco2_ci_function
+EARLY_OUT      := build/signoff/eco2_early
+FINAL_PATCH    :=
+ECO_PATCH      := eco/base_eco1.patch eco/base_eco2.patch
+START_REVISION := base_spare
+else ifeq ($(REVISION),final_eco2)
+BUILD          := build/$(DESIGN)_final_eco2
+CONFIG         := signoff/$(DESIGN)_final_eco2.toml
+CI_OUT         := build/signoff/final_eco2_ci_function
+EARLY_OUT      := build/signoff/final_eco2_early
+FINAL_PATCH    := final/base.patch
+ECO_PATCH      := eco/final_eco1.patch eco/final_eco2.patch
+START_REVISION := final_spare
 else
 $(error REVISION is base, final, base_eco1 or final_eco1, not $(REVISION))
 endif
@@ -187,7 +203,7 @@ endef
 
 # The copy is assembled in a scratch folder and moved into place whole. Every
 # patch must apply without fuzz, and a new file must not replace a base file.
-# The ECO's patch applies last, to the revision that it changes.
+# The ECO patches apply last, in order, to the revision that they change.
 ifneq ($(REVISION),base)
 $(SOURCE)/inputs.stamp: FORCE
 	$(call stamp,$(BASE_FILES) $(NEW_FILES) $(PATCHES))
@@ -202,7 +218,7 @@ $(SOURCES) &: $(SOURCE)/inputs.stamp
 	    test ! -e $$target || { echo "$$file would replace a base file"; exit 1; }; \
 	    cp $$file $$target; \
 	done
-	$(if $(ECO_PATCH),patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(SOURCE)/next < $(ECO_PATCH))
+	for eco_patch in $(ECO_PATCH); do patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(SOURCE)/next < $$eco_patch || exit 1; done
 	rm -rf $(SOURCE)/rtl $(SOURCE)/model $(SOURCE)/tb
 	mv $(SOURCE)/next/rtl $(SOURCE)/next/model $(SOURCE)/next/tb $(SOURCE)/
 	rmdir $(SOURCE)/next
