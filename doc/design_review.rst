@@ -262,7 +262,74 @@ following table, each with the runs that cover it.
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 
 
-5 Weaknesses found by probing
+5 Metal-only ECO 2
+==================
+
+The plan's section on spare cells and the quarter-turn step (release 1.2) was
+read once before design work by one reviewer who had no part in it and was
+given the requirements, the plan and the released design's documents and run
+records. Five faults were shown, none of high severity. The bit-exact model
+then settled the step's behaviour in run quarter_turn_model_1. The rows are
+listed in the following table, each with the runs that cover it.
+
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| G1    | Final revision, PILOT.EN set, P =   | med.   | The write is ignored while     | Model run                      | quarter_turn_model_1:    |
+|       | 64, L = 32: the pilots end a        |        | PILOT.EN is set in the PILOT   | quarter_turn_model_1: pilots   | with pilots on no write  |
+|       | quarter-turn lock at the first      |        | register (specification 12.2). | on, and a write after PILOT.EN | changed a decision (120  |
+|       | block's end, but a QPSK codeword of |        | Rule I10 uses the command only | is cleared inside a pilot      | runs); a write after the |
+|       | 512 LLRs needs four block ends      |        | without pilots, from the frame | frame. Bench                   | field was cleared, in a  |
+|       | before the decoder can report the   |        | after PILOT.EN is cleared. The | quarter_turn_pilots.           | frame that still had     |
+|       | lock. The command that rule I10     |        | frame's own setting is not     |                                | pilots, took effect      |
+|       | then sends turns a corrected branch |        | used, because no register      |                                | until the pilots turned  |
+|       | off until the next block's end (up  |        | carries it to the phase loop.  |                                | the branch back, 63 to   |
+|       | to 4,064 outputs at P = 4,096), and |        |                                |                                | 1,302 outputs (W9).      |
+|       | a step 21 pairs into a block makes  |        |                                |                                | Bench run not yet        |
+|       | the estimator add a second step.    |        |                                |                                | written.                 |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| G2    | Equivalence on the final revision's | med.   | Planned as a tool row on both  | Equivalence runs of both final | open: no spare or ECO 2  |
+|       | 1.2 builds. The spare build keeps   |        | final builds from the start,   | builds against their start     | layout yet. Fresh        |
+|       | release 1.0's multiplier, so the    |        | with two stand-ins: the        | builds; the own proof of each  | synthesis of the patched |
+|       | prover leaves the 19 registers of   |        | command's equivalence against  | undecided cone, seen to fail   | RTL moves hundreds of    |
+|       | u_branch_v.product_i[0] undecided   |        | the start build's netlist for  | once on a planted fault.       | cells by kind (run       |
+|       | again, and the ECO 2 build's fresh  |        | every register outside the     |                                | eco2_rtl_1).             |
+|       | synthesis rebuilds all sixteen      |        | change, and the project's own  |                                |                          |
+|       | product cones differently. Under    |        | complete proof of each         |                                |                          |
+|       | the release bars the item fails.    |        | undecided cone.                |                                |                          |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| G3    | The own floorplan and scan check    | low    | The check counts unused spare  | Floorplan and scan check on    | open: belongs to the     |
+|       | counts every cell with an SCD pin   |        | flops apart, and holds a spare | all four new builds, with a    | spare builds' stage, not |
+|       | as a scan flop and fails when chain |        | or ECO build to its start      | planted fault (a design flop   | run with this change.    |
+|       | members differ from scan flops, so  |        | build's routed utilization     | left off its chain) that still |                          |
+|       | every build with unused spare flops |        | plus the area that the change  | fails it.                      |                          |
+|       | fails. The final builds also pass   |        | adds.                          |                                |                          |
+|       | the check's 48.0% (release 1.1      |        |                                |                                |                          |
+|       | final 48.4%, about 450 spares add   |        |                                |                                |                          |
+|       | about 0.3 point).                   |        |                                |                                |                          |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| G4    | Rerouted-net goals. ECO 1's script  | low    | The bound allows for moved     | Sign-off frozen check and      | open: the difference     |
+|       | routed 1,642 (base) and 1,511       |        | neighbours at ECO 1's measured | goals on the spare and ECO 2   | synthesizes to 4 flops   |
+|       | (final) nets and sign-off counted   |        | ratio (about 1.5 rerouted nets | builds.                        | and 33 gates on 65       |
+|       | 2,406 and 2,156 rerouted, 43% to    |        | for each routed one), unless   |                                | (base) and 66 (final)    |
+|       | 47% more, because the router moves  |        | the stage holds the other      |                                | nets, goals 195 and 198  |
+|       | neighbours aside. A goal taken from |        | nets' wiring. ECO 2's count    |                                | rerouted nets (run       |
+|       | the tie nets or ECO 2's net count   |        | comes from the change's        |                                | eco2_rtl_1); no layout   |
+|       | alone fails.                        |        | synthesized difference.        |                                | yet.                     |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| G5    | Telling the builds apart. The       | low    | Revisions 0x31 and 0x32 fixed  | Bench id_read on every build   | The release 1.1 register |
+|       | revision field is 0x11 (base) and   |        | in the interface description   | against the interface's table; | runs pass on both ECO 2  |
+|       | 0x12 (final) in release 1.1. A      |        | (2.5) before the spare list:   | the release 1.1 register runs  | RTL builds with the new  |
+|       | metal change can only clear a       |        | bit 13 of the ID read gains an | read ID against the model.     | ID (run eco2_rtl_1).     |
+|       | constant bit or add a read term:    |        | OR with the address-0 decode,  |                                | Bench id_read not yet    |
+|       | from 0x12 cuts reach 0x10, 0x02 or  |        | whose spare gates are reserved |                                | written.                 |
+|       | 0x00, and 0x02 is final 1.0's       |        | in the register file's         |                                |                          |
+|       | value. Without an added read term   |        | cluster. The spare builds keep |                                |                          |
+|       | QUARTER_TURN reads 0 like any free  |        | 0x11 and 0x12.                 |                                |                          |
+|       | address and only a live NCO jump    |        |                                |                                |                          |
+|       | would show the build.               |        |                                |                                |                          |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+
+
+6 Weaknesses found by probing
 =============================
 
 The following weaknesses were found by probe simulations of the final
@@ -308,7 +375,12 @@ modulation captured every seed only up to 40 degrees at QPSK, 15 at 16-QAM,
 (run level_model_1). At 45 degrees, even after a QPSK start, at least one
 branch of every run locked a quarter turn off, which the base revision does
 not detect. Integration rule I10 asks for a QPSK start, and the bench run
-level_phase must use one to pass at 20 and 45 degrees.
+level_phase must use one to pass at 20 and 45 degrees. Release 1.2 adds the remedy:
+software turns a branch that locked off back by whole quarter turns with
+``QUARTER_TURN``, following rule I10, without a restart. In run
+quarter_turn_model_1 every branch locked 1, 2 or 3 quarter turns off decided
+every symbol as sent from the third output after one write, at every
+modulation and at levels 0.5 and 0.73.
 
 W6. At a cold start the 1024-QAM capture range of g is narrow and begins at
 g = 1 / level (at that g the corners sit at 0.97 of the slicer's corners).
@@ -346,3 +418,27 @@ f to 2^23 - 1, and the model without the guard still passes the bench), the
 rounding in the final revision's joint mode beyond the pilot runs against the
 model, and the level range of the final revision (run level_model_1 uses the
 base model with pilots off).
+
+W9. The final revision's command is gated by the ``PILOT`` register's EN
+field, not by the frame's own setting, which no register carries to the phase
+loop. A write made after ``PILOT.EN`` is cleared, in a frame that started
+with pilots, takes effect in a pilot frame. In run quarter_turn_model_1 the
+pilots turned the branch back, and every decision followed the sent
+constellation again 63 outputs after the write at QPSK and up to 1,302 after
+it at 1024-QAM, with up to 733 outputs decided wrongly in between. Rule I10 asks software to wait for the next frame start. A step
+that is still pending when ``PILOT.EN`` is written as 1, which needs a stop of
+the pairs or a clear ``CTRL.PLL_EN``, is likewise applied in a pilot frame.
+Neither case is driven by a bench run yet.
+
+W10. The model takes a ``QUARTER_TURN`` write between two completed outputs,
+whereas the RTL takes it at the first commit after the write is performed in
+the core, about four core cycles after the synchronized request. During
+traffic, which output's update takes the step is therefore order free within
+the access (interface, section 3), and a bench run that compares LLR words
+with the model writes the command while no pair is issued, or accepts either
+outcome. The recovery count of two outputs is counted from the output whose
+update takes the step. The cycle-bound script was not extended to the step,
+so the claim that it adds no cycle rests on the RTL's structure (the
+addition sits in the commit stage, ahead of the registers that the phase
+loop already loads there).
+

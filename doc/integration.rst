@@ -71,8 +71,46 @@ I10    The far end brings each link up at QPSK and raises the modulation one
        start phases up to 40 degrees. Near 45 degrees the loop can lock a
        quarter turn off. The base revision does not detect this, so the
        decoder's frame synchronization must, and the final revision's pilots
-       end it.
+       end it. In release 1.2 software ends such a lock with
+       ``QUARTER_TURN``, without pilots, as the procedure below gives.
 ====== ========================================================================
+
+The procedure of rule I10 in release 1.2 starts from the decoder's frame
+synchronization, which tests each branch's LLRs against the known sync word
+under the four quarter turns. A branch is turned by k quarter turns when its
+decisions are the sent points multiplied by j^k. Because bit 0 of each axis
+is the sign of the level and the other bits depend only on its magnitude
+(specification, section 3.7), each turn maps the sent LLRs of the branch as
+the following table gives, with L_I and L_Q the LLR groups of the I and Q
+axes and -L_I the group with its bit-0 LLR negated.
+
+===== ===================== ===================== ===================
+Turn  Received I LLRs       Received Q LLRs       Command count q
+===== ===================== ===================== ===================
+0     L_I                   L_Q                   none
+1     -L_Q                  L_I                   1
+2     -L_I                  -L_Q                  2
+3     L_Q                   -L_I                  3
+===== ===================== ===================== ===================
+
+Software then proceeds as follows.
+
+1. In the final revision it first clears ``PILOT.EN`` and waits for the next
+   frame start, because the command is ignored while the field is set and a
+   frame that started with pilots keeps them.
+2. It writes ``QUARTER_TURN`` once, with q_H = k for branch H in bits 1:0 and
+   q_V = k for branch V in bits 3:2 (zero for a branch that is not turned).
+3. It does not restart the link (``DESKEW`` with ``RESTART``), which would
+   discard the step and could lock off again.
+4. It takes the decoder's next frame synchronization as the new measurement.
+   A write adds to any step still pending, so a second command is sent only
+   on a measurement made after the first took effect.
+
+From the third output after the write every decision follows the sent
+constellation at every modulation and at levels 0.5 and 0.73, in every one
+of 6,000 model runs (run quarter_turn_model_1). The codeword that holds the
+write's output is decoded with up to two turned outputs of each branch, and
+a codeword that the decoder had already synchronized turned is lost.
 
 2 Timing at the pins
 ====================
@@ -129,3 +167,15 @@ integral step is rounded, so the LLR words differ from release 1.0's for the
 same input even with the start gains at their reset value of 1.0. Software
 written for release 1.0 runs unchanged, and rules I8 to I10 give the wider
 level range that the start gains open.
+
+6 Release 1.2
+=============
+
+Release 1.2 of each revision adds the write-only ``QUARTER_TURN`` command at
+0x22 and reads revision 0x31 (base, 0x5850_3107) or 0x32 (final,
+0x5850_3207) in ``ID``. Every other register reads as in release 1.1, and the
+ports, pins, outline and timing budgets are unchanged. Without a write the
+LLR words are release 1.1's, so software written for release 1.1 runs
+unchanged, and rule I10 gives the procedure that uses the command. The spare
+builds that carry release 1.2's spare cells have release 1.1's function and
+``ID``.

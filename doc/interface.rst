@@ -78,7 +78,7 @@ write takes effect at the next frame-start pair (specification, section 3.2).
 Addr   Name             Type Reset        Effect    Fields
 ====== ================ ==== ============ ========= ==============================
 0x00   ID               RO   0x5850_0107            [31:16] 0x5850, [15:8]
-                                                    revision (section 2.4),
+                                                    revision (section 2.5),
                                                     [7:0] COPOL_TAPS
 0x01   CTRL             RW   0x0000_0003  frame     [0] LMS_EN, [1] PLL_EN
 0x02   MODULATION       RW   0x0000_0000  frame     [2:0] 0 QPSK, 1 16-QAM,
@@ -178,19 +178,49 @@ V at g_V x 2^10, and every other coefficient at zero. A flush without
 ``RESTART`` takes the copies and changes no coefficient. ``core_rst_n``
 returns both fields and both copies to 0x0800 and loads 1.0 into the
 reference tap, as in release 1.0. ``reg_rst_n`` alone leaves them unchanged.
-Addresses 0x22 to 0x7F remain unmapped.
+Addresses 0x22 to 0x7F remain unmapped in release 1.1. Release 1.1 reads
+revision 0x11 (base) or 0x12 (final) in ``ID`` (section 2.5).
 
-The revision field of ``ID`` tells the four builds apart. The values are
+2.5 Release 1.2 registers
+-------------------------
+
+Release 1.2 adds the quarter-turn command to both revisions at an address
+that is unmapped in releases 1.0 and 1.1 (specification, section 12). Every
+other register is as in sections 2.2 to 2.4. The command is listed in the
+following table; "update" means that a write takes effect at the branch's
+next NCO update.
+
+====== ================ ==== ============ ========= ==============================
+Addr   Name             Type Reset        Effect    Fields
+====== ================ ==== ============ ========= ==============================
+0x22   QUARTER_TURN     WO   0 (nothing   update    [1:0] q_H, [3:2] q_V: quarter
+                              pending)              turns added to the branch's
+                                                    carrier phase
+====== ================ ==== ============ ========= ==============================
+
+The address reads 0, and bits 31 to 4 of a write are ignored. Each write adds
+its counts, modulo 4, to a pending count per branch, which the branch's next
+update of an output with ``CTRL.PLL_EN`` set adds to phi[23:22] and clears.
+In the final revision a write is ignored while ``PILOT.EN`` is set in the
+``PILOT`` register. ``NCO_H`` and ``NCO_V`` show phi with the step from that
+update on. Addresses 0x23 to 0x7F remain unmapped.
+
+The revision field of ``ID`` tells the six builds apart. The values are
 listed in the following table.
 
-===================== ======== ==============
-Build                 Revision ``ID`` (T = 7)
-===================== ======== ==============
-Base, release 1.0     0x01     0x5850_0107
-Final, release 1.0    0x02     0x5850_0207
-Base, release 1.1     0x11     0x5850_1107
-Final, release 1.1    0x12     0x5850_1207
-===================== ======== ==============
+============================ ======== ==============
+Build                        Revision ``ID`` (T = 7)
+============================ ======== ==============
+Base, release 1.0            0x01     0x5850_0107
+Final, release 1.0           0x02     0x5850_0207
+Base, release 1.1            0x11     0x5850_1107
+Final, release 1.1           0x12     0x5850_1207
+Base, release 1.2 (ECO 2)    0x31     0x5850_3107
+Final, release 1.2 (ECO 2)   0x32     0x5850_3207
+============================ ======== ==============
+
+The spare builds of release 1.2 (specification, section 12.5) carry release
+1.1's function and read release 1.1's values.
 
 3 Requests that meet
 ====================
@@ -250,6 +280,21 @@ START_GAIN write, then a DESKEW write       the copies are taken and no
 without RESTART (release 1.1)               coefficient changes; a later flush
                                             with RESTART takes the fields as
                                             they are then
+QUARTER_TURN write during traffic           taken by the branch's next update,
+(release 1.2)                               within one slot; which output's
+                                            update takes it is order free
+Two QUARTER_TURN writes before the first    the counts add modulo 4; the branch
+is applied (release 1.2)                    turns by their sum
+QUARTER_TURN write, then a DESKEW write     kept without RESTART and taken by
+(release 1.2)                               the first update after the flush;
+                                            discarded with RESTART
+QUARTER_TURN write in a frame with          held until the first update of a
+CTRL.PLL_EN clear (release 1.2)             frame with PLL_EN set
+QUARTER_TURN write while PILOT.EN is set    ignored; a step already pending is
+in PILOT (final revision, release 1.2)      kept
+QUARTER_TURN write as PILOT is written      the write is ignored or not in the
+(final revision, release 1.2)               order that the two accesses take
+                                            on the port
 =========================================== ===================================
 
 After a buffer overrun the deskew goes on reading both buffers in order, one
@@ -295,6 +340,12 @@ Both together                   both domains start from reset values
 ``reg_rst_n`` during a          the write takes effect or not (order free),
 ``START_GAIN`` or ``DESKEW``    never partly; the core keeps the start gains
 write (release 1.1)
+``core_rst_n`` with a           the step is discarded; phi and f are zero
+quarter-turn step pending
+(release 1.2)
+``reg_rst_n`` during a          the write takes effect for both branches or
+``QUARTER_TURN`` write          not at all (order free); a pending step is
+(release 1.2)                   kept
 First access after a reset      accepted and completed normally
 =============================== ==============================================
 

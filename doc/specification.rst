@@ -25,6 +25,8 @@ The base revision holds about 36,000 standard cells and six SRAM macros. The
 final revision adds pilot-aided common-phase tracking (section 10) in the same
 outline and pins. Release 1.1 of both revisions, a functional ECO, adds a
 start gain for each branch and widens the input level range (section 11).
+Release 1.2 adds a quarter-turn step of each branch's carrier phase,
+commanded by software (section 12).
 
 The sizing parameter is ``COPOL_TAPS`` (T), the number of co-polar taps per
 branch. The plan's value was 9; 7 to 11 are accepted. It is 7 in this
@@ -871,7 +873,204 @@ narrow at 1024-QAM and its low edge sits at g = 1 / level, because at that g
 the corners lie at 0.97 of the slicer's corners. A ladder start learns the
 gain at QPSK, where it is not critical.
 
-12 Verification and sign-off
+12 Release 1.2: quarter-turn step
+=================================
+
+A square constellation is unchanged by a quarter turn, so the
+decision-directed phase loop can lock a quarter, a half or three quarters of
+a turn away from the sent constellation (section 11.3). Release 1.2 of both
+revisions adds a write-only command, ``QUARTER_TURN`` (interface description,
+section 2.5), by which software turns one branch's carrier phase by whole
+quarter turns. A lock that the decoder's frame synchronization finds turned
+is thereby ended without a restart, which could lock off again. Every other
+function, port and cycle bound is that of release 1.1, and without a write
+the LLR words are release 1.1's for any input.
+
+Release 1.2 is made on spare cells by metal changes only (section 12.5), so
+the step's logic is a few gates and one two-bit register per branch.
+
+12.1 Command
+------------
+
+A write to ``QUARTER_TURN`` carries the count q_H in write-data bits 1:0 and
+q_V in bits 3:2. Each branch keeps a two-bit pending count p, which the write
+raises::
+
+    p = (p + q) mod 4
+
+At the branch's next NCO update (section 3.5, an output whose frame has
+``CTRL.PLL_EN`` set) the count is added to the phase and cleared::
+
+    phi = (phi + f' + (pd >>> KP) + p * 2^22) mod 2^24
+    p   = 0
+
+with f' and the rounding of section 11.2 unchanged. In the final revision the
+same term is added to phi_H and phi_V of section 10.4, beside the pilots'
+quadrant step q_H or q_V, in both settings of ``PILOT.JOINT``. A count of
+zero leaves its branch unchanged. When the update of output u takes the
+step, outputs up to u + 1 are rotated with the old phase and every output
+from u + 2 with the new one (section 4.2). The frequency, the coefficients
+and the rest of the loop's state are not changed, and the turned lock point
+is a lock point of the loop, so the loop holds it from the first update.
+
+The write is performed in the core about four ``core_clk`` cycles after the
+request reaches it. With pairs back to back a branch updates once a slot, so
+a write during traffic is taken by the update that commits in the first
+slot boundary after it, and which output that is depends on the crossing
+(order free).
+
+12.2 Pending step
+-----------------
+
+The step waits only while no update commits. What other events do to a
+pending step is given in the following table. The model applies every rule
+of the table.
+
+===================================== ==========================================
+Event before the step is applied      Effect
+===================================== ==========================================
+Second write to ``QUARTER_TURN``      adds modulo 4: the branch turns by the
+                                      sum of both counts
+``CTRL.PLL_EN`` clear in the frame    no update, so the step is held and is
+                                      taken by the first update of a frame with
+                                      ``PLL_EN`` set
+Flush without ``RESTART``             kept; taken by the first update after the
+                                      flush
+Flush with ``RESTART``                discarded, as phi and f return to zero
+``core_rst_n``                        discarded (reset value 0)
+``reg_rst_n`` alone                   kept. A write in progress takes effect
+                                      whole, both counts together, or not at
+                                      all
+``PILOT.JOINT`` set or cleared        no effect; each count turns its own
+(final revision)                      branch's phase only, and the common
+                                      frequency, the handover bit J and the
+                                      differential term are unchanged
+``PILOT.EN`` set in ``PILOT`` when    the write is ignored for both branches;
+the write is performed (final         a step already pending is kept
+revision)
+===================================== ==========================================
+
+A second write adds, rather than replaces, because software cannot see
+whether the first step has been applied: it waits as long as no pair is
+issued or ``PLL_EN`` is clear. With addition the branch turns by the sum of
+the writes whatever their timing, while with replacement two writes would
+turn it by the second count or by both (order free). The adder also costs
+little. A register that adds zero holds its value, so the pending count needs
+no load enable and no clock gate and runs on the ungated core clock, and its
+next value is two masked bits and a two-bit adder (section 12.5).
+
+In the final revision the command has no effect while ``PILOT.EN`` is set in
+the ``PILOT`` register, because the pilots end a quarter-turn lock at the
+first block's end (section 10.3), long before the decoder can report it, and
+a step written after that would turn a corrected branch away until the next
+block's end. A step landing inside a pilot block also enters that block's
+correlation, and the estimator may add a second step at the block's end. The
+register field, not the frame's setting, gates the write, because the
+frame's setting reaches the phase loop through no register that the change
+could use. A frame that started with pilots keeps them after ``PILOT.EN`` is
+cleared, so software waits for the next frame start before it writes the
+command (integration rule I10). Run quarter_turn_model_1 wrote a step of one
+quarter turn in such a frame. The pilots turned the branch back, and every
+decision followed the sent constellation again 63 outputs after the write at
+QPSK and up to 1,302 outputs after it at 1024-QAM, where up to 733 outputs
+in between were decided wrongly.
+
+12.3 Recovery
+-------------
+
+Run quarter_turn_model_1 locked one branch 1, 2 or 3 quarter turns off, with
+the channel of section 11.3 turned by that many quarter turns and a QPSK
+start raised one modulation every two frames (rule I10), and wrote the
+matching count once, four frames after the last step of the ladder. The
+other branch stayed locked at zero. The count of outputs from the write
+through the last output that a branch decided a whole quarter turn off is
+given in the following table, as the worst of 600 runs at each modulation
+and level (100 seeds, each of H and V alone, each of 1, 2 and 3 quarter
+turns), over the 16,384 symbols after the write. The run made 7,860
+simulations in 697 s at two jobs.
+
+========== ===== ============ ============ ================================
+Modulation Level Runs locked  Worst count  Outputs decided wrongly after
+                 off, of 600  of outputs   the count, all runs
+========== ===== ============ ============ ================================
+QPSK       0.5   600          2            0
+QPSK       0.73  600          2            0
+16-QAM     0.5   600          2            0
+16-QAM     0.73  600          2            0
+64-QAM     0.5   600          2            0
+64-QAM     0.73  600          2            0
+256-QAM    0.5   600          2            0
+256-QAM    0.73  600          2            0
+1024-QAM   0.5   600          2            4 (isolated)
+1024-QAM   0.73  600          2            0
+========== ===== ============ ============ ================================
+
+Every run locked off as planned, and from the third output after the write
+every branch decided every symbol as sent, apart from the isolated decisions
+of the last column. The write lands between two
+completed outputs in the model, so the next output takes the step and it and
+the one after it are still rotated with the old phase. The wrong decisions
+after the count are single outputs that no quarter turn explains, at the
+rate of section 11.3. The final revision gave the same count in 60 runs at each
+modulation and level, and in 30 more with ``PILOT.JOINT`` set and pilots
+off.
+
+The other rules of section 12.2 were run with the same channel at QPSK and
+1024-QAM, levels 0.5 and 0.73 and 1, 2 and 3 quarter turns (10 seeds each).
+Two writes whose counts sum to the lock's turn, a write followed at once by
+a flush without ``RESTART``, and a write in a frame with ``PLL_EN`` clear all
+ended the lock, the last at the first update of the next frame (1,056
+outputs after the write). A flush with ``RESTART`` or a core reset after the
+write discarded the step: the restart locked the same number of quarter
+turns off at QPSK, and at 1024-QAM, where the far end kept sending 1024-QAM
+and no ladder ran, it mostly failed to lock. A count one quarter turn short
+left the branch off in all 120 runs, which the run counts as a failure.
+
+12.4 Identification
+-------------------
+
+The ECO 2 builds read revision 0x31 (base, ``ID`` 0x5850_3107) and 0x32
+(final, 0x5850_3207). The spare builds of section 12.5 keep release 1.1's
+values, because their function is release 1.1's. A metal change can only
+clear a constant bit or add a read term, so the new values differ from 0x11
+and 0x12 in bit 13 of the word alone, which the change sets by an OR with the
+address-0 decode at the read-back register.
+
+12.5 Spare cells and the metal-only change
+------------------------------------------
+
+Release 1.2 first places spare cells in free sites of both release 1.1
+layouts, which become the base layers that a tapeout would freeze (builds
+``base_spare`` and ``final_spare``), and then makes the step on them by metal
+and via changes only (builds ``base_eco2`` and ``final_eco2``). The RTL and
+test changes are one patch per revision in ``eco/``, applied after the
+revision's ECO 1 patch.
+
+Each phase loop holds its pending count in two flops with the core reset on
+the ungated core clock, and adds it to phi[23:22] after the loop filter's
+outcome is selected, ahead of the quadrant selection of the sine table and
+the phase register. That adds one two-bit addition to the commit stage and no
+cycle to the phase loop, so the bounds of section 4.2 hold. The register file
+decodes the write at address 0x22 (with ``PILOT.EN`` clear in the final
+revision) and passes write-data bits 3:0, which already cross into the core
+domain.
+
+The change, written as the logic that the metal change adds to a spare build
+(``eco/xpic_eco2_difference.sv``) and synthesized alone, is given in the
+following table for each revision (run eco2_rtl_1). Three- and four-input
+gates of the address decodes take two or three two-input spares each.
+
+================================= ============ ============
+Cells                             Base         Final
+================================= ============ ============
+Flops with reset (dfrtp)          4            4
+Two-input gates, AOI, OAI, XOR    28           28
+Three- and four-input gates       5            4
+Total cells                       37           37
+Two-input spares needed           41           42
+================================= ============ ============
+
+13 Verification and sign-off
 ============================
 
 The reference model (``model/``) computes every LLR word of section 3 from
