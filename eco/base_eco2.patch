@@ -107,6 +107,155 @@ index 07fc606..4b8a988 100644
      endfunction
  
      // ------------------------------------------------------------------------
+diff --git a/rtl/xpic.sv b/rtl/xpic.sv
+index 604a45d..fa7ce86 100644
+--- a/rtl/xpic.sv
++++ b/rtl/xpic.sv
+@@ -122,6 +122,8 @@ module xpic #(
+   logic [3:0]  ref_tap_live;
+   logic [12:0] start_gain_h_live;
+   logic [12:0] start_gain_v_live;
++  logic        quarter_write;
++  logic [3:0]  quarter_count;
+   logic [8:0]  deskew_offset;
+   logic        deskew_write;
+   logic        deskew_restart;
+@@ -184,6 +186,8 @@ module xpic #(
+     .deskew_restart    (deskew_restart),
+     .start_gain_h_live (start_gain_h_live),
+     .start_gain_v_live (start_gain_v_live),
++    .quarter_write     (quarter_write),
++    .quarter_count     (quarter_count),
+     .aligned           (aligned),
+     .mismatch_event    (mismatch_event),
+     .overrun_event     (overrun_event),
+@@ -518,6 +522,8 @@ module xpic #(
+     .pair_issue       (pair_issue),
+     .flush            (flush),
+     .restart          (restart),
++    .quarter_write    (quarter_write),
++    .quarter_count    (quarter_count[1:0]),
+     .y_i              (y_h_i),
+     .y_q              (y_h_q),
+     .tag_valid        (tag_h_valid),
+@@ -549,6 +555,8 @@ module xpic #(
+     .pair_issue       (pair_issue),
+     .flush            (flush),
+     .restart          (restart),
++    .quarter_write    (quarter_write),
++    .quarter_count    (quarter_count[3:2]),
+     .y_i              (y_v_i),
+     .y_q              (y_v_q),
+     .tag_valid        (tag_v_valid),
+diff --git a/rtl/xpic_phase_loop.sv b/rtl/xpic_phase_loop.sv
+index 58b11fd..b4dc425 100644
+--- a/rtl/xpic_phase_loop.sv
++++ b/rtl/xpic_phase_loop.sv
+@@ -9,6 +9,8 @@ module xpic_phase_loop (
+   input  logic        pair_issue,
+   input  logic        flush,
+   input  logic        restart,
++  input  logic        quarter_write,
++  input  logic [1:0]  quarter_count,
+ 
+   input  logic [11:0] y_i,
+   input  logic [11:0] y_q,
+@@ -409,6 +411,7 @@ module xpic_phase_loop (
+ 
+   // The update is committed in step 0 of the output's completion slot, three
+   // slots after its own, so a flush before that slot discards it
++  logic [23:0]       filter_phase;
+   logic [23:0]       next_phase;
+   logic [8:0]        quarter_sine;
+   logic [8:0]        quarter_cosine;
+@@ -417,14 +420,40 @@ module xpic_phase_loop (
+ 
+   always_comb begin
+     if (filter_high) begin
+-      next_phase = filter_phase_high;
++      filter_phase = filter_phase_high;
+     end else if (filter_low) begin
+-      next_phase = filter_phase_low;
++      filter_phase = filter_phase_low;
+     end else begin
+-      next_phase = filter_phase_plain;
++      filter_phase = filter_phase_plain;
+     end
+   end
+ 
++  // ==========================================================================
++  // Quarter-turn step
++  // ==========================================================================
++
++  // A written count adds to the pending one modulo 4, and the commit adds the
++  // sum to phi[23:22] and clears it. The register runs on the ungated clock:
++  // with no write and no commit it adds zero and holds. A restart drops it.
++  logic [1:0] quarter_pending;
++  logic       quarter_taken;
++  logic [1:0] quarter_kept;
++  logic [1:0] quarter_added;
++
++  assign quarter_taken = (pair_issue & filter_commit) | reinitialize;
++  assign quarter_kept  = quarter_taken ? 2'd0 : quarter_pending;
++  assign quarter_added = quarter_write ? quarter_count : 2'd0;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      quarter_pending <= 2'd0;
++    end else begin
++      quarter_pending <= quarter_kept + quarter_added;
++    end
++  end
++
++  assign next_phase = {filter_phase[23:22] + quarter_pending, filter_phase[21:0]};
++
+   xpic_sine_table u_table (
+     .index  (next_phase[21:14]),
+     .sine   (quarter_sine),
+diff --git a/rtl/xpic_regs.sv b/rtl/xpic_regs.sv
+index 13cf347..c06323c 100644
+--- a/rtl/xpic_regs.sv
++++ b/rtl/xpic_regs.sv
+@@ -29,6 +29,8 @@ module xpic_regs #(
+   output logic        deskew_restart,
+   output logic [12:0] start_gain_h_live,
+   output logic [12:0] start_gain_v_live,
++  output logic        quarter_write,
++  output logic [3:0]  quarter_count,
+ 
+   input  logic        aligned,
+   input  logic        mismatch_event,
+@@ -43,7 +45,7 @@ module xpic_regs #(
+   input  logic [31:0] nco_v
+ );
+ 
+-  localparam logic [7:0]  REVISION      = 8'h11;
++  localparam logic [7:0]  REVISION      = 8'h31;
+   localparam logic [31:0] ID_VALUE      = {16'h5850, REVISION, 8'(COPOL_TAPS)};
+   localparam logic [3:0]  REF_TAP_RESET = 4'((COPOL_TAPS - 1) / 2);
+ 
+@@ -64,6 +66,7 @@ module xpic_regs #(
+   localparam logic [7:0] ADDR_NCO_V     = 8'h0E;
+   localparam logic [7:0] ADDR_GAIN_H    = 8'h20;
+   localparam logic [7:0] ADDR_GAIN_V    = 8'h21;
++  localparam logic [7:0] ADDR_QUARTER   = 8'h22;
+ 
+   // ==========================================================================
+   // Access sequence
+@@ -320,6 +323,13 @@ module xpic_regs #(
+     end
+   end
+ 
++  // ==========================================================================
++  // Quarter-turn command
++  // ==========================================================================
++
++  assign quarter_write = write_strobe && (access_addr == ADDR_QUARTER);
++  assign quarter_count = access_wdata[3:0];
++
+   // ==========================================================================
+   // Status and counters
+   // ==========================================================================
 diff --git a/tb/xpic_eco1_tests.svh b/tb/xpic_eco1_tests.svh
 index dac025d..4650ef7 100644
 --- a/tb/xpic_eco1_tests.svh
