@@ -437,8 +437,9 @@ traffic, which output's update takes the step is therefore order free within
 the access (interface, section 3), and a bench run that compares LLR words
 with the model writes the command while no pair is issued, or accepts either
 outcome. The recovery count of two outputs is counted from the output whose
-update takes the step. The cycle-bound script was not extended to the step,
-so the claim that it adds no cycle rests on the RTL's structure (the
-addition sits in the commit stage, ahead of the registers that the phase
-loop already loads there).
+update takes the step. The cycle-bound script measures the phase loop at 6
+cycles on both ECO 2 RTL builds (run eco2_rtl_1) but writes no step, so the
+claim that the step adds no cycle rests on the RTL's structure: the addition
+sits in the commit stage, ahead of the registers that the phase loop already
+loads there.
 

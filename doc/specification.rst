@@ -915,9 +915,9 @@ is a lock point of the loop, so the loop holds it from the first update.
 
 The write is performed in the core about four ``core_clk`` cycles after the
 request reaches it. With pairs back to back a branch updates once a slot, so
-a write during traffic is taken by the update that commits in the first
-slot boundary after it, and which output that is depends on the crossing
-(order free).
+a write during traffic is taken by the first update that commits after it,
+at most one slot later, and which output's update that is depends on the
+crossing (order free).
 
 12.2 Pending step
 -----------------
@@ -954,10 +954,12 @@ A second write adds, rather than replaces, because software cannot see
 whether the first step has been applied: it waits as long as no pair is
 issued or ``PLL_EN`` is clear. With addition the branch turns by the sum of
 the writes whatever their timing, while with replacement two writes would
-turn it by the second count or by both (order free). The adder also costs
-little. A register that adds zero holds its value, so the pending count needs
-no load enable and no clock gate and runs on the ungated core clock, and its
-next value is two masked bits and a two-bit adder (section 12.5).
+turn it by the second count or by both (order free). Addition costs about
+four two-input gates per branch more than replacement, a two-bit adder with
+its gated inputs in place of two multiplexers, which the spare cells hold.
+A register that adds zero holds its value, so the pending count needs no load
+enable and no clock gate in either form and runs on the ungated core clock,
+which keeps it off the gated clocks of the register file (review, row E4).
 
 In the final revision the command has no effect while ``PILOT.EN`` is set in
 the ``PILOT`` register, because the pilots end a quarter-turn lock at the
