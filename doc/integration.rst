@@ -108,7 +108,9 @@ Software then proceeds as follows.
 
 From the third output after the write every decision follows the sent
 constellation at every modulation and at levels 0.5 and 0.73, in every one
-of 6,000 model runs (run quarter_turn_model_1). The codeword that holds the
+of 6,000 model runs with planted locks (run quarter_turn_model_1) and of
+1,080 branch locks off from starts near 45 degrees (run
+quarter_turn_model_2). The codeword that holds the
 write's output is decoded with up to two turned outputs of each branch, and
 a codeword that the decoder had already synchronized turned is lost.
 

@@ -1017,6 +1017,12 @@ rate of section 11.3. The final revision gave the same count in 60 runs at each
 modulation and level, and in 30 more with ``PILOT.JOINT`` set and pilots
 off.
 
+Run quarter_turn_model_2 started H 44 to 46 degrees and V -44 to -46 degrees
+off the axes, where the loop picks a quarter turn itself, and wrote the count
+that each branch's decisions showed. Of the 200 branches at each modulation
+and level (100 seeds), 107 or 109 locked a quarter turn off, and every one
+decided every symbol as sent from the third output after the write.
+
 The other rules of section 12.2 were run with the same channel at QPSK and
 1024-QAM, levels 0.5 and 0.73 and 1, 2 and 3 quarter turns (10 seeds each).
 Two writes whose counts sum to the lock's turn, a write followed at once by

@@ -79,6 +79,14 @@ def recovery_cases(revision, seeds, scenario="recover"):
                    turn_h=turn if branch == 0 else 0, turn_v=turn if branch == 1 else 0, seed=seed)
 
 
+def decoder_cases(seeds):
+    """Both carriers near 45 degrees, where the loop locks at either of two
+    quarter turns; the count written is the turn that the decisions show."""
+    for modulation, level, seed in itertools.product(range(5), (0.5, 0.73), seeds):
+        yield dict(revision="base", scenario="decoder", modulation=modulation, level=level,
+                   turn_h=0, turn_v=0, offset_h=44.0 + (seed % 3), offset_v=-44.0 - (seed % 3), seed=seed)
+
+
 def planted_cases(seeds):
     """A command one quarter turn short, which must leave the branch off."""
     for modulation, level, turn, seed in itertools.product((0, 4), (0.5, 0.73), (1, 2, 3), seeds):
@@ -143,11 +151,41 @@ def recovery_table(results, scenario, revision):
     return lines
 
 
+def decoder_table(results):
+    rows = collections.OrderedDict()
+    for entry in results:
+        case = entry["case"]
+        if case["scenario"] != "decoder":
+            continue
+        row = rows.setdefault((case["modulation"], case["level"]), collections.Counter())
+        row["runs"] += 1
+        if "error" in entry:
+            row["failed"] += 1
+            continue
+        result = entry["result"]
+        for branch in ("h", "v"):
+            turn = result["before_" + branch]
+            row["turn %s" % (turn if turn >= 0 else "none")] += 1
+        if (result["after_h"], result["after_v"]) != (0, 0):
+            row["unrecovered"] += 1
+        else:
+            row["worst"] = max(row["worst"], result["turned"])
+        row["isolated"] += result["isolated"]
+    lines = ["%-9s %-5s %5s %-40s %11s %11s %14s %6s" % ("Modulation", "Level", "Runs", "Branch locks by quarter turn",
+                                                          "Unrecovered", "Worst count", "Isolated wrong", "Failed")]
+    for (modulation, level), row in sorted(rows.items()):
+        turns = " ".join("%s:%d" % (key[5:], value) for key, value in sorted(row.items()) if key.startswith("turn "))
+        lines.append("%-9s %-5s %5d %-40s %11d %11d %14d %6d" % (
+            MODULATIONS[modulation], level, row["runs"], turns, row["unrecovered"], row["worst"], row["isolated"],
+            row["failed"]))
+    return lines
+
+
 def behaviour_table(results):
     rows = collections.OrderedDict()
     for entry in results:
         case = entry["case"]
-        if case["scenario"] in ("recover", "joint"):
+        if case["scenario"] in ("recover", "joint", "decoder"):
             continue
         key = (case["revision"], case["scenario"], case["modulation"], case["level"])
         row = rows.setdefault(key, collections.Counter())
@@ -180,7 +218,7 @@ def main():
     parser.add_argument("--seeds", type=int, default=10, help="seeds of each recovery case")
     parser.add_argument("--behaviour-seeds", type=int, default=3, help="seeds of each behaviour case")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--sets", default="recover,behaviour,pilots,final_recover,planted")
+    parser.add_argument("--sets", default="recover,behaviour,pilots,final_recover,planted,decoder")
     arguments = parser.parse_args()
 
     logs = os.path.join(ROOT, "build", "quarter_turn", arguments.run)
@@ -201,6 +239,8 @@ def main():
         cases += list(pilot_cases(behaviour_seeds))
     if "planted" in sets:
         cases += list(planted_cases(behaviour_seeds))
+    if "decoder" in sets:
+        cases += list(decoder_cases(seeds))
 
     start = time.time()
     results = []
@@ -215,6 +255,9 @@ def main():
         table = recovery_table(results, scenario, revision)
         if len(table) > 1:
             lines += ["", "Recovery, %s revision, scenario %s" % (revision, scenario)] + table
+    decoder = decoder_table(results)
+    if len(decoder) > 1:
+        lines += ["", "Carriers near 45 degrees, count from the decisions"] + decoder
     behaviour = behaviour_table(results)
     if behaviour:
         lines += ["", "Behaviour beside a pending step"] + behaviour

@@ -65,6 +65,7 @@ module quarter_turn_tb;
   int     modulation = 4;
   real    level      = 0.5;
   int     turns[2]   = '{1, 0};
+  real    offset[2]  = '{0.0, 0.0};
   int     command[2] = '{-1, -1};
   int     after      = 16384;
   string  scenario   = "recover";
@@ -222,6 +223,8 @@ module quarter_turn_tb;
     void'($value$plusargs("turn_v=%d", turns[1]));
     void'($value$plusargs("command_h=%d", command[0]));
     void'($value$plusargs("command_v=%d", command[1]));
+    void'($value$plusargs("offset_h=%f", offset[0]));
+    void'($value$plusargs("offset_v=%f", offset[1]));
     void'($value$plusargs("after=%d", after));
     void'($value$plusargs("scenario=%s", scenario));
     for (int branch = 0; branch < 2; branch++) if (command[branch] < 0) command[branch] = turns[branch];
@@ -244,7 +247,7 @@ module quarter_turn_tb;
       pilots_sent = 1;
     end
     model.write_register(ADDRESS_DESKEW, 32'h0001_0000);
-    for (int branch = 0; branch < 2; branch++) channel_phase[branch] = turns[branch] * PI / 2.0;
+    for (int branch = 0; branch < 2; branch++) channel_phase[branch] = turns[branch] * PI / 2.0 + offset[branch] * PI / 180.0;
     errors_seen  = '{0, 0};
     cycle        = 0;
     symbol_index = 0;
@@ -258,11 +261,16 @@ module quarter_turn_tb;
     send_until(command_symbol);
     for (int branch = 0; branch < 2; branch++) locked_before[branch] = steady_turn(branch, output_wrong.size(), CLEAN_RUN);
 
+    // The decoder's case: the count is the quarter turn that the branch's
+    // decisions show, whatever the start phase made the loop choose
+    if (scenario == "decoder")
+      for (int branch = 0; branch < 2; branch++) command[branch] = (locked_before[branch] > 0) ? locked_before[branch] : 0;
+
     // Command, and what the scenario puts beside it before the next output
     first_after = output_wrong.size();
     step = command[0] | (command[1] << 2);
     case (scenario)
-      "recover", "joint", "pilots", "pll_off", "planted": model.write_register(ADDRESS_QUARTER_TURN, step);
+      "recover", "joint", "pilots", "pll_off", "planted", "decoder": model.write_register(ADDRESS_QUARTER_TURN, step);
       "pilots_cleared": begin
         model.write_register(8'h10, PILOT_RESET);
         model.write_register(ADDRESS_QUARTER_TURN, step);
