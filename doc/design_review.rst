@@ -286,25 +286,27 @@ listed in the following table, each with the runs that cover it.
 |       | a step 21 pairs into a block makes  |        |                                |                                | Bench run not yet        |
 |       | the estimator add a second step.    |        |                                |                                | written.                 |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
-| G2    | Equivalence on the final revision's | med.   | Planned as a tool row on both  | Equivalence runs of both final | open: no spare or ECO 2  |
-|       | 1.2 builds. The spare build keeps   |        | final builds from the start,   | builds against their start     | layout yet. Fresh        |
-|       | release 1.0's multiplier, so the    |        | with two stand-ins: the        | builds; the own proof of each  | synthesis of the patched |
-|       | prover leaves the 19 registers of   |        | command's equivalence against  | undecided cone, seen to fail   | RTL moves hundreds of    |
-|       | u_branch_v.product_i[0] undecided   |        | the start build's netlist for  | once on a planted fault.       | cells by kind (run       |
-|       | again, and the ECO 2 build's fresh  |        | every register outside the     |                                | eco2_rtl_1).             |
-|       | synthesis rebuilds all sixteen      |        | change, and the project's own  |                                |                          |
-|       | product cones differently. Under    |        | complete proof of each         |                                |                          |
-|       | the release bars the item fails.    |        | undecided cone.                |                                |                          |
+| G2    | Equivalence on the final revision's | med.   | Planned as a tool row on both  | Equivalence runs of both final | open: no ECO 2 layout    |
+|       | 1.2 builds. The spare build keeps   |        | final builds from the start,   | builds against their start     | yet. The own proof of    |
+|       | release 1.0's multiplier, so the    |        | with two stand-ins: the        | builds; the own proof of each  | the cone stands for the  |
+|       | prover leaves the 19 registers of   |        | command's equivalence against  | undecided cone, seen to fail   | final ECO 1 build (run   |
+|       | u_branch_v.product_i[0] undecided   |        | the start build's netlist for  | once on a planted fault.       | cone_proof_1); fresh     |
+|       | again, and the ECO 2 build's fresh  |        | every register outside the     |                                | synthesis of the patched |
+|       | synthesis rebuilds all sixteen      |        | change, and the project's own  |                                | RTL moves hundreds of    |
+|       | product cones differently. Under    |        | complete proof of each         |                                | cells by kind (run       |
+|       | the release bars the item fails.    |        | undecided cone.                |                                | eco2_rtl_1).             |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
-| G3    | The own floorplan and scan check    | low    | The check counts unused spare  | Floorplan and scan check on    | open: belongs to the     |
-|       | counts every cell with an SCD pin   |        | flops apart, and holds a spare | all four new builds, with a    | spare builds' stage, not |
-|       | as a scan flop and fails when chain |        | or ECO build to its start      | planted fault (a design flop   | run with this change.    |
-|       | members differ from scan flops, so  |        | build's routed utilization     | left off its chain) that still |                          |
-|       | every build with unused spare flops |        | plus the area that the change  | fails it.                      |                          |
-|       | fails. The final builds also pass   |        | adds.                          |                                |                          |
-|       | the check's 48.0% (release 1.1      |        |                                |                                |                          |
-|       | final 48.4%, about 450 spares add   |        |                                |                                |                          |
-|       | about 0.3 point).                   |        |                                |                                |                          |
+| G3    | The own floorplan and scan check    | low    | The check counts unused spare  | Floorplan and scan check on    | The check counts unused  |
+|       | counts every cell with an SCD pin   |        | flops apart, and holds a spare | all four new builds, with a    | spare flops apart and    |
+|       | as a scan flop and fails when chain |        | or ECO build to its start      | planted fault (a design flop   | holds routed builds to   |
+|       | members differ from scan flops, so  |        | build's routed utilization     | left off its chain) that still | their start plus the     |
+|       | every build with unused spare flops |        | plus the area that the change  | fails it.                      | change's area, with      |
+|       | fails. The final builds also pass   |        | adds.                          |                                | planted spare faults     |
+|       | the check's 48.0% (release 1.1      |        |                                |                                | found (run               |
+|       | final 48.4%, about 450 spares add   |        |                                |                                | floorplan_check_2). Not  |
+|       | about 0.3 point).                   |        |                                |                                | yet run on the ECO 2     |
+|       |                                     |        |                                |                                | builds, which have no    |
+|       |                                     |        |                                |                                | layout.                  |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | G4    | Rerouted-net goals. ECO 1's script  | low    | The bound allows for moved     | Sign-off frozen check and      | open: the difference     |
 |       | routed 1,642 (base) and 1,511       |        | neighbours at ECO 1's measured | goals on the spare and ECO 2   | synthesizes to 4 flops   |

@@ -35,7 +35,8 @@ folder and runs the cases::
 
     python3 tests/quarter_turn/quarter_turn.py --run quarter_turn_model_1 --seeds 100 --behaviour-seeds 10 --jobs 2
 
-It made 7,860 simulations in 697 s (11 min 38 s of wall time) at two jobs of
+The testbench and driver were those of commit fc09f19. The run made 7,860
+simulations in 697 s (11 min 38 s of wall time) at two jobs of
 one simulator thread, printed ``QUARTER_TURN DONE 7860 runs, 0 failed, 697 s
 at 2 jobs``, and wrote ``build/quarter_turn/quarter_turn_model_1/tables.txt``.
 A run counts as locked off when the last 1,000 outputs before the write were
