@@ -22,7 +22,8 @@ SETTINGS    := flow/settings.tcl flow/libraries.tcl
 # settings file from the environment, which the base revision leaves unset.
 # An ECO's layout starts from the routed database of the revision in
 # START_REVISION, and flow/eco.mk makes it, so the flow's own layout stages
-# are not defined for it.
+# are not defined for it. A spare build starts from an ECO 1 build in the
+# same way, and flow/spare.mk makes it.
 REVISION    ?= base
 
 ifeq ($(REVISION),base)
@@ -57,6 +58,22 @@ EARLY_OUT      := build/signoff/final_eco1_early
 FINAL_PATCH    := final/base.patch
 ECO_PATCH      := eco/final_eco1.patch
 START_REVISION := final
+else ifeq ($(REVISION),base_spare)
+BUILD          := build/$(DESIGN)_spare
+CONFIG         := signoff/$(DESIGN)_spare.toml
+CI_OUT         := build/signoff/spare_ci_function
+EARLY_OUT      := build/signoff/spare_early
+FINAL_PATCH    :=
+ECO_PATCH      := eco/base_eco1.patch
+START_REVISION := base_eco1
+else ifeq ($(REVISION),final_spare)
+BUILD          := build/$(DESIGN)_final_spare
+CONFIG         := signoff/$(DESIGN)_final_spare.toml
+CI_OUT         := build/signoff/final_spare_ci_function
+EARLY_OUT      := build/signoff/final_spare_early
+FINAL_PATCH    := final/base.patch
+ECO_PATCH      := eco/final_eco1.patch
+START_REVISION := final_eco1
 else ifeq ($(REVISION),base_eco2)
 BUILD          := build/$(DESIGN)_eco2
 CONFIG         := signoff/$(DESIGN)_eco2.toml
@@ -74,7 +91,7 @@ FINAL_PATCH    := final/base.patch
 ECO_PATCH      := eco/final_eco1.patch eco/final_eco2.patch
 START_REVISION := final_spare
 else
-$(error REVISION is base, final, base_eco1 or final_eco1, not $(REVISION))
+$(error REVISION is base, final, base_eco1, final_eco1, base_spare, final_spare, base_eco2 or final_eco2, not $(REVISION))
 endif
 
 # Patched copies
@@ -587,7 +604,7 @@ else
 OWN_CHECKS := check-floorplan check-floorplan-faults check-stage check-stage-faults \
               check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults \
               check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults \
-              check-eco-registers-faults
+              $(if $(filter %_eco1,$(REVISION)),check-eco-registers-faults)
 endif
 
 # The final ECO's own proof of the product cone that sign-off's equivalence
@@ -636,6 +653,7 @@ check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults: $
 # ----------------------------------------------------------------------------
 
 -include flow/eco.mk
+-include flow/spare.mk
 
 clean:
 	rm -rf $(BUILD)
