@@ -38,7 +38,7 @@ ECO1_NETLISTS   := build/$(DESIGN)/final/$(DESIGN).v build/$(DESIGN)_eco1/final/
 $(ECO1_DIFFERENCE):
 	$(MAKE) REVISION=$(START_REVISION) $@
 
-spare-list: $(ECO1_DIFFERENCE) $(ECO1_NETLISTS) $(FROZEN_START) flow/spare_list.py
+spare-list: $(ECO1_DIFFERENCE) $(ECO1_NETLISTS) $(FROZEN_START) flow/spare_list.py flow/spare_kinds.py
 	python3 flow/spare_list.py --difference $(ECO1_DIFFERENCE) \
 	    --eco $(word 1,$(ECO1_NETLISTS)) $(word 2,$(ECO1_NETLISTS)) \
 	    --eco $(word 3,$(ECO1_NETLISTS)) $(word 4,$(ECO1_NETLISTS)) \
@@ -71,16 +71,15 @@ signoff-revision: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/timing/summary.rpt
 ECO1_START      := $(if $(FINAL_PATCH),build/$(DESIGN)_final,build/$(DESIGN))/final/$(DESIGN).def
 SPARE_REPLAY    := $(SPARE_DIR)/replay.rst
 
-spare-replay: $(BUILD)/final/$(DESIGN).def $(FROZEN_START) $(ECO1_START) flow/spare_replay.py
+spare-replay: $(BUILD)/final/$(DESIGN).def $(FROZEN_START) $(ECO1_START) flow/spare_replay.py flow/spare_kinds.py
 	python3 flow/spare_replay.py --start $(ECO1_START) --eco $(FROZEN_START) --spare $(BUILD)/final/$(DESIGN).def \
 	    --distances 50 100 200 --out $(SPARE_REPLAY)
 	@cat $(SPARE_REPLAY)
 
 SPARE_PICTURE   := doc/images/$(REVISION)_placed.png
 
-spare-picture: $(BUILD)/final/$(DESIGN).def $(FROZEN_START) flow/eco_picture.py
-	@mkdir -p $(LOGS)
-	$(PYTHON) flow/eco_picture.py --start $(FROZEN_START) --def $(BUILD)/final/$(DESIGN).def \
-	    --lef $(CELL_LEF) $(filter %.lef,$(VIEWS)) --prefix spare_c --width 1200 --out $(SPARE_PICTURE)
+spare-picture: $(BUILD)/final/$(DESIGN).def $(FROZEN_START) flow/spare_picture.py
+	$(PYTHON) flow/spare_picture.py --start $(FROZEN_START) --def $(BUILD)/final/$(DESIGN).def \
+	    --lef $(CELL_LEF) $(filter %.lef,$(VIEWS)) --width 1200 --out $(SPARE_PICTURE)
 
 endif
