@@ -335,7 +335,12 @@ foreach net [$block getNets] {
 }
 set_dont_touch [get_nets [dict keys $held]]
 
-global_route -end_incremental
+tee -file $spare_dir/global_route.log [list global_route -end_incremental -verbose]
+set file [open $spare_dir/global_route.log]
+if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [read $file] whole overflow]} {
+    error "no congestion table in the global route's log"
+}
+close $file
 
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer    [lindex [split $signal_layers -] 1]
@@ -390,6 +395,7 @@ puts $report [format "%-22s %d" fill_cells_removed [llength $removed_fill]]
 puts $report [format "%-22s %d" fill_cells_added [llength $added_fill]]
 puts $report [format "%-22s %d" tie_nets_routed [llength $tie_nets]]
 puts $report [format "%-22s %d" other_nets_rerouted [llength $rerouted]]
+puts $report [format "%-22s %d" overflow $overflow]
 puts $report [format "%-22s %d" router_violations $router_violations]
 puts $report [format "%-22s %d" antenna_violations $antenna_violations]
 close $report
