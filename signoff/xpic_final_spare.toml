@@ -30,12 +30,12 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # Own goals, from the spare list (eco/final_spare_list.csv) before the stage
 # runs: its 470 spares and 30 tie cells are added, and no cell is removed,
-# moved or resized. Each cluster has a low tie net, and the 20 clusters with a
-# spare flop also a high one for its reset, so 50 nets are routed. The stage
+# moved or resized. Each cluster has a low tie net, and the 19 clusters with a
+# spare flop also a high one for its reset, so 49 nets are routed. The stage
 # holds every other net's wire as it is, so the bound is the tie nets alone.
-# Without that hold it would be 50 times ECO 1's ratio of rerouted nets to the
+# Without that hold it would be 49 times ECO 1's ratio of rerouted nets to the
 # nets that its script routed (2,406 / 1,642 on the base, 2,156 / 1,511 on the
-# final revision, at most 1.47), that is 74.
+# final revision, at most 1.47), that is 72.
 [[goal]]
 figure = "cells_added"
 max    = 500
@@ -54,7 +54,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 50
+max    = 49
 
 # ----------------------------------------------------------------------------
 # Modes
