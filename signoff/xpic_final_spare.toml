@@ -29,7 +29,8 @@ start  = "build/xpic_final_eco1/final/xpic.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # Own goals, from the spare list (eco/final_spare_list.csv) before the stage
-# runs: its 470 spares and 30 tie cells are added, and no cell is removed,
+# runs: its 470 spares and 30 tie cells are added (500 cells, of which
+# sign-off counts all but the 15 antenna diodes, 485), and no cell is removed,
 # moved or resized. Each cluster has a low tie net, and the 19 clusters with a
 # spare flop also a high one for its reset, so 49 nets are routed. The stage
 # holds every other net's wire as it is, so the bound is the tie nets alone.
@@ -38,7 +39,8 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 # final revision, at most 1.47), that is 72.
 [[goal]]
 figure = "cells_added"
-max    = 500
+min    = 485
+max    = 485
 
 [[goal]]
 figure = "cells_removed"

@@ -25,7 +25,8 @@ start  = "build/xpic_eco1/final/xpic.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # Own goals, from the spare list (eco/base_spare_list.csv) before the stage
-# runs: its 466 spares and 34 tie cells are added, and no cell is removed,
+# runs: its 466 spares and 34 tie cells are added (500 cells, of which
+# sign-off counts all but the 15 antenna diodes, 485), and no cell is removed,
 # moved or resized. Each cluster has a low tie net, and the 19 clusters with a
 # spare flop also a high one for its reset, so 53 nets are routed. The stage
 # holds every other net's wire as it is, so the bound is the tie nets alone.
@@ -34,7 +35,8 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 # final revision, at most 1.47), that is 78.
 [[goal]]
 figure = "cells_added"
-max    = 500
+min    = 485
+max    = 485
 
 [[goal]]
 figure = "cells_removed"
