@@ -28,6 +28,8 @@ goals        ``signoff run ... --only frozen,goals``                frozen PASS;
                                                                     measured by such a run (error)
 own checks   ``make check-stage check-floorplan REVISION=...``      stage PASS; floorplan FAIL (section 4);
              and their ``-faults`` targets                          every planted fault found
+scan shift   ``make REVISION=... check-scan-shift``                 FAIL before simulation (section 4)
+clocks       ``make REVISION=... check-clocks``                     PASS (flow's timing run first)
 replay       ``make REVISION=base_spare spare-replay`` (and final)  section 5
 ============ ====================================================== ==========================================
 
@@ -126,6 +128,7 @@ Overflow, tracks           82           0            173          0
 Router DRC                 0            0            0            0
 WNS, func                  +0.381 ns    +0.381 ns    +0.425 ns    +0.416 ns
 Hold                       +0.085 ns    +0.085 ns    +0.074 ns    +0.074 ns
+WNS (flow's extraction)    +0.115 ns    +0.115 ns    +0.190 ns    +0.182 ns
 Power (estimate)           87.47 mW     87.48 mW     87.47 mW     87.49 mW
 IR drop                    0.961%       0.961%       0.963%       0.963%
 ========================== ============ ============ ============ ============
@@ -157,7 +160,14 @@ the check's coming change addresses::
 
 The 19 scan flops off the chains are the unused spare flops. The final
 build's utilization is its start's 48.4% (already listed as pending) plus
-the spares' 3,721 um2 (0.34 points). The stage check passed on both builds.
+the spares' 3,721 um2 (0.34 points). The scan shift check stops on both
+builds for the same reason, before any simulation, since its chain tracer
+also takes every cell with an SCD pin for a chain member::
+
+    19 scan flops in no chain, such as spare_c000_00, spare_c003_00, spare_c005_00, spare_c007_00, spare_c008_00
+
+It needs the same change as the floorplan check (an unused spare flop has
+its clock pin on a spare tie net). The stage check passed on both builds.
 
 On the final spare build the equivalence item leaves the 19 registers of
 ``u_branch_v.product_i[0]`` undecided, as on the final ECO 1 build::
@@ -230,7 +240,9 @@ spares suit a change of some tens of cells near a cluster.
 =========
 
 Neither whole sign-off was run. Not run on the spare builds: the kit's DRC
-and LVS decks, bench, coverage, mutants, gate-level simulation, rtl, lock,
-goals and record; the own checks of cycle bounds, four-state simulation,
-scan shift and clock arrivals, with their planted faults. The reserved ID
-gates were placed but are not yet used by any change.
+and LVS decks, bench, coverage, mutants, gate-level simulation, rtl, lock
+and record, and the goals on the bench and die figures; the own checks of
+cycle bounds and four-state simulation, the scan shift simulation (its
+chain tracer stopped first) and the planted-fault runs of those three and
+of the clock check. The reserved ID gates were placed but are not yet used
+by any change.
