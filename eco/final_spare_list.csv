@@ -4,6 +4,8 @@
 # fill and ties left out), by kind, a gate of n inputs counted as n - 1 two-input gates. Each kind
 # takes at least 0.0333 of the spares, and the others share the rest in ECO 1's proportions.
 # A kind's masters are ECO 1's most used sizes up to 85% of that kind (at most four).
+# The difference column is the synthesized difference, the same for both revisions; the ECO_1_added
+# column counts both revisions' routed ECO 1 cells, the difference included.
 #   kind           difference  ECO_1_added  share   spares
 #   scan_flop              54          108  0.0413      19
 #   clock_gate              2            4  0.0333      16

@@ -300,6 +300,8 @@ with open(args.out, "w") as out:
     out.write("# fill and ties left out), by kind, a gate of n inputs counted as n - 1 two-input gates. Each kind\n")
     out.write(f"# takes at least {FLOOR_SHARE:.4f} of the spares, and the others share the rest in ECO 1's proportions.\n")
     out.write("# A kind's masters are ECO 1's most used sizes up to 85% of that kind (at most four).\n")
+    out.write("# The difference column is the synthesized difference, the same for both revisions; the ECO_1_added\n")
+    out.write("# column counts both revisions' routed ECO 1 cells, the difference included.\n")
     out.write("#   kind           difference  ECO_1_added  share   spares\n")
     for kind, _ in KINDS:
         out.write(f"#   {kind:<14} {difference_kinds[kind]:10d}  {by_kind[kind]:11d}  {shares[kind]:.4f}  {spare_count[kind]:6d}\n")
