@@ -78,6 +78,14 @@ def main():
 
     instances, drivers = read_netlist(options.netlist)
     scan_flops = {name for cell, name, pins in instances if "SCD" in pins}
+
+    # Unused spare flops are clocked by their cluster's tie net and stay off
+    # the chains until an ECO uses them.
+    spare_tie = re.compile(r"^spare_c\d+_(lo|hi)$")
+    spare_flops = {name for cell, name, pins in instances
+                   if "SCD" in pins and name.startswith("spare_") and spare_tie.match(pins.get("CLK", ""))
+                   and pins["CLK"] in drivers and "__conb_" in instances[drivers[pins["CLK"]][0]][0]}
+    scan_flops -= spare_flops
     sync_pattern = re.compile(options.sync)
 
     placed = {}
@@ -107,7 +115,7 @@ def main():
         lines.append(f"+sync_position{number}={position}")
         lines.append(f"+sync_invert{number}={parity}")
         print(f"synchronizer stage {name}: chain {chain}, position {position} from the scan input")
-    print(f"{len(placed)} scan flops, every one in exactly one chain")
+    print(f"{len(placed)} scan flops, every one in exactly one chain; {len(spare_flops)} unused spare flops apart")
 
     with open(options.plusargs, "w") as handle:
         handle.write("\n".join(lines) + "\n")
