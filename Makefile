@@ -607,9 +607,10 @@ OWN_CHECKS := check-floorplan check-floorplan-faults check-stage check-stage-fau
               $(if $(filter %_eco1,$(REVISION)),check-eco-registers-faults)
 endif
 
-# The final ECO's own proof of the product cone that sign-off's equivalence
-# item leaves undecided (run cone_proof_1)
-ifeq ($(REVISION),final_eco1)
+# The own proof of the product cone that sign-off's equivalence item leaves
+# undecided on the final revision's builds that keep release 1.0's
+# multiplier (run cone_proof_1)
+ifneq ($(filter $(REVISION),final_eco1 final_spare final_eco2),)
 OWN_CHECKS += check-cone check-cone-faults
 endif
 
