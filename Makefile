@@ -135,10 +135,15 @@ all: place check-floorplan
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Revisions in the order of sign-off. The flow lays out the first two, and
-# each ECO changes the routed layout of one of them.
-REVISIONS   := base final base_eco1 final_eco1
+# Revisions in the order of sign-off. The flow lays out the first two, each
+# later build changes the routed layout of the one before it: ECO 1, the
+# spare cells, then ECO 2 on the spares.
+REVISIONS   := base final base_eco1 final_eco1 base_spare final_spare base_eco2 final_eco2
 LAID_OUT    := base final
+
+# A spare build has the RTL and bench of its ECO 1 build, so CI runs their
+# function checks once, for the ECO 1 build.
+FUNCTION_REVISIONS := base final base_eco1 final_eco1 base_eco2 final_eco2
 
 # CI runs the function checks of every revision and the flow of each laid-out
 # revision side by side, each part in a make of its own with its own output
@@ -147,11 +152,11 @@ LAID_OUT    := base final
 # runs, its wall time is printed, and the target fails if any part does.
 CI_THREADS  := 4
 
-# The four function runs take 15 cores between them. The patched revisions'
-# benches take about twice as long to build as the base's, so those runs get
-# four cores and the base's three (run ci_2).
-CI_JOBS     := $(if $(filter base,$(REVISION)),3,4)
-CI_PARTS    := $(addprefix ci-function-,$(REVISIONS)) $(addprefix ci-layout-,$(LAID_OUT))
+# The six function runs share the cores with the two layout runs. The
+# patched revisions' benches take about twice as long to build as the
+# base's, so those runs get three cores and the base's two.
+CI_JOBS     := $(if $(filter base,$(REVISION)),2,3)
+CI_PARTS    := $(addprefix ci-function-,$(FUNCTION_REVISIONS)) $(addprefix ci-layout-,$(LAID_OUT))
 
 # The project's own checks of the function, which need no layout
 FUNCTION_CHECKS := check-cycle-bounds check-cycle-bounds-faults check-xcheck-faults
@@ -162,7 +167,7 @@ CI_RESULTS  := build/ci
 
 ci:
 	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
-	@for revision in $(filter-out base,$(REVISIONS)); do \
+	@for revision in $(filter-out base,$(FUNCTION_REVISIONS)); do \
 	    $(MAKE) --no-print-directory REVISION=$$revision sources || exit 1; \
 	done
 	@$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) --output-sync=recurse $(CI_PARTS) || true
@@ -177,7 +182,7 @@ ci_part = start=$$(date +%s); status=PASS; \
           echo "$@ $$(( $$(date +%s) - start )) s $$status" | tee $(CI_RESULTS)/$@.txt; \
           test $$status = PASS
 
-$(addprefix ci-function-,$(REVISIONS)): ci-function-%:
+$(addprefix ci-function-,$(FUNCTION_REVISIONS)): ci-function-%:
 	@$(call ci_part,$(MAKE) --no-print-directory -k -j 1 REVISION=$* ci-function $(FUNCTION_CHECKS))
 
 $(addprefix ci-layout-,$(LAID_OUT)): ci-layout-%:
