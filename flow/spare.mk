@@ -59,8 +59,10 @@ $(BUILD)/final/$(DESIGN).def: $(SPARE_DIR)/inputs.stamp
 
 $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).def
 
-# Sign-off of the spare build: its layout, views, timing and start
-signoff-revision: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/timing/summary.rpt $(FROZEN_START)
+# Sign-off of the spare build: its sources, layout, views, timing and start.
+# The bench, coverage and the rtl check read the patched sources, which the
+# spare stage itself does not need.
+signoff-revision: $(SOURCES) $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/timing/summary.rpt $(FROZEN_START)
 
 # ----------------------------------------------------------------------------
 # Replay of ECO 1 and picture
