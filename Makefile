@@ -660,6 +660,7 @@ check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults: $
 
 -include flow/eco.mk
 -include flow/spare.mk
+-include flow/eco2.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -7,7 +7,8 @@ synthesized patched RTL's and the ECO difference's. Every register that the
 patched RTL adds must come from the difference, under the unit named for it,
 and must be clocked in the patched synthesis by the cell that the ECO connects
 it to: a clock gate that the difference adds, or the existing gate named for
-its clock port. No released register may disappear. Writes a Tcl file with the
+its clock port. No released register may disappear; unused spare flops of
+a spare build are not the design's registers. Writes a Tcl file with the
 design name of each difference register and of each added clock gate:
 
     set eco_register_names {difference_name design_name ...}
@@ -22,6 +23,7 @@ import sys
 
 FLOP = re.compile(r"^sky130_fd_sc_hd__s?e?df[a-z]+_\d+$")
 GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
+SPARE = re.compile(r"^spare_")
 CELL = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|[\w$.\[\]]+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 
@@ -57,7 +59,7 @@ def main():
     units = tcl_dict(map_path, "eco_units")
     clock_cells = tcl_dict(map_path, "eco_clock_cells")
 
-    released_registers = {base(n) for n, (m, _) in released.items() if FLOP.match(m)}
+    released_registers = {base(n) for n, (m, _) in released.items() if FLOP.match(m) and not SPARE.match(n)}
     patched_registers = {base(n): n for n, (m, _) in patched.items() if FLOP.match(m)}
     drivers = {}
     for name, (master, pins) in patched.items():

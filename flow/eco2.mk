@@ -1,0 +1,104 @@
+# ============================================================================
+# eco2.mk  Metal-only ECO 2 on the spare builds' routed layouts
+# ============================================================================
+
+# REVISION=base_eco2 and final_eco2 start from the routed database of the
+# spare build named in START_REVISION. The difference between the ECO 1 and
+# the ECO 2 patched RTL is synthesized on its own from the masters of the
+# start layout's unused spares alone, its registers are checked against the
+# synthesis of the patched RTL, and flow/eco2.tcl joins it to the spare
+# cells by metal.
+ifneq ($(filter $(REVISION),base_eco2 final_eco2),)
+
+ECO_NAME        := eco2
+ECO_MAP         := $(if $(filter final_eco2,$(REVISION)),eco/xpic_final_eco2_map.tcl,eco/xpic_eco2_map.tcl)
+ECO_DIFFERENCE  := eco/xpic_eco2_difference.sv
+ECO_SDC         := eco/xpic_eco2_difference.sdc
+ECO_TOP         := xpic_eco2_difference
+ECO_DIR         := $(BUILD)/eco
+START_BUILD     := build/$(DESIGN)_$(patsubst base_%,%,$(START_REVISION))
+ECO_START       := $(START_BUILD)/final/$(DESIGN).odb
+FROZEN_START    := $(START_BUILD)/final/$(DESIGN).def
+
+.PHONY: eco eco-picture check-eco-registers-faults
+
+eco: $(BUILD)/final/$(DESIGN).def
+
+# A missing spare build is made by its own revision's rules; a present one
+# is taken as it is, and its content enters the stage's stamp.
+$(ECO_START) $(FROZEN_START) $(START_BUILD)/final/$(DESIGN).v:
+	$(MAKE) REVISION=$(START_REVISION) spare
+
+# ----------------------------------------------------------------------------
+# Difference
+# ----------------------------------------------------------------------------
+
+# Every master of the kit but those of the spares is kept out.
+SPARE_LIB       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+$(ECO_DIR)/difference/dont_use.txt: $(FROZEN_START) flow/spare_dont_use.py
+	@mkdir -p $(@D)
+	python3 flow/spare_dont_use.py $(FROZEN_START) $(SPARE_LIB) > $@
+
+$(ECO_DIR)/difference/inputs.stamp: FORCE $(VIEWS) $(ECO_DIR)/difference/dont_use.txt
+	$(call stamp,$(ECO_DIFFERENCE) $(ECO_SDC) rtl/xpic_clock_gate.sv $(SETTINGS) $(SYNTH_SCRIPT) $(VIEWS) flow/spare_dont_use.py \
+	    $(ECO_DIR)/difference/dont_use.txt)
+
+# A master that the difference takes more often than the spares hold is
+# left out too, and the difference is synthesized again, up to four times.
+$(ECO_DIR)/difference/difference.v: $(ECO_DIR)/difference/inputs.stamp
+	@rm -rf $(ECO_DIR)/difference/rtl && mkdir -p $(ECO_DIR)/difference/rtl $(LOGS)
+	cp $(ECO_DIFFERENCE) rtl/xpic_clock_gate.sv $(ECO_DIR)/difference/rtl/
+	cp $(ECO_DIR)/difference/dont_use.txt $(ECO_DIR)/difference/dont_use_round.txt
+	@for round in 1 2 3 4; do \
+	    $(SYNTH) $(SYNTH_SCRIPT) synth_netlist=$@ design=$(ECO_TOP) rtl_dir=$(ECO_DIR)/difference/rtl \
+	        sdc_func=$(ECO_SDC) dont_use_synthesis="$$(cat $(ECO_DIR)/difference/dont_use_round.txt)" \
+	        > $(LOGS)/eco_difference.log 2>&1 || { tail -20 $(LOGS)/eco_difference.log; rm -f $@; exit 1; }; \
+	    python3 flow/spare_dont_use.py $(FROZEN_START) $(SPARE_LIB) --difference $@ $(ECO_DIR)/difference/dont_use_round.txt \
+	        > $(ECO_DIR)/difference/dont_use_next.txt && { echo "difference fits the spares in round $$round"; exit 0; }; \
+	    mv $(ECO_DIR)/difference/dont_use_next.txt $(ECO_DIR)/difference/dont_use_round.txt; \
+	done; \
+	rm -f $@; echo "difference does not fit the spares"; exit 1
+
+$(ECO_DIR)/cells.tcl: $(ECO_DIR)/difference/difference.v flow/netlist_cells.py
+	python3 flow/netlist_cells.py $< $@
+
+# Every register that the patched RTL adds comes from the difference, on the
+# clock that the patched synthesis gives it.
+$(ECO_DIR)/names.tcl: $(ECO_DIR)/difference/difference.v $(BUILD)/synth/$(DESIGN).v $(ECO_MAP) flow/eco_registers.py \
+                      $(START_BUILD)/final/$(DESIGN).v
+	python3 flow/eco_registers.py $(START_BUILD)/final/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v $< $(ECO_MAP) $@
+
+# Decodes that the difference reads are found in the spare build by their
+# function, since their nets carry the names that synthesis gave them.
+$(ECO_DIR)/decodes.tcl: $(START_BUILD)/final/$(DESIGN).v $(ECO_MAP) flow/decode_nets.py
+	python3 flow/decode_nets.py $< $(SPARE_LIB) $(ECO_MAP) $@
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+$(ECO_DIR)/inputs.stamp: FORCE $(ECO_DIR)/cells.tcl $(ECO_DIR)/names.tcl $(ECO_DIR)/decodes.tcl $(ECO_START)
+	$(call stamp,flow/eco2.tcl flow/corners.tcl $(SETTINGS) $(PNR_OPTIONS) $(SDC) $(VIEWS) $(ECO_MAP) \
+	    $(ECO_DIR)/cells.tcl $(ECO_DIR)/names.tcl $(ECO_DIR)/decodes.tcl $(ECO_START))
+
+$(BUILD)/final/$(DESIGN).def: $(ECO_DIR)/inputs.stamp
+	@mkdir -p $(LOGS)
+	XPIC_ECO_START=$(ECO_START) XPIC_ECO_NAME=$(ECO_NAME) XPIC_ECO_MAP=$(ECO_MAP) \
+	    $(PNR) -log $(LOGS)/eco.log flow/eco2.tcl > /dev/null || { grep -E "Error|eco:" $(LOGS)/eco.log; exit 1; }
+	@cat $(ECO_DIR)/summary.rpt
+
+$(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).def
+
+# Sign-off of the ECO build: its layout, views, timing and start
+signoff-revision: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/timing/summary.rpt $(FROZEN_START)
+
+# Placement picture with the used spares marked
+ECO_PICTURE     := doc/images/$(REVISION)_placed.png
+
+eco-picture: $(BUILD)/final/$(DESIGN).def $(FROZEN_START) flow/eco_picture.py
+	@mkdir -p $(LOGS)
+	$(PYTHON) flow/eco_picture.py --start $(FROZEN_START) --def $(BUILD)/final/$(DESIGN).def \
+	    --lef $(CELL_LEF) $(filter %.lef,$(VIEWS)) --prefix $(ECO_NAME)_ --width 1200 --out $(ECO_PICTURE)
+
+endif

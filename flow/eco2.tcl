@@ -1,0 +1,978 @@
+# ============================================================================
+# eco2.tcl  Metal-only ECO on the spare cells of a routed xpic database
+# ============================================================================
+# The start database, the difference's cells and register names and the map
+# come from the environment (see flow/eco2.mk).
+
+source flow/settings.tcl
+source flow/corners.tcl
+
+set eco_start_db $::env(XPIC_ECO_START)
+set eco_dir      $build_dir/eco
+set eco_prefix   $::env(XPIC_ECO_NAME)
+source $::env(XPIC_ECO_MAP)
+source $eco_dir/cells.tcl
+source $eco_dir/names.tcl
+source $eco_dir/decodes.tcl
+
+# Spare cells by name, and the nets of their clusters' tie cells
+set spare_pattern {^spare_(c[0-9]+_[0-9]+|id_[a-z0-9_]+)$}
+set tie_pattern   {^spare_c[0-9]+_(lo|hi)$}
+set hold_spare    sky130_fd_sc_hd__dlygate4sd3_1
+set buffer_spare  sky130_fd_sc_hd__buf_2
+set diode_spare   sky130_fd_sc_hd__diode_2
+
+read_db $eco_start_db
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+file mkdir $final_dir $eco_dir
+
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock  -layers {met3 met4}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+# The database keeps a backslash ahead of each bracket of a name. Queries
+# take plain names, and new nets get the database's form.
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc escaped {name} {
+    return [string map {\[ \\[ \] \\]} $name]
+}
+
+proc um {value} {
+    return [format %.1f [expr {$value / double($::dbu)}]]
+}
+
+# Registers by their name without the synthesis suffix
+set registers [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" && [$inst findITerm D] eq "NULL"} continue
+    if {[regexp $spare_pattern [$inst getName]]} continue
+    dict set registers [lindex [split [plain [$inst getName]] \$] 0] $inst
+}
+
+proc register {name} {
+    if {![dict exists $::registers $name]} {
+        error "no register $name in the layout"
+    }
+    return [dict get $::registers $name]
+}
+
+# A pattern's only wildcard is *; brackets are part of the name.
+proc cell_by_pattern {pattern} {
+    set found {}
+    set glob [string map {\[ \\[ \] \\]} $pattern]
+    foreach inst [$::block getInsts] {
+        if {[string match $glob [plain [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "[llength $found] cells match $pattern, one expected"
+    }
+    return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "[$inst getName]/$pin is not connected"
+    }
+    return [$iterm getNet]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc distance {inst point} {
+    lassign [centre $inst] x y
+    lassign $point px py
+    return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Clock port behind a clock net, through buffers and gates
+proc clock_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            error "clock net [$net getName] has no driver"
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "cannot trace the clock through [$driver getName]"
+        }
+        set net [$input getNet]
+    }
+    error "clock net [$net getName] is too deep"
+}
+
+# Copies of a net through released buffers, the net itself first
+proc buffered_copies {net} {
+    set copies [list $net]
+    set queue  [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue   [lrange $queue 1 end]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [regexp $::spare_pattern [$inst getName]]} continue
+            if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} continue
+            set output [pin_net $inst X]
+            lappend copies $output
+            lappend queue $output
+        }
+    }
+    return $copies
+}
+
+proc nearest_copy {nets point} {
+    set best [lindex $nets 0]
+    set best_distance 1e30
+    foreach copy [concat {*}[lmap net $nets {buffered_copies $net}]] {
+        set driver [net_driver $copy]
+        if {$driver eq ""} continue
+        set length [distance $driver $point]
+        if {$length < $best_distance} {
+            set best_distance $length
+            set best $copy
+        }
+    }
+    return $best
+}
+
+# Pins over their slew or load limit, with the worst slack of each
+proc rule_violators {file} {
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set found [dict create]
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+(-?[0-9.]+) \(VIOLATED\)} $line whole pin slack]} {
+            if {![dict exists $found $pin] || [dict get $found $pin] > $slack} {
+                dict set found $pin $slack
+            }
+        }
+    }
+    close $handle
+    return $found
+}
+
+# Leaves of a clock tree: nets below a root through clock buffers that
+# drive register clock pins
+proc clock_leaves {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set drives_flop 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            if {$pin eq "A" && [string match *clkbuf* [[$inst getMaster] getName]]} {
+                lappend nets [pin_net $inst X]
+            } elseif {$pin eq "CLK" && ![regexp $::spare_pattern [$inst getName]]} {
+                set drives_flop 1
+            }
+        }
+        if {$drives_flop} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# ----------------------------------------------------------------------------
+# Start layout
+# ----------------------------------------------------------------------------
+
+# Every cell, fill included, with its master and place, for the check at the
+# end that the ECO changed metal only
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Slew and load over their limits on the placement's wire estimate
+estimate_parasitics -placement
+set start_violators [rule_violators $eco_dir/design_rules_start.rpt]
+
+# Unused spares by master: outputs open, inputs on a tie net or open
+set spares [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp $spare_pattern [$inst getName]]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isOutputSignal] || ![regexp $tie_pattern [$net getName]]} {
+            set used 1
+        }
+    }
+    set master [[$inst getMaster] getName]
+    if {!$used} {
+        dict lappend spares $master $inst
+    }
+}
+if {![dict size $spares]} {
+    error "no unused spare cell in $eco_start_db"
+}
+set spares_before [dict create]
+dict for {master list} $spares {
+    dict set spares_before $master [llength $list]
+}
+
+# ----------------------------------------------------------------------------
+# Nets of the difference's ports
+# ----------------------------------------------------------------------------
+
+set changed_nets [dict create]
+set new_nets     [dict create]
+proc changed {net} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set ::changed_nets $net 1
+    }
+}
+
+# A decode port may read any of the nets that decode its register's value
+# (flow/decode_nets.py); the nearest is taken when its cell is known.
+set port_nets   [dict create]
+set port_copies [dict create]
+dict for {port query} $eco_inputs {
+    switch [lindex $query 0] {
+        pin      { set net [pin_net [cell_by_pattern [lindex $query 1]] [lindex $query 2]] }
+        register { set net [pin_net [register [lindex $query 1]] Q] }
+        decode   {
+            set nets [lmap name [dict get $eco_decode_nets $port] {$block findNet [escaped $name]}]
+            if {"NULL" in $nets} {
+                error "a decode net of $port is not in the layout"
+            }
+            dict set port_copies $port $nets
+            set net [lindex $nets 0]
+        }
+        default  { error "unknown query $query" }
+    }
+    dict set port_nets $port $net
+}
+
+# The D pins taken over: the old net feeds the difference, a new net drives
+# the pin.
+set d_pins_taken 0
+foreach {old new name} $eco_d_pins {
+    set inst  [register $name]
+    set iterm [$inst findITerm D]
+    set net   [$iterm getNet]
+    if {$net eq "NULL"} {
+        error "$name has no D net"
+    }
+    dict set port_nets $old $net
+    set driven [odb::dbNet_create $block [escaped "${eco_prefix}_[string map {. _} $name]_d"]]
+    $iterm disconnect
+    $iterm connect $driven
+    dict set port_nets $new $driven
+    dict set new_nets $driven 1
+    changed $net
+    incr d_pins_taken
+}
+
+# Every port bit of the difference must be joined
+foreach port $netlist_ports {
+    lassign $port name direction width
+    set bits [expr {$width == 0 ? [list $name] : [lmap bit [lsearch -all [lrepeat $width x] x] {string cat $name "\[$bit\]"}]}]
+    foreach bit $bits {
+        if {![dict exists $port_nets $bit]} {
+            error "difference port $bit has no net in the layout"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Spare of each difference cell
+# ----------------------------------------------------------------------------
+
+# A difference cell takes a spare of its own master, a flop the scan twin
+# that the spares hold, and a clock gate any size of spare gate.
+proc spare_master {master} {
+    if {[dict exists $::spares $master]} {
+        return $master
+    }
+    if {[regexp $::flop_pattern $master whole prefix kind] && [dict exists $::spares $prefix$::scan_prefix$kind]} {
+        return $prefix$::scan_prefix$kind
+    }
+    if {[string match *sdlclkp_* $master]} {
+        foreach candidate [dict keys $::spares] {
+            if {[string match *sdlclkp_* $candidate]} {
+                return $candidate
+            }
+        }
+    }
+    error "no spare of the kind of $master"
+}
+
+# Difference nets: the cells on each, and the released pins on each port net
+# that place a cell (the driver it reads, the register whose D pin it drives)
+set cell_master [dict create]
+set cell_pins   [dict create]
+set net_cells   [dict create]
+foreach cell $netlist_cells {
+    lassign $cell name master pins
+    dict set cell_master $name [spare_master [string trim $master]]
+    dict set cell_pins $name $pins
+    foreach {pin net_name} $pins {
+        dict lappend net_cells $net_name $name
+    }
+}
+
+proc fixed_points {net_name} {
+    if {![dict exists $::port_nets $net_name]} {
+        return {}
+    }
+    set net [dict get $::port_nets $net_name]
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "D"} {
+            lappend points [centre [$iterm getInst]]
+        }
+    }
+    return $points
+}
+
+# Target of a cell: the mean of its fixed points and of the spares already
+# taken by its neighbours. Clock, reset and scan nets do not place a cell.
+proc target {name} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach {pin net_name} [dict get $::cell_pins $name] {
+        if {$pin in {CLK RESET_B SET_B SCE SCD}} continue
+        set points [fixed_points $net_name]
+        if {[dict exists $::net_cells $net_name] && [llength [dict get $::net_cells $net_name]] <= 8} {
+            foreach other [dict get $::net_cells $net_name] {
+                if {$other ne $name && [dict exists $::assigned $other]} {
+                    lappend points [centre [dict get $::assigned $other]]
+                }
+            }
+        }
+        foreach point $points {
+            lassign $point x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {!$count} {
+        return {}
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc take_nearest {master point} {
+    set best ""
+    set best_distance 1e30
+    foreach inst [dict get $::spares $master] {
+        set length [distance $inst $point]
+        if {$length < $best_distance} {
+            set best_distance $length
+            set best $inst
+        }
+    }
+    if {$best eq ""} {
+        error "no unused spare $master left"
+    }
+    set list [dict get $::spares $master]
+    set index [lsearch -exact $list $best]
+    dict set ::spares $master [lreplace $list $index $index]
+    return $best
+}
+
+# The unused spare of a master on the shortest way between two points
+proc take_between {master from to} {
+    set best ""
+    set best_length 1e30
+    foreach inst [dict get $::spares $master] {
+        set length [expr {[distance $inst $from] + [distance $inst $to]}]
+        if {$length < $best_length} {
+            set best_length $length
+            set best $inst
+        }
+    }
+    if {$best eq ""} {
+        error "no unused spare $master left"
+    }
+    set list [dict get $::spares $master]
+    set index [lsearch -exact $list $best]
+    dict set ::spares $master [lreplace $list $index $index]
+    return $best
+}
+
+# Cells are taken one at a time, the one with most placed neighbours first,
+# each by the nearest unused spare of its master to its target.
+set assigned [dict create]
+set waiting  [dict keys $cell_master]
+while {[llength $waiting]} {
+    set best_cell ""
+    set best_count -1
+    foreach name $waiting {
+        set point [target $name]
+        if {$point eq ""} continue
+        set count 0
+        foreach {pin net_name} [dict get $cell_pins $name] {
+            incr count [llength [fixed_points $net_name]]
+            if {[dict exists $net_cells $net_name]} {
+                foreach other [dict get $net_cells $net_name] {
+                    if {[dict exists $assigned $other]} {
+                        incr count
+                    }
+                }
+            }
+        }
+        if {$count > $best_count} {
+            set best_count $count
+            set best_cell $name
+        }
+    }
+    if {$best_cell eq ""} {
+        error "[llength $waiting] difference cells have no placed neighbour"
+    }
+    dict set assigned $best_cell [take_nearest [dict get $cell_master $best_cell] [target $best_cell]]
+    set index [lsearch -exact $waiting $best_cell]
+    set waiting [lreplace $waiting $index $index]
+}
+
+# Then each pair of cells of one master, and each cell and an unused spare,
+# swap while that shortens the sum of distances to the targets.
+for {set pass 0} {$pass < 4} {incr pass} {
+    set gained 0
+    foreach name [dict keys $assigned] {
+        set master [dict get $cell_master $name]
+        set point  [target $name]
+        set here   [dict get $assigned $name]
+        foreach other [dict keys $assigned] {
+            if {$other eq $name || [dict get $cell_master $other] ne $master} continue
+            set there [dict get $assigned $other]
+            set other_point [target $other]
+            set before [expr {[distance $here $point] + [distance $there $other_point]}]
+            set after  [expr {[distance $there $point] + [distance $here $other_point]}]
+            if {$after < $before - 1} {
+                dict set assigned $name $there
+                dict set assigned $other $here
+                set here $there
+                set gained 1
+            }
+        }
+        set free [dict get $spares $master]
+        foreach inst $free {
+            if {[distance $inst $point] < [distance $here $point] - 1} {
+                set index [lsearch -exact $free $inst]
+                set free [lreplace $free $index $index $here]
+                dict set assigned $name $inst
+                set here $inst
+                set gained 1
+            }
+        }
+        dict set spares $master $free
+    }
+    if {!$gained} break
+}
+
+set assignment [open $eco_dir/assignment.rpt w]
+puts $assignment [format "%-34s %-30s %-18s %8s" cell master spare distance_um]
+set total_distance 0.0
+set longest 0.0
+foreach name [lsort [dict keys $assigned]] {
+    set inst [dict get $assigned $name]
+    set length [distance $inst [target $name]]
+    set total_distance [expr {$total_distance + $length}]
+    set longest [expr {max($longest, $length)}]
+    set label [expr {[dict exists $eco_register_names $name] ? [dict get $eco_register_names $name] : $name}]
+    puts $assignment [format "%-34s %-30s %-18s %8s" $label [dict get $cell_master $name] [$inst getName] [um $length]]
+}
+close $assignment
+puts "eco: [dict size $assigned] difference cells on spares, mean [um [expr {$total_distance / max(1, [dict size $assigned])}]] um and at most [um $longest] um from their targets"
+
+# ----------------------------------------------------------------------------
+# Rewiring
+# ----------------------------------------------------------------------------
+
+# Nets that a difference register drives take the register's design name,
+# other new nets the ECO's prefix.
+set register_nets [dict create]
+foreach cell $netlist_cells {
+    lassign $cell name master pins
+    if {![dict exists $eco_register_names $name]} continue
+    foreach {pin net_name} $pins {
+        if {$pin eq "Q"} {
+            dict set register_nets $net_name [lindex [split [dict get $eco_register_names $name] \$] 0]
+        }
+    }
+}
+
+proc new_net {name} {
+    set name [escaped $name]
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        dict set ::new_nets $net 1
+    }
+    return $net
+}
+
+# Each pin leaves its tie net for the difference's net. A data input takes
+# the nearest buffered copy of a released net; clocks are joined below.
+proc rewire {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        changed $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    if {![dict exists $::new_nets $net]} {
+        changed $net
+    }
+}
+
+set clocked [dict create]
+dict for {name inst} $assigned {
+    foreach {pin net_name} [dict get $cell_pins $name] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "[$inst getName] has no pin $pin"
+        }
+        if {[dict exists $eco_clock_cells $net_name]} {
+            dict lappend clocked $net_name $iterm
+            continue
+        }
+        if {[dict exists $port_nets $net_name]} {
+            set net [dict get $port_nets $net_name]
+            if {![dict exists $new_nets $net] && ![$iterm isOutputSignal]} {
+                set nets [expr {[dict exists $port_copies $net_name] ? [dict get $port_copies $net_name] : [list $net]}]
+                set net [nearest_copy $nets [centre $inst]]
+            }
+        } elseif {[dict exists $register_nets $net_name]} {
+            set net [new_net [dict get $register_nets $net_name]]
+        } else {
+            set net [new_net "${eco_prefix}_[string trim $net_name _]"]
+        }
+        rewire $iterm $net
+    }
+}
+
+# Every new net has exactly one driver.
+dict for {net flag} $new_nets {
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        }
+    }
+    if {$drivers != 1} {
+        error "new net [$net getName] has $drivers drivers"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# A used spare flop or gate joins the nearest leaf of the tree behind the
+# gate that the patched synthesis gives its register (the core clock's tree
+# for an empty name), one new load a leaf, so that no leaf moves far from its
+# released load.
+dict for {port gate_name} $eco_clock_cells {
+    set port_net [dict get $port_nets $port]
+    if {$gate_name eq ""} {
+        if {[clock_port $port_net] ne "core_clk"} {
+            error "clock port $port takes [$port_net getName], which is not on core_clk"
+        }
+        set leaves [clock_leaves [[$block findBTerm core_clk] getNet]]
+    } else {
+        set gate   [cell_by_pattern $gate_name]
+        set leaves [clock_leaves [pin_net $gate GCLK]]
+        if {![llength $leaves]} {
+            set leaves [list [pin_net $gate GCLK]]
+        }
+    }
+    set loaded [dict create]
+    foreach iterm [expr {[dict exists $clocked $port] ? [dict get $clocked $port] : {}}] {
+        set inst [$iterm getInst]
+        set ranked [lsort -real -index 1 [lmap leaf $leaves {list $leaf [distance [net_driver $leaf] [centre $inst]]}]]
+        foreach item $ranked {
+            set leaf [lindex $item 0]
+            if {![dict exists $loaded $leaf]} break
+        }
+        dict set loaded $leaf 1
+        rewire $iterm $leaf
+        puts "eco: [$inst getName] clocked from leaf [$leaf getName]"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# A used spare flop joins the core chain of its nearest core-clock scan
+# flop, just ahead of it: its SCD takes that flop's scan input, that flop's
+# SCD takes its output, and its SCE the same scan enable.
+set chain_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [regexp $spare_pattern [$inst getName]]} continue
+    if {[[$inst findITerm SCD] getNet] eq "NULL"} continue
+    if {[clock_port [pin_net $inst CLK]] ne "core_clk"} continue
+    lappend chain_flops $inst
+}
+
+set stitched 0
+set next_members {}
+dict for {name inst} $assigned {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[clock_port [pin_net $inst CLK]] ne "core_clk"} {
+        error "used spare flop [$inst getName] is not on core_clk"
+    }
+    set best ""
+    set best_distance 1e30
+    foreach flop $chain_flops {
+        set length [distance $flop [centre $inst]]
+        if {$length < $best_distance} {
+            set best_distance $length
+            set best $flop
+        }
+    }
+    set scan_in [pin_net $best SCD]
+    rewire [$inst findITerm SCD] $scan_in
+    rewire [$inst findITerm SCE] [pin_net $best SCE]
+    rewire [$best findITerm SCD] [pin_net $inst Q]
+    lappend next_members $best
+    incr stitched
+    puts "eco: [$inst getName] stitched ahead of [$best getName]"
+}
+
+# A used spare clock gate takes the scan enable of its nearest chain flop.
+dict for {name inst} $assigned {
+    if {[$inst findITerm GCLK] eq "NULL"} continue
+    set iterm [$inst findITerm SCE]
+    if {![regexp $tie_pattern [[$iterm getNet] getName]]} continue
+    set best [lindex [lsort -real -index 1 [lmap flop $chain_flops {list $flop [distance $flop [centre $inst]]}]] 0 0]
+    rewire $iterm [pin_net $best SCE]
+}
+
+# No input of a used spare may stay on a tie net.
+dict for {name inst} $assigned {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [regexp $tie_pattern [$net getName]]} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] of $name is still tied"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Spare inserted ahead of load pins
+# ----------------------------------------------------------------------------
+
+# The unused spare of a master (a delay cell or buffer) on the shortest way
+# from a point to the given load pins of one net takes those pins through a
+# new net, by metal alone.
+set inserted [dict create]
+proc load_centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [centre [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc spare_ahead {master iterms point label} {
+    set net [[lindex $iterms 0] getNet]
+    set spare [take_between $master $point [load_centre $iterms]]
+    set driven [new_net "${::eco_prefix}_${label}_[dict size $::inserted]"]
+    rewire [$spare findITerm A] $net
+    rewire [$spare findITerm X] $driven
+    foreach iterm $iterms {
+        rewire $iterm $driven
+    }
+    dict set ::inserted $spare $label
+    puts "eco: [$spare getName] ($master, $label) ahead of [llength $iterms] pins of [$net getName], [um [distance $spare $point]] um from its place"
+    return $spare
+}
+
+# ----------------------------------------------------------------------------
+# Routing of changed and new nets
+# ----------------------------------------------------------------------------
+
+# Only the changed and new nets are torn up and routed again.
+proc release_nets {} {
+    foreach net [concat [dict keys $::changed_nets] [dict keys $::new_nets]] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+# Every other net keeps its wires: the router leaves nets under dont_touch
+# as they are. The mark is lifted again before the next edit.
+proc hold_other_nets {} {
+    set names [lmap net [concat [dict keys $::changed_nets] [dict keys $::new_nets]] {$net getName}]
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_nets $names]
+}
+
+proc free_nets {} {
+    unset_dont_touch [get_nets *]
+}
+
+release_nets
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Hold and slew on the changed nets
+# ----------------------------------------------------------------------------
+
+# A changed net whose slew or load is over a limit where the start layout's
+# was not drives the pins that the ECO joined to it through a spare buffer
+# on the way from its driver, so that the released loads keep their wire.
+# Both are judged on the placement's wire estimate.
+set used_spares [dict create]
+foreach inst [dict values $assigned] {
+    dict set used_spares $inst 1
+}
+set slew_buffers 0
+set buffered [dict create]
+for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    set violators [rule_violators $eco_dir/design_rules.rpt]
+    set over {}
+    foreach net [concat [dict keys $changed_nets] [dict keys $new_nets]] {
+        if {[dict exists $buffered $net]} continue
+        set worse 0
+        foreach iterm [$net getITerms] {
+            set pin [plain [pin_name $iterm]]
+            if {[dict exists $violators $pin] && (![dict exists $start_violators $pin]
+                    || [dict get $violators $pin] < [dict get $start_violators $pin] - 0.01)} {
+                set worse 1
+            }
+        }
+        set driver [net_driver $net]
+        if {!$worse || $driver eq ""} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [dict exists $used_spares [$iterm getInst]]} {
+                lappend loads $iterm
+            }
+        }
+        if {![llength $loads]} {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+        }
+        lappend over [list $loads [centre $driver]]
+    }
+    if {![llength $over]} break
+    global_route -start_incremental
+    foreach item $over {
+        set spare [spare_ahead $buffer_spare {*}$item slew]
+        dict set used_spares $spare 1
+        dict set buffered [pin_net $spare A] 1
+        dict set buffered [pin_net $spare X] 1
+        incr slew_buffers
+    }
+    release_nets
+    global_route -end_incremental
+}
+estimate_parasitics -global_routing
+
+# Each data pin of a used flop and each scan input that a used flop now
+# drives takes a spare delay cell ahead of it until it holds the flow's
+# margin on the global routes.
+set hold_pins {}
+dict for {name inst} $assigned {
+    foreach pin {D SCD GATE} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+            lappend hold_pins [$inst findITerm $pin]
+        }
+    }
+}
+foreach inst $next_members {
+    lappend hold_pins [$inst findITerm SCD]
+}
+
+set hold_cells 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set short {}
+    foreach iterm $hold_pins {
+        if {[get_property [get_pins [pin_name $iterm]] slack_min] < $hold_margin} {
+            lappend short $iterm
+        }
+    }
+    if {![llength $short]} break
+    global_route -start_incremental
+    foreach iterm $short {
+        spare_ahead $hold_spare [list $iterm] [centre [$iterm getInst]] hold
+        incr hold_cells
+    }
+    release_nets
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+foreach iterm $hold_pins {
+    set slack [get_property [get_pins [pin_name $iterm]] slack_min]
+    if {$slack < $hold_margin} {
+        puts "eco: [pin_name $iterm] holds [format %.3f $slack] ns after repair"
+    }
+}
+
+report_checks -path_delay max -through [get_cells [lmap inst [dict values $assigned] {$inst getName}]] \
+    -group_path_count 5 -format full_clock_expanded > $eco_dir/setup_global.rpt
+report_checks -path_delay min -through [get_cells [lmap inst [dict values $assigned] {$inst getName}]] \
+    -group_path_count 5 -format full_clock_expanded > $eco_dir/hold_global.rpt
+write_db $eco_dir/global_route.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route and antennas
+# ----------------------------------------------------------------------------
+
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer    [lindex [split $signal_layers -] 1]
+hold_other_nets
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $eco_dir/drc.rpt {*}$detailed_route_options
+free_nets
+
+# The router cures antennas with layer jumpers; a changed net that still
+# breaks the rule takes the nearest spare diode and is routed again.
+set antenna_violations [check_antennas -report_file $eco_dir/antenna.rpt]
+set diodes 0
+if {$antenna_violations > 0} {
+    set repaired {}
+    foreach net [concat [dict keys $changed_nets] [dict keys $new_nets]] {
+        if {[check_antennas -net [$net getName]] > 0} {
+            lappend repaired $net
+        }
+    }
+    if {[llength $repaired]} {
+        global_route -start_incremental
+        foreach net $repaired {
+            set diode [take_nearest $diode_spare [centre [net_driver $net]]]
+            rewire [$diode findITerm DIODE] $net
+            dict set inserted $diode antenna
+            incr diodes
+            puts "eco: [$diode getName] on [$net getName] for its antenna ratio"
+        }
+        release_nets
+        global_route -end_incremental
+        hold_other_nets
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $eco_dir/drc.rpt {*}$detailed_route_options
+        free_nets
+        set antenna_violations [check_antennas -report_file $eco_dir/antenna.rpt]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Base layers
+# ----------------------------------------------------------------------------
+
+# Not a cell may be added, removed, moved, turned or resized.
+set cells_now 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        error "cell $name was added"
+    }
+    if {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        error "cell $name was moved or resized"
+    }
+    incr cells_now
+}
+if {$cells_now != [dict size $start_cells]} {
+    error "[expr {[dict size $start_cells] - $cells_now}] cells were removed"
+}
+
+# ----------------------------------------------------------------------------
+# Views and report
+# ----------------------------------------------------------------------------
+
+write_db $final_db
+write_def $final_def
+write_verilog $final_netlist
+
+set file [open $eco_dir/drc.rpt]
+set router_violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+
+set used [dict create]
+foreach inst [concat [dict values $assigned] [dict keys $inserted]] {
+    dict incr used [[$inst getMaster] getName]
+}
+
+set report [open $eco_dir/summary.rpt w]
+puts $report [format "%-34s %6s %6s %6s" spare_master before used left]
+dict for {master count} [lsort -stride 2 -index 0 $spares_before] {
+    set taken [expr {[dict exists $used $master] ? [dict get $used $master] : 0}]
+    puts $report [format "%-34s %6d %6d %6d" $master $count $taken [expr {$count - $taken}]]
+}
+puts $report ""
+puts $report [format "%-22s %d" cells_added 0]
+puts $report [format "%-22s %d" spares_used [llength [concat [dict values $assigned] [dict keys $inserted]]]]
+puts $report [format "%-22s %d" difference_cells [dict size $assigned]]
+puts $report [format "%-22s %s" mean_distance_um [um [expr {$total_distance / max(1, [dict size $assigned])}]]]
+puts $report [format "%-22s %s" longest_distance_um [um $longest]]
+puts $report [format "%-22s %d" d_pins_taken_over $d_pins_taken]
+puts $report [format "%-22s %d" flops_stitched $stitched]
+puts $report [format "%-22s %d" hold_delay_cells $hold_cells]
+puts $report [format "%-22s %d" slew_buffers $slew_buffers]
+puts $report [format "%-22s %d" antenna_diodes $diodes]
+puts $report [format "%-22s %d" nets_changed [dict size $changed_nets]]
+puts $report [format "%-22s %d" nets_new [dict size $new_nets]]
+puts $report [format "%-22s %d" nets_rerouted [expr {[dict size $changed_nets] + [dict size $new_nets]}]]
+puts $report [format "%-22s %d" router_violations $router_violations]
+puts $report [format "%-22s %d" antenna_violations $antenna_violations]
+close $report
+
+set file [open $eco_dir/nets_rerouted.txt w]
+puts $file [join [lsort [lmap net [concat [dict keys $changed_nets] [dict keys $new_nets]] {$net getName}]] \n]
+close $file
