@@ -12,9 +12,9 @@ ifneq ($(filter $(REVISION),base_eco2 final_eco2),)
 
 ECO_NAME        := eco2
 ECO_MAP         := $(if $(filter final_eco2,$(REVISION)),eco/xpic_final_eco2_map.tcl,eco/xpic_eco2_map.tcl)
-ECO_DIFFERENCE  := eco/xpic_eco2_difference.sv
+ECO_TOP         := $(if $(filter final_eco2,$(REVISION)),xpic_final_eco2_difference,xpic_eco2_difference)
+ECO_DIFFERENCE  := eco/$(ECO_TOP).sv
 ECO_SDC         := eco/xpic_eco2_difference.sdc
-ECO_TOP         := xpic_eco2_difference
 ECO_DIR         := $(BUILD)/eco
 START_BUILD     := build/$(DESIGN)_$(patsubst base_%,%,$(START_REVISION))
 ECO_START       := $(START_BUILD)/final/$(DESIGN).odb
@@ -69,18 +69,18 @@ $(ECO_DIR)/names.tcl: $(ECO_DIR)/difference/difference.v $(BUILD)/synth/$(DESIGN
                       $(START_BUILD)/final/$(DESIGN).v
 	python3 flow/eco_registers.py $(START_BUILD)/final/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v $< $(ECO_MAP) $@
 
-# Decodes that the difference reads are found in the spare build by their
-# function, since their nets carry the names that synthesis gave them.
-$(ECO_DIR)/decodes.tcl: $(START_BUILD)/final/$(DESIGN).v $(ECO_MAP) flow/decode_nets.py
-	python3 flow/decode_nets.py $< $(SPARE_LIB) $(ECO_MAP) $@
+# Nets that the difference reads or takes over are found in the spare build
+# by their function, since they carry the names that synthesis gave them.
+$(ECO_DIR)/functions.tcl: $(START_BUILD)/final/$(DESIGN).v $(ECO_MAP) eco/xpic_eco2_map.tcl flow/function_nets.py
+	python3 flow/function_nets.py $< $(SPARE_LIB) $(ECO_MAP) $@
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-$(ECO_DIR)/inputs.stamp: FORCE $(ECO_DIR)/cells.tcl $(ECO_DIR)/names.tcl $(ECO_DIR)/decodes.tcl $(ECO_START)
+$(ECO_DIR)/inputs.stamp: FORCE $(ECO_DIR)/cells.tcl $(ECO_DIR)/names.tcl $(ECO_DIR)/functions.tcl $(ECO_START)
 	$(call stamp,flow/eco2.tcl flow/corners.tcl $(SETTINGS) $(PNR_OPTIONS) $(SDC) $(VIEWS) $(ECO_MAP) \
-	    $(ECO_DIR)/cells.tcl $(ECO_DIR)/names.tcl $(ECO_DIR)/decodes.tcl $(ECO_START))
+	    $(ECO_DIR)/cells.tcl $(ECO_DIR)/names.tcl $(ECO_DIR)/functions.tcl $(ECO_START))
 
 $(BUILD)/final/$(DESIGN).def: $(ECO_DIR)/inputs.stamp
 	@mkdir -p $(LOGS)

@@ -13,13 +13,13 @@ set eco_prefix   $::env(XPIC_ECO_NAME)
 source $::env(XPIC_ECO_MAP)
 source $eco_dir/cells.tcl
 source $eco_dir/names.tcl
-source $eco_dir/decodes.tcl
+source $eco_dir/functions.tcl
 
 # Spare cells by name, and the nets of their clusters' tie cells
 set spare_pattern {^spare_(c[0-9]+_[0-9]+|id_[a-z0-9_]+)$}
 set tie_pattern   {^spare_c[0-9]+_(lo|hi)$}
 set hold_spare    sky130_fd_sc_hd__dlygate4sd3_1
-set buffer_spare  sky130_fd_sc_hd__buf_2
+set buffer_spares {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_1}
 set diode_spare   sky130_fd_sc_hd__diode_2
 
 read_db $eco_start_db
@@ -273,18 +273,18 @@ proc changed {net} {
     }
 }
 
-# A decode port may read any of the nets that decode its register's value
-# (flow/decode_nets.py); the nearest is taken when its cell is known.
+# A function port may read any of the nets that compute its function
+# (flow/function_nets.py); the nearest is taken when its cell is known.
 set port_nets   [dict create]
 set port_copies [dict create]
 dict for {port query} $eco_inputs {
     switch [lindex $query 0] {
         pin      { set net [pin_net [cell_by_pattern [lindex $query 1]] [lindex $query 2]] }
         register { set net [pin_net [register [lindex $query 1]] Q] }
-        decode   {
-            set nets [lmap name [dict get $eco_decode_nets $port] {$block findNet [escaped $name]}]
-            if {"NULL" in $nets} {
-                error "a decode net of $port is not in the layout"
+        function {
+            set nets [lmap name [lindex [dict get $eco_function_nets $port] 0] {$block findNet [escaped $name]}]
+            if {![llength $nets] || "NULL" in $nets} {
+                error "no net of the layout computes the function of $port"
             }
             dict set port_copies $port $nets
             set net [lindex $nets 0]
@@ -292,6 +292,33 @@ dict for {port query} $eco_inputs {
         default  { error "unknown query $query" }
     }
     dict set port_nets $port $net
+}
+
+# Nets taken over: every load of the net that computes the old port's
+# function moves to a new net, which the new port drives.
+set nets_taken 0
+foreach {old new} $eco_net_takeovers {
+    lassign [dict get $eco_takeover_nets $old] name polarity
+    if {$polarity ne "true" && $old in $eco_true_takeovers} {
+        error "$old is only found as its complement ($name)"
+    }
+    set net [$block findNet [escaped $name]]
+    if {$net eq "NULL"} {
+        error "no net $name for $old"
+    }
+    set driven [odb::dbNet_create $block [escaped "${eco_prefix}_$name"]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $driven
+        }
+    }
+    dict set port_nets $old $net
+    dict set port_nets $new $driven
+    dict set new_nets $driven 1
+    changed $net
+    incr nets_taken
+    puts "eco: loads of $name ($polarity polarity of $old) taken over"
 }
 
 # The D pins taken over: the old net feeds the difference, a new net drives
@@ -376,33 +403,40 @@ proc fixed_points {net_name} {
     return $points
 }
 
-# Target of a cell: the mean of its fixed points and of the spares already
-# taken by its neighbours. Clock, reset and scan nets do not place a cell.
+# Target of a cell: the mean of its fixed points, or without any the mean
+# of the spares already taken by its neighbours, so that logic that reads
+# the register file stays there and logic that feeds the phase loops stays
+# there, and the long wires run between the two groups. Clock, reset and
+# scan nets do not place a cell.
 proc target {name} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach {pin net_name} [dict get $::cell_pins $name] {
-        if {$pin in {CLK RESET_B SET_B SCE SCD}} continue
-        set points [fixed_points $net_name]
-        if {[dict exists $::net_cells $net_name] && [llength [dict get $::net_cells $net_name]] <= 8} {
-            foreach other [dict get $::net_cells $net_name] {
-                if {$other ne $name && [dict exists $::assigned $other]} {
-                    lappend points [centre [dict get $::assigned $other]]
+    foreach source {fixed neighbours} {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach {pin net_name} [dict get $::cell_pins $name] {
+            if {$pin in {CLK RESET_B SET_B SCE SCD}} continue
+            set points {}
+            if {$source eq "fixed"} {
+                set points [fixed_points $net_name]
+            } elseif {[dict exists $::net_cells $net_name] && [llength [dict get $::net_cells $net_name]] <= 8} {
+                foreach other [dict get $::net_cells $net_name] {
+                    if {$other ne $name && [dict exists $::assigned $other]} {
+                        lappend points [centre [dict get $::assigned $other]]
+                    }
                 }
             }
+            foreach point $points {
+                lassign $point x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
         }
-        foreach point $points {
-            lassign $point x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
+        if {$count} {
+            return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
         }
     }
-    if {!$count} {
-        return {}
-    }
-    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    return {}
 }
 
 proc take_nearest {master point} {
@@ -424,20 +458,31 @@ proc take_nearest {master point} {
     return $best
 }
 
-# The unused spare of a master on the shortest way between two points
-proc take_between {master from to} {
+# The unused spare of some masters that splits the way between two points
+# into the shortest longer part, among those that lengthen the way by at
+# most a fifth and 50 um; a spare off the way would only add wire.
+proc take_between {masters from to} {
     set best ""
     set best_length 1e30
-    foreach inst [dict get $::spares $master] {
-        set length [expr {[distance $inst $from] + [distance $inst $to]}]
-        if {$length < $best_length} {
-            set best_length $length
-            set best $inst
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set direct [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
+    foreach master $masters {
+        if {![dict exists $::spares $master]} continue
+        foreach inst [dict get $::spares $master] {
+            set way [expr {[distance $inst $from] + [distance $inst $to]}]
+            if {$way > 1.2 * $direct + 50 * $::dbu} continue
+            set length [expr {max([distance $inst $from], [distance $inst $to])}]
+            if {$length < $best_length} {
+                set best_length $length
+                set best $inst
+            }
         }
     }
     if {$best eq ""} {
-        error "no unused spare $master left"
+        return ""
     }
+    set master [[$best getMaster] getName]
     set list [dict get $::spares $master]
     set index [lsearch -exact $list $best]
     dict set ::spares $master [lreplace $list $index $index]
@@ -723,9 +768,14 @@ proc load_centre {iterms} {
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-proc spare_ahead {master iterms point label} {
+proc spare_ahead {masters iterms point label} {
     set net [[lindex $iterms 0] getNet]
-    set spare [take_between $master $point [load_centre $iterms]]
+    set spare [take_between $masters $point [load_centre $iterms]]
+    if {$spare eq ""} {
+        puts "eco: no unused spare of $masters on the way for $label on [$net getName]"
+        return ""
+    }
+    set master [[$spare getMaster] getName]
     set driven [new_net "${::eco_prefix}_${label}_[dict size $::inserted]"]
     rewire [$spare findITerm A] $net
     rewire [$spare findITerm X] $driven
@@ -773,19 +823,17 @@ global_route -end_incremental
 # A changed net whose slew or load is over a limit where the start layout's
 # was not drives the pins that the ECO joined to it through a spare buffer
 # on the way from its driver, so that the released loads keep their wire.
-# Both are judged on the placement's wire estimate.
+# Both are judged on the global routes' wire estimate.
 set used_spares [dict create]
 foreach inst [dict values $assigned] {
     dict set used_spares $inst 1
 }
 set slew_buffers 0
-set buffered [dict create]
-for {set pass 0} {$pass < 2} {incr pass} {
-    estimate_parasitics -placement
+for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -global_routing
     set violators [rule_violators $eco_dir/design_rules.rpt]
     set over {}
     foreach net [concat [dict keys $changed_nets] [dict keys $new_nets]] {
-        if {[dict exists $buffered $net]} continue
         set worse 0
         foreach iterm [$net getITerms] {
             set pin [plain [pin_name $iterm]]
@@ -814,16 +862,26 @@ for {set pass 0} {$pass < 2} {incr pass} {
     if {![llength $over]} break
     global_route -start_incremental
     foreach item $over {
-        set spare [spare_ahead $buffer_spare {*}$item slew]
+        set spare [spare_ahead $buffer_spares {*}$item slew]
+        if {$spare eq ""} continue
         dict set used_spares $spare 1
-        dict set buffered [pin_net $spare A] 1
-        dict set buffered [pin_net $spare X] 1
         incr slew_buffers
     }
     release_nets
     global_route -end_incremental
 }
 estimate_parasitics -global_routing
+set slew_left 0
+set violators [rule_violators $eco_dir/design_rules.rpt]
+foreach net [concat [dict keys $changed_nets] [dict keys $new_nets]] {
+    foreach iterm [$net getITerms] {
+        set pin [plain [pin_name $iterm]]
+        if {[dict exists $violators $pin] && ![dict exists $start_violators $pin]} {
+            puts "eco: $pin is over its slew or load limit after repair"
+            incr slew_left
+        }
+    }
+}
 
 # Each data pin of a used flop and each scan input that a used flop now
 # drives takes a spare delay cell ahead of it until it holds the flow's
@@ -851,8 +909,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {![llength $short]} break
     global_route -start_incremental
     foreach iterm $short {
-        spare_ahead $hold_spare [list $iterm] [centre [$iterm getInst]] hold
-        incr hold_cells
+        if {[spare_ahead [list $hold_spare] [list $iterm] [centre [$iterm getInst]] hold] ne ""} {
+            incr hold_cells
+        }
     }
     release_nets
     global_route -end_incremental
@@ -962,9 +1021,11 @@ puts $report [format "%-22s %d" difference_cells [dict size $assigned]]
 puts $report [format "%-22s %s" mean_distance_um [um [expr {$total_distance / max(1, [dict size $assigned])}]]]
 puts $report [format "%-22s %s" longest_distance_um [um $longest]]
 puts $report [format "%-22s %d" d_pins_taken_over $d_pins_taken]
+puts $report [format "%-22s %d" nets_taken_over $nets_taken]
 puts $report [format "%-22s %d" flops_stitched $stitched]
 puts $report [format "%-22s %d" hold_delay_cells $hold_cells]
 puts $report [format "%-22s %d" slew_buffers $slew_buffers]
+puts $report [format "%-22s %d" slew_pins_left $slew_left]
 puts $report [format "%-22s %d" antenna_diodes $diodes]
 puts $report [format "%-22s %d" nets_changed [dict size $changed_nets]]
 puts $report [format "%-22s %d" nets_new [dict size $new_nets]]

@@ -7,7 +7,7 @@ synthesized patched RTL's and the ECO difference's. Every register that the
 patched RTL adds must come from the difference, under the unit named for it,
 and must be clocked in the patched synthesis by the cell that the ECO connects
 it to: a clock gate that the difference adds, or the existing gate named for
-its clock port. No released register may disappear; unused spare flops of
+its clock port (none for a port on the clock's own tree). No released register may disappear; unused spare flops of
 a spare build are not the design's registers. Writes a Tcl file with the
 design name of each difference register and of each added clock gate:
 
@@ -46,7 +46,7 @@ def base(name):
 def tcl_dict(path, name):
     script = f"source {{{path}}}; puts [set {name}]"
     words = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout.split()
-    return dict(zip(words[0::2], words[1::2]))
+    return {key: "" if value == "{}" else value for key, value in zip(words[0::2], words[1::2])}
 
 
 def main():
@@ -82,7 +82,7 @@ def main():
                 continue
             full = patched_registers[design_base]
             names[name] = full
-            clock_driver = drivers.get(patched[full][1].get("CLK"), "?")
+            clock_driver = drivers.get(patched[full][1].get("CLK"), "")
             port = pins.get("CLK")
             if port in clock_cells:
                 expected = clock_cells[port]
