@@ -801,16 +801,43 @@ proc release_nets {} {
     }
 }
 
-# Every other net keeps its wires: the router leaves nets under dont_touch
-# as they are. The mark is lifted again before the next edit.
-proc hold_other_nets {} {
-    set names [lmap net [concat [dict keys $::changed_nets] [dict keys $::new_nets]] {$net getName}]
-    set_dont_touch [get_nets *]
-    unset_dont_touch [get_nets $names]
+# Every other net keeps its wires: each is marked fixed for the router and
+# dont_touch for the antenna cure, and its wire is recorded, so that any
+# change is counted. The marks are lifted again before the next edit.
+proc wire_shape {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    return [list [$wire getLength] [$wire length]]
 }
 
+set held [dict create]
+proc hold_other_nets {} {
+    set ::held [dict create]
+    set routed [dict create]
+    foreach net [concat [dict keys $::changed_nets] [dict keys $::new_nets]] {
+        dict set routed $net 1
+    }
+    foreach net [$::block getNets] {
+        if {[dict exists $routed $net] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+        dict set ::held $net [list [$net getWireType] [wire_shape $net]]
+        $net setWireType FIXED
+    }
+    set_dont_touch [get_nets [lmap net [dict keys $::held] {$net getName}]]
+}
+
+set other_nets_rerouted [dict create]
 proc free_nets {} {
-    unset_dont_touch [get_nets *]
+    unset_dont_touch [get_nets [lmap net [dict keys $::held] {$net getName}]]
+    dict for {net before} $::held {
+        lassign $before type shape
+        $net setWireType $type
+        if {[wire_shape $net] ne $shape} {
+            dict set ::other_nets_rerouted $net 1
+        }
+    }
+    set ::held [dict create]
 }
 
 release_nets
@@ -1030,6 +1057,7 @@ puts $report [format "%-22s %d" antenna_diodes $diodes]
 puts $report [format "%-22s %d" nets_changed [dict size $changed_nets]]
 puts $report [format "%-22s %d" nets_new [dict size $new_nets]]
 puts $report [format "%-22s %d" nets_rerouted [expr {[dict size $changed_nets] + [dict size $new_nets]}]]
+puts $report [format "%-22s %d" other_nets_rerouted [dict size $other_nets_rerouted]]
 puts $report [format "%-22s %d" router_violations $router_violations]
 puts $report [format "%-22s %d" antenna_violations $antenna_violations]
 close $report
