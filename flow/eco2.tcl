@@ -19,7 +19,9 @@ source $eco_dir/functions.tcl
 set spare_pattern {^spare_(c[0-9]+_[0-9]+|id_[a-z0-9_]+)$}
 set tie_pattern   {^spare_c[0-9]+_(lo|hi)$}
 set hold_spare    sky130_fd_sc_hd__dlygate4sd3_1
-set buffer_spares {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_1}
+set buffer_spares {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_4
+                   sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+set buffer_step   200.0
 set diode_spare   sky130_fd_sc_hd__diode_2
 
 read_db $eco_start_db
@@ -232,9 +234,18 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Slew and load over their limits on the placement's wire estimate
-estimate_parasitics -placement
+# Slew and load over their limits on the start layout's extracted wires,
+# at the limit that repair aims at
+foreach corner {slow fast} {
+    extract_parasitics -ext_model_file $rcx_rules($corner)
+    write_spef $eco_dir/$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $eco_dir/$corner.spef
+}
+set_max_transition 0.70 [current_design]
 set start_violators [rule_violators $eco_dir/design_rules_start.rpt]
+set_max_transition 0.75 [current_design]
 
 # Unused spares by master: outputs open, inputs on a tie net or open
 set spares [dict create]
@@ -458,37 +469,6 @@ proc take_nearest {master point} {
     return $best
 }
 
-# The unused spare of some masters that splits the way between two points
-# into the shortest longer part, among those that lengthen the way by at
-# most a fifth and 50 um; a spare off the way would only add wire.
-proc take_between {masters from to} {
-    set best ""
-    set best_length 1e30
-    lassign $from from_x from_y
-    lassign $to to_x to_y
-    set direct [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
-    foreach master $masters {
-        if {![dict exists $::spares $master]} continue
-        foreach inst [dict get $::spares $master] {
-            set way [expr {[distance $inst $from] + [distance $inst $to]}]
-            if {$way > 1.2 * $direct + 50 * $::dbu} continue
-            set length [expr {max([distance $inst $from], [distance $inst $to])}]
-            if {$length < $best_length} {
-                set best_length $length
-                set best $inst
-            }
-        }
-    }
-    if {$best eq ""} {
-        return ""
-    }
-    set master [[$best getMaster] getName]
-    set list [dict get $::spares $master]
-    set index [lsearch -exact $list $best]
-    dict set ::spares $master [lreplace $list $index $index]
-    return $best
-}
-
 # Cells are taken one at a time, the one with most placed neighbours first,
 # each by the nearest unused spare of its master to its target.
 set assigned [dict create]
@@ -523,41 +503,200 @@ while {[llength $waiting]} {
     set waiting [lreplace $waiting $index $index]
 }
 
-# Then each pair of cells of one master, and each cell and an unused spare,
-# swap while that shortens the sum of distances to the targets.
-for {set pass 0} {$pass < 4} {incr pass} {
+# Then each cell moves to an unused spare of its master, or swaps with a
+# cell of its master, while that shortens the difference's wire: the sum
+# over its nets of the half perimeter of the spares, the released pins that
+# a net must reach (a register's D pin, the loads taken over, an old driver)
+# and the nearest driver of a net that may be read from any buffered copy.
+# A net longer than 250 um counts three times over the excess, since such
+# a wire breaks the slew limit from a small spare and costs buffers.
+set wire_required   [dict create]
+set wire_candidates [dict create]
+dict for {net_name cells} $net_cells {
+    if {![dict exists $port_nets $net_name] || [dict exists $eco_clock_cells $net_name]} continue
+    set net [dict get $port_nets $net_name]
+    set required {}
+    set candidates {}
+    if {[dict exists $new_nets $net]} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend required [centre [$iterm getInst]]
+            }
+        }
+    } else {
+        set nets [expr {[dict exists $port_copies $net_name] ? [dict get $port_copies $net_name] : [list $net]}]
+        foreach copy [concat {*}[lmap one $nets {buffered_copies $one}]] {
+            set driver [net_driver $copy]
+            if {$driver ne ""} {
+                lappend candidates [centre $driver]
+            }
+        }
+    }
+    dict set wire_required $net_name $required
+    dict set wire_candidates $net_name $candidates
+}
+
+set wire_limit [expr {250.0 * $dbu}]
+proc net_wire {net_name} {
+    set points {}
+    foreach cell [dict get $::net_cells $net_name] {
+        lappend points [centre [dict get $::assigned $cell]]
+    }
+    if {[dict exists $::wire_required $net_name]} {
+        set points [concat $points [dict get $::wire_required $net_name]]
+        set candidates [dict get $::wire_candidates $net_name]
+        if {[llength $candidates]} {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach point $points {
+                lassign $point x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set middle [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+            set best ""
+            set best_distance 1e30
+            foreach point $candidates {
+                lassign $point x y
+                set length [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]
+                if {$length < $best_distance} {
+                    set best_distance $length
+                    set best $point
+                }
+            }
+            lappend points $best
+        }
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$length + 3.0 * max(0.0, $length - $::wire_limit)}]
+}
+
+proc cell_wire {names} {
+    set nets [dict create]
+    foreach name $names {
+        foreach {pin net_name} [dict get $::cell_pins $name] {
+            if {$pin in {CLK RESET_B SET_B SCE SCD}} continue
+            dict set nets $net_name 1
+        }
+    }
+    set sum 0.0
+    foreach net_name [dict keys $nets] {
+        set sum [expr {$sum + [net_wire $net_name]}]
+    }
+    return $sum
+}
+
+# The moves are tried first at random, taking a longer wire now and then
+# with a chance that falls over the run (annealing, fixed seed), so that a
+# group of cells can move from one cluster to another; then one by one
+# while each gains.
+expr {srand(1)}
+set names  [dict keys $assigned]
+set moves  [expr {400 * [llength $names]}]
+set heat   [expr {200.0 * $dbu}]
+set cool   [expr {pow(0.5 * $dbu / $heat, 1.0 / $moves)}]
+set best_assigned $assigned
+set best_spares   $spares
+set current 0.0
+foreach net_name [dict keys $net_cells] {
+    set current [expr {$current + [net_wire $net_name]}]
+}
+set best_total $current
+for {set move 0} {$move < $moves} {incr move} {
+    set name   [lindex $names [expr {int(rand() * [llength $names])}]]
+    set master [dict get $cell_master $name]
+    set here   [dict get $assigned $name]
+    set free   [dict get $spares $master]
+    set others [lmap other $names {expr {$other ne $name && [dict get $cell_master $other] eq $master ? $other : [continue]}}]
+    if {rand() < 0.5 && [llength $others]} {
+        set other  [lindex $others [expr {int(rand() * [llength $others])}]]
+        set there  [dict get $assigned $other]
+        set before [cell_wire [list $name $other]]
+        dict set assigned $name $there
+        dict set assigned $other $here
+        set delta [expr {[cell_wire [list $name $other]] - $before}]
+        if {$delta > 0 && rand() >= exp(-$delta / $heat)} {
+            dict set assigned $name $here
+            dict set assigned $other $there
+            set delta 0.0
+        }
+    } elseif {[llength $free]} {
+        set index  [expr {int(rand() * [llength $free])}]
+        set there  [lindex $free $index]
+        set before [cell_wire [list $name]]
+        dict set assigned $name $there
+        set delta [expr {[cell_wire [list $name]] - $before}]
+        if {$delta > 0 && rand() >= exp(-$delta / $heat)} {
+            dict set assigned $name $here
+            set delta 0.0
+        } else {
+            dict set spares $master [lreplace $free $index $index $here]
+        }
+    } else {
+        set delta 0.0
+    }
+    set current [expr {$current + $delta}]
+    if {$current < $best_total - $dbu} {
+        set best_total    $current
+        set best_assigned $assigned
+        set best_spares   $spares
+    }
+    set heat [expr {$heat * $cool}]
+}
+set assigned $best_assigned
+set spares   $best_spares
+
+for {set pass 0} {$pass < 8} {incr pass} {
     set gained 0
     foreach name [dict keys $assigned] {
         set master [dict get $cell_master $name]
-        set point  [target $name]
         set here   [dict get $assigned $name]
         foreach other [dict keys $assigned] {
             if {$other eq $name || [dict get $cell_master $other] ne $master} continue
-            set there [dict get $assigned $other]
-            set other_point [target $other]
-            set before [expr {[distance $here $point] + [distance $there $other_point]}]
-            set after  [expr {[distance $there $point] + [distance $here $other_point]}]
-            if {$after < $before - 1} {
-                dict set assigned $name $there
-                dict set assigned $other $here
+            set there  [dict get $assigned $other]
+            set before [cell_wire [list $name $other]]
+            dict set assigned $name $there
+            dict set assigned $other $here
+            if {[cell_wire [list $name $other]] < $before - $dbu} {
                 set here $there
                 set gained 1
+            } else {
+                dict set assigned $name $here
+                dict set assigned $other $there
             }
         }
         set free [dict get $spares $master]
+        set best $here
+        set best_wire [cell_wire [list $name]]
         foreach inst $free {
-            if {[distance $inst $point] < [distance $here $point] - 1} {
-                set index [lsearch -exact $free $inst]
-                set free [lreplace $free $index $index $here]
-                dict set assigned $name $inst
-                set here $inst
-                set gained 1
+            dict set assigned $name $inst
+            set wire [cell_wire [list $name]]
+            if {$wire < $best_wire - $dbu} {
+                set best_wire $wire
+                set best $inst
             }
         }
-        dict set spares $master $free
+        dict set assigned $name $best
+        if {$best ne $here} {
+            set index [lsearch -exact $free $best]
+            dict set spares $master [lreplace $free $index $index $here]
+            set gained 1
+        }
     }
     if {!$gained} break
 }
+set difference_wire 0.0
+set long_nets 0
+foreach net_name [dict keys $net_cells] {
+    set wire [net_wire $net_name]
+    set difference_wire [expr {$difference_wire + $wire}]
+    if {$wire > $wire_limit} {
+        incr long_nets
+    }
+}
+puts "eco: difference wire [um $difference_wire] um, $long_nets nets over [um $wire_limit] um"
 
 set assignment [open $eco_dir/assignment.rpt w]
 puts $assignment [format "%-34s %-30s %-18s %8s" cell master spare distance_um]
@@ -694,14 +833,30 @@ dict for {port gate_name} $eco_clock_cells {
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# A used spare flop joins the core chain of its nearest core-clock scan
-# flop, just ahead of it: its SCD takes that flop's scan input, that flop's
-# SCD takes its output, and its SCE the same scan enable.
+# A used spare flop joins the core chain of its nearest scan flop on the
+# core clock's own tree, just ahead of it: its SCD takes that flop's scan
+# input, that flop's SCD takes its output, and its SCE the same scan enable.
+# A flop behind a clock gate takes its clock about 1.7 ns later at the slow
+# corner, which a scan path from a flop on the tree itself misses hold by.
+proc gated {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || [string match *dlclkp* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set net [pin_net $driver A]
+    }
+    return 1
+}
+
 set chain_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [regexp $spare_pattern [$inst getName]]} continue
     if {[[$inst findITerm SCD] getNet] eq "NULL"} continue
-    if {[clock_port [pin_net $inst CLK]] ne "core_clk"} continue
+    if {[clock_port [pin_net $inst CLK]] ne "core_clk" || [gated [pin_net $inst CLK]]} continue
     lappend chain_flops $inst
 }
 
@@ -753,9 +908,8 @@ dict for {name inst} $assigned {
 # Spare inserted ahead of load pins
 # ----------------------------------------------------------------------------
 
-# The unused spare of a master (a delay cell or buffer) on the shortest way
-# from a point to the given load pins of one net takes those pins through a
-# new net, by metal alone.
+# The nearest unused spare of a master (a delay cell) to a point takes the
+# given load pins of one net through a new net, by metal alone.
 set inserted [dict create]
 proc load_centre {iterms} {
     set sum_x 0.0
@@ -770,7 +924,7 @@ proc load_centre {iterms} {
 
 proc spare_ahead {masters iterms point label} {
     set net [[lindex $iterms 0] getNet]
-    set spare [take_between $masters $point [load_centre $iterms]]
+    set spare [take_near $masters $point 1e30]
     if {$spare eq ""} {
         puts "eco: no unused spare of $masters on the way for $label on [$net getName]"
         return ""
@@ -785,6 +939,90 @@ proc spare_ahead {masters iterms point label} {
     dict set ::inserted $spare $label
     puts "eco: [$spare getName] ($master, $label) ahead of [llength $iterms] pins of [$net getName], [um [distance $spare $point]] um from its place"
     return $spare
+}
+
+# A long net reaches the given load pins through a chain of spare buffers
+# on the way from its driver: the first within 100 um of the driver, since
+# a small spare's output slew passes 0.75 ns at the slow corner beyond
+# about 150 um of wire, and then one every buffer_step um. Each is the
+# nearest unused spare within 150 um of its point, a small one counted 60 um
+# farther; a point without one is skipped.
+proc take_near {masters point radius} {
+    set best ""
+    set best_distance $radius
+    foreach master $masters {
+        if {![dict exists $::spares $master]} continue
+        set handicap [expr {[regexp {_1$} $master] ? 60.0 * $::dbu : 0.0}]
+        foreach inst [dict get $::spares $master] {
+            set length [expr {[distance $inst $point] + $handicap}]
+            if {$length < $best_distance} {
+                set best_distance $length
+                set best $inst
+            }
+        }
+    }
+    if {$best ne ""} {
+        set master [[$best getMaster] getName]
+        set list [dict get $::spares $master]
+        set index [lsearch -exact $list $best]
+        dict set ::spares $master [lreplace $list $index $index]
+    }
+    return $best
+}
+
+# Load pins in groups that lie within 150 um of each other, each group
+# taking a chain of its own
+proc load_groups {iterms} {
+    set groups {}
+    foreach iterm $iterms {
+        set point [centre [$iterm getInst]]
+        set joined -1
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            foreach other [lindex $groups $index] {
+                if {[distance [$other getInst] $point] < 150.0 * $::dbu} {
+                    set joined $index
+                    break
+                }
+            }
+            if {$joined >= 0} break
+        }
+        if {$joined >= 0} {
+            lset groups $joined [concat [lindex $groups $joined] [list $iterm]]
+        } else {
+            lappend groups [list $iterm]
+        }
+    }
+    return $groups
+}
+
+proc spare_chain {masters iterms from label} {
+    lassign $from from_x from_y
+    lassign [load_centre $iterms] to_x to_y
+    set length [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
+    set offsets [list [expr {min(100.0 * $::dbu, $length / 2.0)}]]
+    while {$length - [lindex $offsets end] > $::buffer_step * $::dbu} {
+        lappend offsets [expr {[lindex $offsets end] + $::buffer_step * $::dbu}]
+    }
+    set loads $iterms
+    set chain {}
+    foreach offset [lreverse $offsets] {
+        set fraction [expr {$offset / max(1.0, $length)}]
+        set point [list [expr {$from_x + ($to_x - $from_x) * $fraction}] [expr {$from_y + ($to_y - $from_y) * $fraction}]]
+        set spare [take_near $masters $point [expr {150.0 * $::dbu}]]
+        if {$spare eq ""} continue
+        set net    [[lindex $loads 0] getNet]
+        set driven [new_net "${::eco_prefix}_${label}_[dict size $::inserted]"]
+        rewire [$spare findITerm A] $net
+        rewire [$spare findITerm X] $driven
+        foreach iterm $loads {
+            rewire $iterm $driven
+        }
+        dict set ::inserted $spare $label
+        set loads [list [$spare findITerm A]]
+        lappend chain [$spare getName]
+    }
+    puts "eco: [llength $chain] of [llength $offsets] spare buffers on [um $length] um to [llength $iterms] pins: $chain"
+    return $chain
 }
 
 # ----------------------------------------------------------------------------
@@ -840,32 +1078,68 @@ proc free_nets {} {
     set ::held [dict create]
 }
 
-release_nets
-global_route -end_incremental
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer    [lindex [split $signal_layers -] 1]
+proc route_changed {} {
+    release_nets
+    global_route -end_incremental
+    hold_other_nets
+    detailed_route -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer \
+        -output_drc $::eco_dir/drc.rpt {*}$::detailed_route_options
+    free_nets
+}
+
+route_changed
 
 # ----------------------------------------------------------------------------
-# Hold and slew on the changed nets
+# Slew, load and hold on the routed wires
 # ----------------------------------------------------------------------------
 
-# A changed net whose slew or load is over a limit where the start layout's
-# was not drives the pins that the ECO joined to it through a spare buffer
-# on the way from its driver, so that the released loads keep their wire.
-# Both are judged on the global routes' wire estimate.
+# The layout is extracted at both corners after each route, and the
+# changed nets are repaired with spares only: a chain of spare buffers on a
+# net whose slew or load breaks a limit that the start layout met (0.70 ns
+# is aimed at against the constraints' 0.75 ns, for the sign-off's own
+# extraction), and a spare delay cell ahead of each data or scan pin of a
+# used flop, or scan pin that a used flop now drives, that holds less than
+# the flow's margin. Up to three rounds, buffers in the first only.
+proc extract_both {} {
+    foreach corner {slow fast} {
+        extract_parasitics -ext_model_file $::rcx_rules($corner)
+        write_spef $::eco_dir/$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::eco_dir/$corner.spef
+    }
+}
+
 set used_spares [dict create]
 foreach inst [dict values $assigned] {
     dict set used_spares $inst 1
 }
+set hold_pins {}
+dict for {name inst} $assigned {
+    foreach pin {D SCD GATE} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+            lappend hold_pins [$inst findITerm $pin]
+        }
+    }
+}
+foreach inst $next_members {
+    lappend hold_pins [$inst findITerm SCD]
+}
+
 set slew_buffers 0
-for {set pass 0} {$pass < 4} {incr pass} {
-    estimate_parasitics -global_routing
+set hold_cells   0
+for {set round 0} {$round < 3} {incr round} {
+    extract_both
+    set_max_transition 0.70 [current_design]
     set violators [rule_violators $eco_dir/design_rules.rpt]
     set over {}
     foreach net [concat [dict keys $changed_nets] [dict keys $new_nets]] {
         set worse 0
         foreach iterm [$net getITerms] {
             set pin [plain [pin_name $iterm]]
-            if {[dict exists $violators $pin] && (![dict exists $start_violators $pin]
-                    || [dict get $violators $pin] < [dict get $start_violators $pin] - 0.01)} {
+            if {[dict exists $violators $pin] && ![dict exists $start_violators $pin]} {
                 set worse 1
             }
         }
@@ -886,18 +1160,42 @@ for {set pass 0} {$pass < 4} {incr pass} {
         }
         lappend over [list $loads [centre $driver]]
     }
-    if {![llength $over]} break
+    set short {}
+    foreach iterm $hold_pins {
+        if {[get_property [get_pins [pin_name $iterm]] slack_min] < $hold_margin} {
+            lappend short $iterm
+        }
+    }
+    puts "eco: round $round: [llength $over] nets over their slew or load limit, [llength $short] pins short of hold"
+    if {![llength $over] && ![llength $short]} break
+
+    # A second chain on a net rarely found spares near enough and added
+    # slew elsewhere in trials, so only the first round buffers.
+    if {$round > 0} {
+        set over {}
+    }
+    if {![llength $over] && ![llength $short]} break
     global_route -start_incremental
     foreach item $over {
-        set spare [spare_ahead $buffer_spares {*}$item slew]
-        if {$spare eq ""} continue
-        dict set used_spares $spare 1
-        incr slew_buffers
+        lassign $item loads from
+        foreach group [load_groups $loads] {
+            foreach name [spare_chain $buffer_spares $group $from slew] {
+                dict set used_spares [$block findInst $name] 1
+                incr slew_buffers
+            }
+        }
     }
-    release_nets
-    global_route -end_incremental
+    foreach iterm $short {
+        if {[spare_ahead [list $hold_spare] [list $iterm] [centre [$iterm getInst]] hold] ne ""} {
+            incr hold_cells
+        }
+    }
+    route_changed
 }
-estimate_parasitics -global_routing
+
+# What the last round left
+extract_both
+set_max_transition 0.75 [current_design]
 set slew_left 0
 set violators [rule_violators $eco_dir/design_rules.rpt]
 foreach net [concat [dict keys $changed_nets] [dict keys $new_nets]] {
@@ -909,64 +1207,26 @@ foreach net [concat [dict keys $changed_nets] [dict keys $new_nets]] {
         }
     }
 }
-
-# Each data pin of a used flop and each scan input that a used flop now
-# drives takes a spare delay cell ahead of it until it holds the flow's
-# margin on the global routes.
-set hold_pins {}
-dict for {name inst} $assigned {
-    foreach pin {D SCD GATE} {
-        if {[$inst findITerm $pin] ne "NULL"} {
-            lappend hold_pins [$inst findITerm $pin]
-        }
-    }
-}
-foreach inst $next_members {
-    lappend hold_pins [$inst findITerm SCD]
-}
-
-set hold_cells 0
-for {set pass 0} {$pass < 4} {incr pass} {
-    set short {}
-    foreach iterm $hold_pins {
-        if {[get_property [get_pins [pin_name $iterm]] slack_min] < $hold_margin} {
-            lappend short $iterm
-        }
-    }
-    if {![llength $short]} break
-    global_route -start_incremental
-    foreach iterm $short {
-        if {[spare_ahead [list $hold_spare] [list $iterm] [centre [$iterm getInst]] hold] ne ""} {
-            incr hold_cells
-        }
-    }
-    release_nets
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-}
+set hold_left 0
 foreach iterm $hold_pins {
     set slack [get_property [get_pins [pin_name $iterm]] slack_min]
-    if {$slack < $hold_margin} {
-        puts "eco: [pin_name $iterm] holds [format %.3f $slack] ns after repair"
+    if {$slack < 0} {
+        puts "eco: [pin_name $iterm] misses hold by [format %.3f [expr {-$slack}]] ns"
+        incr hold_left
     }
 }
 
-report_checks -path_delay max -through [get_cells [lmap inst [dict values $assigned] {$inst getName}]] \
-    -group_path_count 5 -format full_clock_expanded > $eco_dir/setup_global.rpt
-report_checks -path_delay min -through [get_cells [lmap inst [dict values $assigned] {$inst getName}]] \
-    -group_path_count 5 -format full_clock_expanded > $eco_dir/hold_global.rpt
-write_db $eco_dir/global_route.odb
+set assigned_names [lmap inst [dict values $assigned] {$inst getName}]
+report_checks -path_delay max -through [get_cells $assigned_names] \
+    -group_path_count 5 -format full_clock_expanded > $eco_dir/setup.rpt
+report_checks -path_delay min -through [get_cells $assigned_names] \
+    -group_path_count 5 -format full_clock_expanded > $eco_dir/hold.rpt
+set worst_setup [get_property [lindex [find_timing_paths -path_delay max -through [get_cells $assigned_names]] 0] slack]
+set worst_hold  [get_property [lindex [find_timing_paths -path_delay min -through [get_cells $assigned_names]] 0] slack]
 
 # ----------------------------------------------------------------------------
-# Detailed route and antennas
+# Antennas
 # ----------------------------------------------------------------------------
-
-set bottom_layer [lindex [split $signal_layers -] 0]
-set top_layer    [lindex [split $signal_layers -] 1]
-hold_other_nets
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $eco_dir/drc.rpt {*}$detailed_route_options
-free_nets
 
 # The router cures antennas with layer jumpers; a changed net that still
 # breaks the rule takes the nearest spare diode and is routed again.
@@ -988,12 +1248,7 @@ if {$antenna_violations > 0} {
             incr diodes
             puts "eco: [$diode getName] on [$net getName] for its antenna ratio"
         }
-        release_nets
-        global_route -end_incremental
-        hold_other_nets
-        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-            -output_drc $eco_dir/drc.rpt {*}$detailed_route_options
-        free_nets
+        route_changed
         set antenna_violations [check_antennas -report_file $eco_dir/antenna.rpt]
     }
 }
@@ -1053,6 +1308,9 @@ puts $report [format "%-22s %d" flops_stitched $stitched]
 puts $report [format "%-22s %d" hold_delay_cells $hold_cells]
 puts $report [format "%-22s %d" slew_buffers $slew_buffers]
 puts $report [format "%-22s %d" slew_pins_left $slew_left]
+puts $report [format "%-22s %d" hold_pins_left $hold_left]
+puts $report [format "%-22s %.3f" worst_setup_ns $worst_setup]
+puts $report [format "%-22s %.3f" worst_hold_ns $worst_hold]
 puts $report [format "%-22s %d" antenna_diodes $diodes]
 puts $report [format "%-22s %d" nets_changed [dict size $changed_nets]]
 puts $report [format "%-22s %d" nets_new [dict size $new_nets]]

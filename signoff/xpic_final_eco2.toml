@@ -6,9 +6,10 @@ include = "signoff/xpic_final_eco2.limits.toml"
 design  = "eco/final_eco2.json"
 patience = 3
 
-# The equivalence check's reference: the synthesis of the patched RTL. Another
-# build of it may be named on the command line (-D reference=FILE), as the
-# trial of tools/equiv.mk does.
+# The equivalence check's reference: the synthesis of the patched RTL. The
+# start build's netlist may be named on the command line instead
+# (-D reference=build/xpic_final_spare/final/xpic.v), which proves every
+# register outside the change against the layout that ECO 2 starts from.
 [vars]
 reference = "build/xpic_final_eco2/synth/xpic.v"
 
@@ -18,20 +19,24 @@ def   = "build/xpic_final_eco2/final/xpic.def"
 gds   = "build/xpic_final_eco2/final/xpic.gds"
 
 # ----------------------------------------------------------------------------
-# Layout of the final revision's spare build
+# Layout of the final revision with spare cells
 # ----------------------------------------------------------------------------
 
-# ECO 2 is made on the final revision's spare build by metal and via changes
-# only: every cell, fill cell and placement of the start stays, and the
-# change uses spare cells and the tie cells' nets.
+# ECO 2 is made by metal only on the spare build's routed layout: its base
+# layers (every cell and fill cell in its place), ports, pins, pin order and
+# outline stay as they are.
 [frozen]
 start  = "build/xpic_final_spare/final/xpic.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
-# The ECO's own targets, from the synthesized difference (4 flops and 33
-# gates on 66 nets) before the ECO runs: no cell added, removed, moved or
-# resized, and at most three rerouted nets for each net of the difference, for
-# the neighbours that the router moves aside (ECO 1 measured about 1.5).
+# Own goals, taken before the stage runs: no cell is added, removed, moved or
+# resized. The change's nets are the synthesized difference's 66 (ports
+# and inner nets), 20 for its four registers (clock leaf, reset, scan enable
+# and the two chain nets of each) and at most 60 tie nets (low and high of each
+# of the 30 clusters), 146 in all. ECO 1 measured 1.47 rerouted nets at
+# sign-off for each net that its script routed (2,406 / 1,642 on the base,
+# 2,156 / 1,511 on the final revision), which allows for the neighbours that
+# the router moves aside, so the bound is 1.47 x 146 = 215.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -50,7 +55,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 198
+max    = 215
 
 # ----------------------------------------------------------------------------
 # Modes
