@@ -36,7 +36,11 @@ $(ECO_START) $(FROZEN_START) $(START_BUILD)/final/$(DESIGN).v:
 # Every master of the kit but those of the spares is kept out.
 SPARE_LIB       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-$(ECO_DIR)/difference/dont_use.txt: $(FROZEN_START) flow/spare_dont_use.py
+# The spare build's content, which the files below are taken from
+$(ECO_DIR)/start.stamp: FORCE $(FROZEN_START) $(START_BUILD)/final/$(DESIGN).v
+	$(call stamp,$(FROZEN_START) $(START_BUILD)/final/$(DESIGN).v)
+
+$(ECO_DIR)/difference/dont_use.txt: $(ECO_DIR)/start.stamp flow/spare_dont_use.py
 	@mkdir -p $(@D)
 	python3 flow/spare_dont_use.py $(FROZEN_START) $(SPARE_LIB) > $@
 
@@ -66,13 +70,13 @@ $(ECO_DIR)/cells.tcl: $(ECO_DIR)/difference/difference.v flow/netlist_cells.py
 # Every register that the patched RTL adds comes from the difference, on the
 # clock that the patched synthesis gives it.
 $(ECO_DIR)/names.tcl: $(ECO_DIR)/difference/difference.v $(BUILD)/synth/$(DESIGN).v $(ECO_MAP) flow/eco_registers.py \
-                      $(START_BUILD)/final/$(DESIGN).v
+                      $(ECO_DIR)/start.stamp
 	python3 flow/eco_registers.py $(START_BUILD)/final/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v $< $(ECO_MAP) $@
 
 # Nets that the difference reads or takes over are found in the spare build
 # by their function, since they carry the names that synthesis gave them.
-$(ECO_DIR)/functions.tcl: $(START_BUILD)/final/$(DESIGN).v $(ECO_MAP) eco/xpic_eco2_map.tcl flow/function_nets.py
-	python3 flow/function_nets.py $< $(SPARE_LIB) $(ECO_MAP) $@
+$(ECO_DIR)/functions.tcl: $(ECO_DIR)/start.stamp $(ECO_MAP) eco/xpic_eco2_map.tcl flow/function_nets.py
+	python3 flow/function_nets.py $(START_BUILD)/final/$(DESIGN).v $(SPARE_LIB) $(ECO_MAP) $@
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database

@@ -19,8 +19,18 @@ source $eco_dir/functions.tcl
 set spare_pattern {^spare_(c[0-9]+_[0-9]+|id_[a-z0-9_]+)$}
 set tie_pattern   {^spare_c[0-9]+_(lo|hi)$}
 set hold_spare    sky130_fd_sc_hd__dlygate4sd3_1
-set buffer_spares {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_4
-                   sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+# Spares that serve as buffers, with their input and output pins: an
+# a21o_1 with A1 and A2 on the net and B1 left on its tie net's low passes
+# the net on, and the spares hold four times as many of them as buffers.
+set buffer_pins {
+    sky130_fd_sc_hd__buf_4     {A X}
+    sky130_fd_sc_hd__buf_2     {A X}
+    sky130_fd_sc_hd__clkbuf_4  {A X}
+    sky130_fd_sc_hd__buf_1     {A X}
+    sky130_fd_sc_hd__clkbuf_1  {A X}
+    sky130_fd_sc_hd__a21o_1    {{A1 A2} X}
+}
+set buffer_spares [dict keys $buffer_pins]
 set buffer_step   200.0
 set diode_spare   sky130_fd_sc_hd__diode_2
 
@@ -942,7 +952,8 @@ proc spare_ahead {masters iterms point label} {
 }
 
 # A long net reaches the given load pins through a chain of spare buffers
-# on the way from its driver: the first within 100 um of the driver, since
+# on the way from its driver, taken from the driver on, each new one ahead
+# of the loads: the first within 100 um of the driver, since
 # a small spare's output slew passes 0.75 ns at the slow corner beyond
 # about 150 um of wire, and then one every buffer_step um. Each is the
 # nearest unused spare within 150 um of its point, a small one counted 60 um
@@ -1005,20 +1016,22 @@ proc spare_chain {masters iterms from label} {
     }
     set loads $iterms
     set chain {}
-    foreach offset [lreverse $offsets] {
+    foreach offset $offsets {
         set fraction [expr {$offset / max(1.0, $length)}]
         set point [list [expr {$from_x + ($to_x - $from_x) * $fraction}] [expr {$from_y + ($to_y - $from_y) * $fraction}]]
         set spare [take_near $masters $point [expr {150.0 * $::dbu}]]
         if {$spare eq ""} continue
         set net    [[lindex $loads 0] getNet]
         set driven [new_net "${::eco_prefix}_${label}_[dict size $::inserted]"]
-        rewire [$spare findITerm A] $net
-        rewire [$spare findITerm X] $driven
+        lassign [dict get $::buffer_pins [[$spare getMaster] getName]] inputs output
+        foreach pin $inputs {
+            rewire [$spare findITerm $pin] $net
+        }
+        rewire [$spare findITerm $output] $driven
         foreach iterm $loads {
             rewire $iterm $driven
         }
         dict set ::inserted $spare $label
-        set loads [list [$spare findITerm A]]
         lappend chain [$spare getName]
     }
     puts "eco: [llength $chain] of [llength $offsets] spare buffers on [um $length] um to [llength $iterms] pins: $chain"
@@ -1137,10 +1150,12 @@ for {set round 0} {$round < 3} {incr round} {
     set over {}
     foreach net [concat [dict keys $changed_nets] [dict keys $new_nets]] {
         set worse 0
+        set worst 0.0
         foreach iterm [$net getITerms] {
             set pin [plain [pin_name $iterm]]
             if {[dict exists $violators $pin] && ![dict exists $start_violators $pin]} {
                 set worse 1
+                set worst [expr {min($worst, [dict get $violators $pin])}]
             }
         }
         set driver [net_driver $net]
@@ -1158,8 +1173,9 @@ for {set round 0} {$round < 3} {incr round} {
                 }
             }
         }
-        lappend over [list $loads [centre $driver]]
+        lappend over [list $loads [centre $driver] $worst]
     }
+    set over [lmap item [lsort -real -index 2 $over] {lrange $item 0 1}]
     set short {}
     foreach iterm $hold_pins {
         if {[get_property [get_pins [pin_name $iterm]] slack_min] < $hold_margin} {

@@ -30,13 +30,15 @@ start  = "build/xpic_final_spare/final/xpic.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 # Own goals, taken before the stage runs: no cell is added, removed, moved or
-# resized. The change's nets are the synthesized difference's 66 (ports
-# and inner nets), 20 for its four registers (clock leaf, reset, scan enable
-# and the two chain nets of each) and at most 60 tie nets (low and high of each
-# of the 30 clusters), 146 in all. ECO 1 measured 1.47 rerouted nets at
-# sign-off for each net that its script routed (2,406 / 1,642 on the base,
-# 2,156 / 1,511 on the final revision), which allows for the neighbours that
-# the router moves aside, so the bound is 1.47 x 146 = 215.
+# resized. The change's nets are the synthesized difference's 64 (ports and
+# inner nets), 20 for its four registers (clock leaf, reset, scan enable and
+# the two chain nets of each) and at most 60 tie nets (low and high of each
+# of the 30 clusters), 144 in all, and as many again for the spare buffers
+# and delay cells of repair, as ECO 1 allowed for its repair cells. ECO 1
+# measured 1.47 rerouted nets at sign-off for each net that its script
+# routed (2,406 / 1,642 on the base, 2,156 / 1,511 on the final revision),
+# which allows for the neighbours that the router moves aside, so the bound
+# is 1.47 x 2 x 144 = 424.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -55,7 +57,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 215
+max    = 424
 
 # ----------------------------------------------------------------------------
 # Modes
