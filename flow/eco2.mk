@@ -100,9 +100,10 @@ signoff-revision: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/timing/summary.rpt
 # Placement picture with the used spares marked
 ECO_PICTURE     := doc/images/$(REVISION)_placed.png
 
-eco-picture: $(BUILD)/final/$(DESIGN).def $(FROZEN_START) flow/eco_picture.py
-	@mkdir -p $(LOGS)
-	$(PYTHON) flow/eco_picture.py --start $(FROZEN_START) --def $(BUILD)/final/$(DESIGN).def \
-	    --lef $(CELL_LEF) $(filter %.lef,$(VIEWS)) --prefix $(ECO_NAME)_ --width 1200 --out $(ECO_PICTURE)
+eco-picture: $(BUILD)/final/$(DESIGN).def flow/eco2_picture.py
+	@mkdir -p $(LOGS) $(dir $(ECO_PICTURE))
+	$(PYTHON) flow/eco2_picture.py --def $(BUILD)/final/$(DESIGN).def --used $(ECO_DIR)/spares_used.txt \
+	    --lef $(CELL_LEF) $(filter %.lef,$(VIEWS)) --width 1200 --out $(ECO_PICTURE)
+	convert $(ECO_PICTURE) -colors 64 PNG8:$(ECO_PICTURE)
 
 endif

@@ -31,6 +31,9 @@ set buffer_pins {
     sky130_fd_sc_hd__a21o_1    {{A1 A2} X}
 }
 set buffer_spares [dict keys $buffer_pins]
+
+# A scan path takes buffers alone, which the chain checks trace through.
+set scan_buffer_spares [lsearch -all -inline -not $buffer_spares *a21o*]
 set buffer_step   200.0
 set diode_spare   sky130_fd_sc_hd__diode_2
 
@@ -1195,7 +1198,11 @@ for {set round 0} {$round < 3} {incr round} {
     foreach item $over {
         lassign $item loads from
         foreach group [load_groups $loads] {
-            foreach name [spare_chain $buffer_spares $group $from slew] {
+            set masters $buffer_spares
+            if {"SCD" in [lmap iterm $group {[$iterm getMTerm] getName}]} {
+                set masters $scan_buffer_spares
+            }
+            foreach name [spare_chain $masters $group $from slew] {
                 dict set used_spares [$block findInst $name] 1
                 incr slew_buffers
             }
@@ -1335,6 +1342,16 @@ puts $report [format "%-22s %d" other_nets_rerouted [dict size $other_nets_rerou
 puts $report [format "%-22s %d" router_violations $router_violations]
 puts $report [format "%-22s %d" antenna_violations $antenna_violations]
 close $report
+
+# Used spares by role, for the placement picture
+set file [open $eco_dir/spares_used.txt w]
+foreach inst [lsort [dict values $assigned]] {
+    puts $file "[$inst getName] [[$inst getMaster] getName] difference"
+}
+dict for {inst role} $inserted {
+    puts $file "[$inst getName] [[$inst getMaster] getName] $role"
+}
+close $file
 
 set file [open $eco_dir/nets_rerouted.txt w]
 puts $file [join [lsort [lmap net [concat [dict keys $changed_nets] [dict keys $new_nets]] {$net getName}]] \n]
