@@ -609,7 +609,7 @@ else
 OWN_CHECKS := check-floorplan check-floorplan-faults check-stage check-stage-faults \
               check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults \
               check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults \
-              $(if $(filter %_eco1,$(REVISION)),check-eco-registers-faults)
+              $(if $(filter %_eco1 %_eco2,$(REVISION)),check-eco-registers-faults)
 endif
 
 # The own proof of the product cone that sign-off's equivalence item leaves

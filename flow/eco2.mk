@@ -78,6 +78,17 @@ $(ECO_DIR)/names.tcl: $(ECO_DIR)/difference/difference.v $(BUILD)/synth/$(DESIGN
 $(ECO_DIR)/functions.tcl: $(ECO_DIR)/start.stamp $(ECO_MAP) eco/xpic_eco2_map.tcl flow/function_nets.py
 	python3 flow/function_nets.py $(START_BUILD)/final/$(DESIGN).v $(SPARE_LIB) $(ECO_MAP) $@
 
+# The same check must stop when the map gives the pending counts a gated
+# clock.
+ECO_CLOCK_CASE  := tests/cases/eco2_wrong_clock_map.tcl
+
+check-eco-registers-faults: $(ECO_DIR)/difference/difference.v $(BUILD)/synth/$(DESIGN).v $(ECO_DIR)/start.stamp
+	! ECO_MAP_UNDER_TEST=$(ECO_MAP) python3 flow/eco_registers.py $(START_BUILD)/final/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v \
+	    $< $(ECO_CLOCK_CASE) $(ECO_DIR)/names_fault.tcl > $(ECO_DIR)/names_fault.txt 2>&1
+	@grep -q "u_phase_h.quarter_pending\[0\].* is clocked by the clock tree in the patched synthesis, the ECO gives it u_phase_h.u_state_gate.u_cell" \
+	    $(ECO_DIR)/names_fault.txt || { cat $(ECO_DIR)/names_fault.txt; echo "wrong clock not found"; exit 1; }
+	@echo "planted clock fault found"
+
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------

@@ -90,7 +90,8 @@ def main():
                 driver = [n for n, (m, p) in difference.items() if p.get("GCLK") == port]
                 expected = design_name(driver[0], units) if driver else "?"
             if clock_driver != expected:
-                errors.append(f"{full} is clocked by {clock_driver} in the patched synthesis, the ECO gives it {expected}")
+                errors.append(f"{full} is clocked by {clock_driver or 'the clock tree'} in the patched synthesis, "
+                              f"the ECO gives it {expected or 'the clock tree'}")
         elif GATE.match(master):
             if design_base not in patched:
                 errors.append(f"clock gate {design_base} is not in the patched synthesis")
