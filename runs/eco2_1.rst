@@ -31,8 +31,8 @@ timing       ``signoff run ... --only timing``                            both F
 layout       ``signoff run ... --only layout``                            both PARTIAL (7 passed)
 start equiv  ``signoff run signoff/xpic_final_eco2.toml --only equiv``    FAIL on exactly the change's 49
              ``-D reference=build/xpic_final_spare/final/xpic.v``         registers (section 4)
-own checks   ``make REVISION=... check-floorplan check-stage``            all pass but the final build's
-             ``check-scan-shift check-clocks check-cycle-bounds``         utilization (section 5)
+own checks   ``make REVISION=... check-floorplan check-stage``            all pass but the floorplan check
+             ``check-scan-shift check-clocks check-cycle-bounds``         (section 5)
              ``check-xcheck`` and their ``-faults`` targets
 picture      ``make REVISION=... eco-picture``                            ``doc/images/base_eco2_placed.png``,
                                                                           ``final_eco2_placed.png``
@@ -235,12 +235,13 @@ and read-back bit 13, 49 in all), and every other register is proved equal::
 The project's own proof of an undecided cone (``make check-cone``) was not
 run, since no cone was left undecided.
 
-Every own check passed on both builds, each beside its planted fault, but
-the final build's utilization (section 5): floorplan and scan (9 chains,
-15 unused spare flops apart on each build), stage, scan shift through all
-nine chains with 0 wrong bits from each start, SRAM clock arrivals, cycle
-bounds (phase loop 6 of 8, coefficient loop 13 of 14, first word -46 of 20
-cycles) and the four-state check.
+The own checks passed on both builds, each beside its planted fault, but
+the floorplan check (section 5): stage, scan shift through all nine chains
+with 0 wrong bits from each start (the chain trace now counts the 15 unused
+spare flops apart), SRAM clock arrivals, cycle bounds (phase loop 6 of 8,
+coefficient loop 13 of 14, first word -46 of 20 cycles), the four-state
+check, and the register-clock check's fault case (pending counts put on the
+phase loop's state gate).
 
 5 Not met or not checked
 ========================
@@ -255,7 +256,15 @@ them as they are.
 No whole sign-off ran, so DRC, LVS, the bench, gate simulation, coverage,
 mutants and the goals item were not checked here. The scan shift, clock
 and cycle-bound checks judge function and arrivals, not the slews above.
-The floorplan check holds an ECO build to 48.0%, which the final spare
-build (48.8%) already exceeds by the spares' area, while ECO 2 adds no
-cell. The plan's rule (the start's utilization plus the change's area) is
-not yet in the check.
+The floorplan check fails on both builds for the two reasons that the
+check's coming change addresses, as on the spare builds::
+
+    FAIL scan_chains            5678 of 5693 scan flops on the chains
+    FAIL utilization            48.8 % of the core less macros (at most 48.0)
+    FAIL scan_chains            6318 of 6333 scan flops on the chains
+
+The 15 scan flops off the chains are the unused spare flops. With them
+counted apart (a trial edit of the check, which this branch does not keep)
+every chain was whole on both builds (9 chains of 692 to 738 and 85 flops on
+the base, 769 to 819 and 101 on the final build). The final build's
+utilization is its spare build's, since ECO 2 adds no cell.
