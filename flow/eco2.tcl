@@ -19,9 +19,11 @@ source $eco_dir/functions.tcl
 set spare_pattern {^spare_(c[0-9]+_[0-9]+|id_[a-z0-9_]+)$}
 set tie_pattern   {^spare_c[0-9]+_(lo|hi)$}
 set hold_spare    sky130_fd_sc_hd__dlygate4sd3_1
-# Spares that serve as buffers, with their input and output pins: an
-# a21o_1 with A1 and A2 on the net and B1 left on its tie net's low passes
-# the net on, and the spares hold four times as many of them as buffers.
+set diode_spare   sky130_fd_sc_hd__diode_2
+
+# Spares that serve as buffers, with their input and output pins. An a21o_1
+# with A1 and A2 on the net and B1 left on its tie net's low passes the net
+# on, and the spares hold about 60 of them beside about 90 buffers.
 set buffer_pins {
     sky130_fd_sc_hd__buf_4     {A X}
     sky130_fd_sc_hd__buf_2     {A X}
@@ -35,7 +37,6 @@ set buffer_spares [dict keys $buffer_pins]
 # A scan path takes buffers alone, which the chain checks trace through.
 set scan_buffer_spares [lsearch -all -inline -not $buffer_spares *a21o*]
 set buffer_step   200.0
-set diode_spare   sky130_fd_sc_hd__diode_2
 
 read_db $eco_start_db
 set ::clock_tree_built 1
