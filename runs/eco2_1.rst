@@ -162,8 +162,8 @@ total                       466    37         65         470    41         72
 
 The figures before and after the stage are listed in the following table.
 The spare builds' figures are those of run spare_1. The ECO 2 builds' come
-from the stage's summary, the partial sign-off runs of this record and the
-floorplan check.
+from the stage's summary, the partial sign-off runs of this record, the
+flow's timing stage (``make REVISION=... timing``) and the floorplan check.
 
 ============================ ============ ============ ============ ============
 Figure                       Base spare   Base ECO 2   Final spare  Final ECO 2
@@ -179,6 +179,7 @@ Router DRC                   0            0            0            0
 WNS, func                    +0.381 ns    -3.403 ns    +0.416 ns    -7.421 ns
 Setup endpoints missing      0            2            0            10
 Hold                         +0.085 ns    +0.085 ns    +0.074 ns    +0.072 ns
+WNS (flow's extraction)      +0.115 ns    -3.537 ns    +0.182 ns    -7.852 ns
 Slew over limit, ss (pins)   0            50           0            142
 Load over limit, ss (pins)   0            4            0            6
 Utilization                  45.2%        45.2%        48.8%        48.8%
