@@ -29,6 +29,9 @@ timing       ``signoff run ... --only timing``                            both F
                                                                           electrical (slew, capacitance); hold
                                                                           and clocks pass
 layout       ``signoff run ... --only layout``                            both PARTIAL (7 passed)
+goals        ``signoff run ... --only frozen,goals``                      frozen PASS; the five own goals pass,
+                                                                          the bench and die figures are not
+                                                                          measured by such a run (error)
 start equiv  ``signoff run signoff/xpic_final_eco2.toml --only equiv``    FAIL on exactly the change's 49
              ``-D reference=build/xpic_final_spare/final/xpic.v``         registers (section 4)
 own checks   ``make REVISION=... check-floorplan check-stage``            all pass but the floorplan check
