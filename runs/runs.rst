@@ -18,61 +18,73 @@ and the rows freeze_1 to signoff_5 give the 11 gcell edges of that report,
 which hold 12 tracks (run congestion_1; 9 tracks after repair). The runs are
 listed in the following table.
 
-================== ========== ============ ========== ======== ========= ======== ====== ============
-Run                Taps       Stage        WNS        TNS      Hold      Overflow DRC    Cell area
-                              reached                                                    (um2)
-================== ========== ============ ========== ======== ========= ======== ====== ============
-taps               7 to 11    synthesis    --         --       --        --       --     see record
-place_1            9          placement    +0.584     0        +0.353    not run  --     494,352
-place_2            7          placement    +0.544     0        +0.482    not run  --     471,485
-route_1            7          GDS          +0.686     0        +0.067    5        0      485,257
-signoff_1          7          sign-off     +0.686     0        +0.067    5        14     485,257
-freeze_1           7          GDS          +0.412     0        +0.084    11       --     486,523
-signoff_2          7          sign-off     +0.691     0        +0.085    11       0      486,523
-signoff_3          7          sign-off     +0.691     0        +0.085    11       0      486,523
-signoff_4          7          sign-off     +0.691     0        +0.085    11       0      486,523
-congestion_1       7          GDS          --         --       --        12       0      486,523
-final_1            7 (final)  GDS          +0.254     0        +0.074    49       0      526,024
-final_signoff      7 (final)  sign-off     +0.681     0        +0.071    49       0      526,024
-final_sign_2       7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
-signoff_5          7          sign-off     +0.691     0        +0.085    11       0      486,523
-signoff_6          7          sign-off     +0.691     0        +0.085    12       0      486,523
-final_sign_3       7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
-release_1          7          sign-off     +0.691     0        +0.085    12       0      486,523
-release_1          7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
-level_model_1      7          model        --         --       --        --       --     --
-ci_2               7          placement    --         --       --        --       --     --
-final_congestion_1 7 (final)  GDS          --         --       --        49       0      --
-gds_pins_1         7          DRC, LVS     --         --       --        --       0      --
-eco1_trial         7          ECO route    +0.133     0        +0.058    --       0      see record
-eco1_equiv_1       7          equiv        --         --       --        --       --     --
-eco1_equiv_2       7          equiv        --         --       --        --       --     --
-gain_edges_seeds   7          bench        --         --       --        --       --     --
-handoff_3          7, all     hand-off     --         --       --        --       --     --
-eco1_signoff_1     7          sign-off     +0.691     0        +0.085    12       0      486,523
-eco1_signoff_1     7 (final)  sign-off     +0.683     0        +0.077    49       0      526,261
-eco1_signoff_1     7          ECO sign-off fail       --       --        82       1      --
-eco1_signoff_2     7          ECO sign-off +0.381     0        +0.085    82       0      494,906
-eco1_signoff_2     7 (final)  ECO sign-off fail       --       --        --       --     --
-eco1_signoff_3     7 (final)  ECO sign-off fail       --       --        --       --     --
-eco1_signoff_4     7 (final)  ECO sign-off +0.425     0        +0.074    173      0      534,112
-eco1_release_1     7          ECO release  +0.381     0        +0.085    82       0      494,906
-ci_3               7, all     placement    --         --       --        --       --     --
-eco1_equiv_3       7 (final)  equiv        --         --       --        --       --     --
-eco1_equiv_4       7 (final)  equiv        --         --       --        --       --     --
-eco1_equiv_5       7 (final)  equiv        --         --       --        --       --     --
-eco1_equiv_6       7 (final)  equiv        --         --       --        --       --     --
-eco1_equiv_7       7 (final)  equiv        --         --       --        --       --     --
-eco1_signoff_5     7          sign-off     +0.691     0        +0.085    12       0      486,523
-eco1_signoff_5     7 (final)  sign-off     +0.683     0        +0.077    49       0      526,261
-eco1_signoff_5     7          ECO sign-off +0.381     0        +0.085    82       0      494,906
-eco1_signoff_5     7 (final)  ECO sign-off +0.425     0        +0.074    173      0      534,112
-eco1_release_2     7 (final)  ECO release  +0.425     0        +0.074    173      0      534,112
-ci_4               7, all     placement    --         --       --        --       --     --
-level_model_2      7          model        --         --       --        --       --     --
-level_model_3      7          model        --         --       --        --       --     --
-ci_5               7, all     placement    --         --       --        --       --     --
-================== ========== ============ ========== ======== ========= ======== ====== ============
+===================== ========== ============ ========== ======== ========= ======== ====== ============
+Run                   Taps       Stage        WNS        TNS      Hold      Overflow DRC    Cell area
+                                 reached                                                    (um2)
+===================== ========== ============ ========== ======== ========= ======== ====== ============
+taps                  7 to 11    synthesis    --         --       --        --       --     see record
+place_1               9          placement    +0.584     0        +0.353    not run  --     494,352
+place_2               7          placement    +0.544     0        +0.482    not run  --     471,485
+route_1               7          GDS          +0.686     0        +0.067    5        0      485,257
+signoff_1             7          sign-off     +0.686     0        +0.067    5        14     485,257
+freeze_1              7          GDS          +0.412     0        +0.084    11       --     486,523
+signoff_2             7          sign-off     +0.691     0        +0.085    11       0      486,523
+signoff_3             7          sign-off     +0.691     0        +0.085    11       0      486,523
+signoff_4             7          sign-off     +0.691     0        +0.085    11       0      486,523
+congestion_1          7          GDS          --         --       --        12       0      486,523
+final_1               7 (final)  GDS          +0.254     0        +0.074    49       0      526,024
+final_signoff         7 (final)  sign-off     +0.681     0        +0.071    49       0      526,024
+final_sign_2          7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
+signoff_5             7          sign-off     +0.691     0        +0.085    11       0      486,523
+signoff_6             7          sign-off     +0.691     0        +0.085    12       0      486,523
+final_sign_3          7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
+release_1             7          sign-off     +0.691     0        +0.085    12       0      486,523
+release_1             7 (final)  sign-off     +0.683     0        +0.077    49       0      526,260
+level_model_1         7          model        --         --       --        --       --     --
+ci_2                  7          placement    --         --       --        --       --     --
+final_congestion_1    7 (final)  GDS          --         --       --        49       0      --
+gds_pins_1            7          DRC, LVS     --         --       --        --       0      --
+eco1_trial            7          ECO route    +0.133     0        +0.058    --       0      see record
+eco1_equiv_1          7          equiv        --         --       --        --       --     --
+eco1_equiv_2          7          equiv        --         --       --        --       --     --
+gain_edges_seeds      7          bench        --         --       --        --       --     --
+handoff_3             7, all     hand-off     --         --       --        --       --     --
+eco1_signoff_1        7          sign-off     +0.691     0        +0.085    12       0      486,523
+eco1_signoff_1        7 (final)  sign-off     +0.683     0        +0.077    49       0      526,261
+eco1_signoff_1        7          ECO sign-off fail       --       --        82       1      --
+eco1_signoff_2        7          ECO sign-off +0.381     0        +0.085    82       0      494,906
+eco1_signoff_2        7 (final)  ECO sign-off fail       --       --        --       --     --
+eco1_signoff_3        7 (final)  ECO sign-off fail       --       --        --       --     --
+eco1_signoff_4        7 (final)  ECO sign-off +0.425     0        +0.074    173      0      534,112
+eco1_release_1        7          ECO release  +0.381     0        +0.085    82       0      494,906
+ci_3                  7, all     placement    --         --       --        --       --     --
+eco1_equiv_3          7 (final)  equiv        --         --       --        --       --     --
+eco1_equiv_4          7 (final)  equiv        --         --       --        --       --     --
+eco1_equiv_5          7 (final)  equiv        --         --       --        --       --     --
+eco1_equiv_6          7 (final)  equiv        --         --       --        --       --     --
+eco1_equiv_7          7 (final)  equiv        --         --       --        --       --     --
+eco1_signoff_5        7          sign-off     +0.691     0        +0.085    12       0      486,523
+eco1_signoff_5        7 (final)  sign-off     +0.683     0        +0.077    49       0      526,261
+eco1_signoff_5        7          ECO sign-off +0.381     0        +0.085    82       0      494,906
+eco1_signoff_5        7 (final)  ECO sign-off +0.425     0        +0.074    173      0      534,112
+eco1_release_2        7 (final)  ECO release  +0.425     0        +0.074    173      0      534,112
+ci_4                  7, all     placement    --         --       --        --       --     --
+level_model_2         7          model        --         --       --        --       --     --
+level_model_3         7          model        --         --       --        --       --     --
+ci_5                  7, all     placement    --         --       --        --       --     --
+eco1_paths            7          reports      +0.381     0        +0.085    --       --     494,906
+eco1_paths            7 (final)  reports      +0.425     0        +0.074    --       --     534,112
+unloaded_cells_1      7, all     netlist      --         --       --        --       --     see record
+cone_proof_1          7 (final)  own proof    --         --       --        --       --     --
+floorplan_check_2     7, all     own check    --         --       --        --       --     see record
+spare_1               7          spare stage  +0.381     0        +0.085    0        0      498,604
+spare_1               7 (final)  spare stage  +0.416     0        +0.074    0        0      537,818
+quarter_turn_model_1  7, both    model        --         --       --        --       --     --
+quarter_turn_model_2  7          model        --         --       --        --       --     --
+eco2_rtl_1            7, both    synthesis    --         --       --        --       --     see record
+eco2_1                7          ECO 2 route  -3.403     -6.793   +0.085    0        0      498,604
+eco2_1                7 (final)  ECO 2 route  -7.421     -23.49   +0.072    0        0      537,818
+===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
 deskew change before it answered sign-off's rtl check (run signoff_1). From
