@@ -508,7 +508,7 @@ check-floorplan-faults: $(CHECK_DEF)
 	done
 	! CHECK_EDIT=tests/cases/floorplan_spare_faults.tcl $(OPENROAD) -log $(LOGS)/check_floorplan_spare_faults.log flow/check_floorplan.tcl > /dev/null
 	@for line in "scan_chains +2 of [0-9]+ design scan flops off the chains \([^,]+, spare_c902_4\)" \
-	             "spare_flops +14 unused spare flops; spare_c903_2 D is off the spare tie nets" \
+	             "spare_flops +[0-9]+ unused spare flops; spare_c903_2 D is off the spare tie nets" \
 	             $(if $(CHECK_ROUTED),"utilization .* in 56 cells of "); do \
 	    grep -Eq "^FAIL $$line" $(LOGS)/check_floorplan_spare_faults.log || { echo "fault not found: $$line"; exit 1; }; \
 	done

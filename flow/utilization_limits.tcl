@@ -43,8 +43,9 @@ set routed_limit(final_spare) {final_eco1   48.436  eco/final_spare_list.csv  1}
 # Metal-only ECO 2
 # ----------------------------------------------------------------------------
 
-# ECO 2 adds no cell, so its limit is the spare build's routed utilization,
-# which is entered here from this check's reading of the signed-off spare
-# build. Until then the check fails on these builds.
-set routed_limit(base_eco2)   {base_spare   {}      0                         1}
-set routed_limit(final_eco2)  {final_spare  {}      0                         1}
+# ECO 2 adds no cell, so its limit is the spare build's routed utilization:
+# this check's readings of the spare builds, 45.215% (base) and 48.771%
+# (final), printed to three decimals, are entered one unit higher in the
+# last place so that the unprinted digits cannot fail an unchanged area.
+set routed_limit(base_eco2)   {base_spare   45.216  0                         1}
+set routed_limit(final_eco2)  {final_spare  48.772  0                         1}

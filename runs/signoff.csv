@@ -15,22 +15,6 @@ xpic,setup_slack_ns,0.690818
 xpic,synth_cells,39269
 xpic,timed_endpoints,28161
 xpic,wire_length_um,2.2005e+06
-xpic_final,bench_steady_from_ns,17799.7
-xpic_final,bench_steady_to_ns,222267
-xpic_final,bench_symbol_rate_mbaud,26.042
-xpic_final,cell_area_um2,526261
-xpic_final,core_area_um2,2.62232e+06
-xpic_final,die_area_um2,2.71612e+06
-xpic_final,excepted_endpoints,5860
-xpic_final,exceptions,12
-xpic_final,hold_slack_ns,0.076817
-xpic_final,max_delays_ns,87.8
-xpic_final,period_ns,12.8
-xpic_final,power_mw,87.0512
-xpic_final,setup_slack_ns,0.682892
-xpic_final,synth_cells,42466
-xpic_final,timed_endpoints,31230
-xpic_final,wire_length_um,2.34979e+06
 xpic_eco1,bench_steady_from_ns,17799.7
 xpic_eco1,bench_steady_to_ns,222267
 xpic_eco1,bench_symbol_rate_mbaud,26.042
@@ -47,6 +31,22 @@ xpic_eco1,setup_slack_ns,0.381085
 xpic_eco1,synth_cells,39929
 xpic_eco1,timed_endpoints,28485
 xpic_eco1,wire_length_um,2.32002e+06
+xpic_final,bench_steady_from_ns,17799.7
+xpic_final,bench_steady_to_ns,222267
+xpic_final,bench_symbol_rate_mbaud,26.042
+xpic_final,cell_area_um2,526261
+xpic_final,core_area_um2,2.62232e+06
+xpic_final,die_area_um2,2.71612e+06
+xpic_final,excepted_endpoints,5860
+xpic_final,exceptions,12
+xpic_final,hold_slack_ns,0.076817
+xpic_final,max_delays_ns,87.8
+xpic_final,period_ns,12.8
+xpic_final,power_mw,87.0512
+xpic_final,setup_slack_ns,0.682892
+xpic_final,synth_cells,42466
+xpic_final,timed_endpoints,31230
+xpic_final,wire_length_um,2.34979e+06
 xpic_final_eco1,bench_steady_from_ns,17799.7
 xpic_final_eco1,bench_steady_to_ns,222267
 xpic_final_eco1,bench_symbol_rate_mbaud,26.042
@@ -63,3 +63,19 @@ xpic_final_eco1,setup_slack_ns,0.425086
 xpic_final_eco1,synth_cells,43058
 xpic_final_eco1,timed_endpoints,31554
 xpic_final_eco1,wire_length_um,2.44799e+06
+xpic_spare,bench_steady_from_ns,17799.7
+xpic_spare,bench_steady_to_ns,222267
+xpic_spare,bench_symbol_rate_mbaud,26.042
+xpic_spare,cell_area_um2,498604
+xpic_spare,core_area_um2,2.62232e+06
+xpic_spare,die_area_um2,2.71612e+06
+xpic_spare,excepted_endpoints,5430
+xpic_spare,exceptions,12
+xpic_spare,hold_slack_ns,0.085163
+xpic_spare,max_delays_ns,87.8
+xpic_spare,period_ns,12.8
+xpic_spare,power_mw,87.477
+xpic_spare,setup_slack_ns,0.381103
+xpic_spare,synth_cells,39929
+xpic_spare,timed_endpoints,28485
+xpic_spare,wire_length_um,2.32444e+06
