@@ -63,6 +63,22 @@ xpic_final_eco1,setup_slack_ns,0.425086
 xpic_final_eco1,synth_cells,43058
 xpic_final_eco1,timed_endpoints,31554
 xpic_final_eco1,wire_length_um,2.44799e+06
+xpic_final_spare,bench_steady_from_ns,17799.7
+xpic_final_spare,bench_steady_to_ns,222267
+xpic_final_spare,bench_symbol_rate_mbaud,26.042
+xpic_final_spare,cell_area_um2,537818
+xpic_final_spare,core_area_um2,2.62232e+06
+xpic_final_spare,die_area_um2,2.71612e+06
+xpic_final_spare,excepted_endpoints,5968
+xpic_final_spare,exceptions,12
+xpic_final_spare,hold_slack_ns,0.073629
+xpic_final_spare,max_delays_ns,87.8
+xpic_final_spare,period_ns,12.8
+xpic_final_spare,power_mw,87.4862
+xpic_final_spare,setup_slack_ns,0.416373
+xpic_final_spare,synth_cells,43058
+xpic_final_spare,timed_endpoints,31554
+xpic_final_spare,wire_length_um,2.4539e+06
 xpic_spare,bench_steady_from_ns,17799.7
 xpic_spare,bench_steady_to_ns,222267
 xpic_spare,bench_symbol_rate_mbaud,26.042
