@@ -37,10 +37,11 @@ Every LLR word and ``llr_last`` is compared with the model, as in every run,
 and ``NCO_H`` and ``NCO_V`` are read with the pipeline held after each
 segment.
 
-The run was made in the RTL simulator on the sources that make assembles
-for ``REVISION=base_eco1`` and ``final_eco1`` at commit 3aeb0fd, with the
-files of each build's design description and ``+test=frequency_limit``
-``+seed=1`` and ``+seed=2``. Each run takes about 4 s.
+The runs were made in the RTL simulator on the sources that make assembles
+for ``REVISION=base_eco1`` and ``final_eco1`` (commit 3aeb0fd, and for run
+``frequency_joint`` the commit that adds it to this record), with the files
+of each build's design description and ``+seed=1`` and ``+seed=2``. Each
+run takes about 4 s.
 
 2 Result
 ========
@@ -73,6 +74,26 @@ its 23,996 decisions differed from the sent symbols. The log ends::
     run frequency_limit: 264 codewords matched, 0 dropped, 18 register reads judged
     BENCH PASS
 
+The final build also has run ``frequency_joint`` (in
+``eco/final_eco1.patch`` only), which makes the same ramp and holds at KI of
+4, 9 and 12 with ``PILOT.JOINT`` set and ``PILOT.EN`` clear, both carriers
+toward one limit and then, after a restart, toward the other. The common
+frequency then takes its rounding bit from the mean m of both detectors
+(section 11.2). Half the sum of the two phase steps gives f' + m, from which
+the bench recovers m and counts as before, and it fails when the two
+frequency registers differ. It passes on seeds 1 and 2, as the following
+table gives.
+
+==== ================ ========== ============ ====================== ==========
+Seed Limit            Outputs at With r set   NCO reads, H and V     Wrong
+                      the limit                                      decisions
+==== ================ ========== ============ ====================== ==========
+1    2^23 - 1         1,245      327 dropped  7fff7664, 7fff74e9     0
+1    -2^23            1,250      380 added    80008ba2, 80008a2f     0
+2    2^23 - 1         1,287      324 dropped  7fff76fc, 7fff7586     0
+2    -2^23            1,277      404 added    80008b38, 800089e7     0
+==== ================ ========== ============ ====================== ==========
+
 3 Planted faults
 ================
 
@@ -84,7 +105,13 @@ build's sources, and the run fails on all four copies at seed 1::
     RTL without the guard:   BENCH FAIL codeword 81 word 20: seen 3344c34b, expected 3344c33b (cut codeword) (at 319559.7 ns, core cycle 24966)
     model without the guard: BENCH FAIL codeword 102 word 25: seen 33cc3cb4, expected 33cc3cb3 (at 400903.7 ns, core cycle 31321)
 
-Both fail in the first segment, after its hold at KI = 9 has begun. The
+Run ``frequency_joint`` fails on both copies of the final build as well::
+
+    RTL without the guard:   BENCH FAIL codeword 82 word 8: seen b4c43433, expected c4c43433 (at 324410.9 ns, core cycle 25345)
+    model without the guard: BENCH FAIL codeword 84 word 53: seen 33333434, expected 33333444 (at 332090.9 ns, core cycle 25945)
+
+Every failure falls in the first segment, after its hold at KI = 9 has
+begun. The
 missing guard wraps f from 2^23 - 1 to -2^23, which moves the phase by only
 one LSB a step, so the LLR words first differ some outputs after the wrap,
 in their last bits.
@@ -92,9 +119,9 @@ in their last bits.
 4 What was not run
 ==================
 
-The joint loop filter of the final revision at a limit (``PILOT.JOINT`` set,
-where r comes from the mean m of both branches) is not driven, and the
-guard events are counted only with KP = 0. The level range of the final
-revision is not measured here. The run is selected by its plusarg and is
-not in the runs that the sign-off bench makes; the sign-off bench of both
-builds, which compiles the new file, passes all 16 of its runs.
+Guard events are counted only with KP = 0, only at QPSK, and the joint
+filter only with pilots off, so the limit with pilot blocks and quadrant
+steps is not driven. The level range of the final revision is not measured
+here. Both runs are selected by their plusargs and are not in the runs that
+the sign-off bench makes. The sign-off bench of both builds, which compiles
+the new code, passes all 16 of its runs.
