@@ -18,7 +18,8 @@ SETTINGS    := flow/settings.tcl flow/libraries.tcl
 # revisions build in their own folder from a copy of rtl/, model/ and tb/:
 # the final revision applies final/base.patch and adds the files of final/rtl
 # and final/tb, and each functional ECO applies its patch in eco/ on top of
-# the revision that it changes. The flow takes such a revision's folders and
+# the revision that it changes. ECO 2's bench runs come in a patch of their
+# own after its RTL patch. The flow takes such a revision's folders and
 # settings file from the environment, which the base revision leaves unset.
 # An ECO's layout starts from the routed database of the revision in
 # START_REVISION, and flow/eco.mk makes it, so the flow's own layout stages
@@ -80,7 +81,7 @@ CONFIG         := signoff/$(DESIGN)_eco2.toml
 CI_OUT         := build/signoff/eco2_ci_function
 EARLY_OUT      := build/signoff/eco2_early
 FINAL_PATCH    :=
-ECO_PATCH      := eco/base_eco1.patch eco/base_eco2.patch
+ECO_PATCH      := eco/base_eco1.patch eco/base_eco2.patch eco/base_eco2_bench.patch
 START_REVISION := base_spare
 else ifeq ($(REVISION),final_eco2)
 BUILD          := build/$(DESIGN)_final_eco2
@@ -88,7 +89,7 @@ CONFIG         := signoff/$(DESIGN)_final_eco2.toml
 CI_OUT         := build/signoff/final_eco2_ci_function
 EARLY_OUT      := build/signoff/final_eco2_early
 FINAL_PATCH    := final/base.patch
-ECO_PATCH      := eco/final_eco1.patch eco/final_eco2.patch
+ECO_PATCH      := eco/final_eco1.patch eco/final_eco2.patch eco/final_eco2_bench.patch
 START_REVISION := final_spare
 else
 $(error REVISION is base, final, base_eco1, final_eco1, base_spare, final_spare, base_eco2 or final_eco2, not $(REVISION))

@@ -68,7 +68,8 @@
       "+test=handshake,gain_edges +seed=8",
       "+test=stalls +seed=11",
       "+test=overflow +seed=12",
-      "+test=overrun +seed=13"
+      "+test=overrun +seed=13",
+      "+test=id_read,quarter_turn,quarter_turn_steps,quarter_turn_events +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

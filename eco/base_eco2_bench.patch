@@ -1,0 +1,248 @@
+diff --git a/tb/xpic_eco1_tests.svh b/tb/xpic_eco1_tests.svh
+index edd3fef..c016c3b 100644
+--- a/tb/xpic_eco1_tests.svh
++++ b/tb/xpic_eco1_tests.svh
+@@ -529,6 +529,7 @@
+   endtask
+ 
+ `include "xpic_phase_tests.svh"
++`include "xpic_eco2_tests.svh"
+ 
+   // ==========================================================================
+   // Run selection
+@@ -623,6 +624,8 @@
+       "level_turn":  return 7;
+       "frequency_limit": return 20;
+       "quarter_turn": return 21;
++      "quarter_turn_steps": return 23;
++      "quarter_turn_events": return 24;
+       "id_read": return 26;
+       default:       return 0;
+     endcase
+diff --git a/tb/xpic_eco2_tests.svh b/tb/xpic_eco2_tests.svh
+new file mode 100644
+index 0000000..7dc18ff
+--- /dev/null
++++ b/tb/xpic_eco2_tests.svh
+@@ -0,0 +1,208 @@
++// ============================================================================
++// xpic_eco2_tests.svh  Quarter-turn command runs of release 1.2
++// ============================================================================
++
++  // ==========================================================================
++  // Quarter-turn steps and their outcome
++  // ==========================================================================
++
++  localparam real STEP_LEVEL    = 0.73;
++  localparam int  STEP_WINDOW   = 300;
++
++  localparam int  FLUSH_NONE    = 0;
++  localparam int  FLUSH_KEEP    = 1;
++  localparam int  FLUSH_RESTART = 2;
++
++  int step_missed = 0;
++
++  // Waits until the model has completed exactly count outputs of the epoch
++  task automatic wait_outputs(int count);
++    int waited;
++    waited = 0;
++    while (model.outputs_done < count) begin
++      @(posedge core_clk);
++      waited++;
++      if (waited > 20 * count + 20000) fail($sformatf("testbench: output %0d never completed", count));
++    end
++    if (model.outputs_done != count)
++      fail($sformatf("testbench: outputs jumped from below %0d to %0d", count, model.outputs_done));
++  endtask
++
++  // Wrong decisions of each branch over the outputs first to first + count - 1
++  task automatic wrong_over(int first, int count, output int wrong[2]);
++    int counted[2];
++    wait_outputs(first);
++    counted = model.branch_errors;
++    wait_outputs(first + count);
++    for (int branch = 0; branch < 2; branch++) wrong[branch] = model.branch_errors[branch] - counted[branch];
++  endtask
++
++  // The pipeline is held, so the next output to complete takes a written
++  // step in the block and in the model alike. Outputs u and u + 1 are still
++  // rotated with the old phase, and a branch turned by q quarter turns
++  // decides every later symbol as the sent one turned back by q. Without a
++  // flush, u and u + 1 must keep the old phase's decisions.
++  task automatic step_check(string label, bit [31:0] first_write, bit [31:0] second_write, int flush,
++                            int expected_h, int expected_v, int settle = 0);
++    int wrong_early[2];
++    int wrong[2];
++    int expected[2];
++    int turned[2];
++    int start;
++    expected = '{expected_h, expected_v};
++    turned   = model.decision_turn;
++    write_register(QUARTER_TURN_ADDRESS, first_write);
++    if (second_write != 0) write_register(QUARTER_TURN_ADDRESS, second_write);
++    if (flush != FLUSH_NONE) program_deskew(0, flush == FLUSH_RESTART);
++    start = model.outputs_done;
++    if (flush != FLUSH_NONE) start_traffic();
++    else resume_traffic();
++    wrong_over(start, 2, wrong_early);
++    wrong_over(start + 2 + settle, STEP_WINDOW, wrong);
++    stop_traffic();
++    $display("turn: %s: outputs %0d and %0d wrong H %0d, V %0d; from output %0d, H %0d and V %0d of %0d wrong, decisions turned by H %0d, V %0d",
++             label, start, start + 1, wrong_early[0], wrong_early[1], start + 2 + settle, wrong[0], wrong[1],
++             STEP_WINDOW, model.decision_turn[0], model.decision_turn[1]);
++    for (int branch = 0; branch < 2; branch++) begin
++      if (flush == FLUSH_NONE && wrong_early[branch] != ((turned[branch] != 0) ? 2 : 0)) step_missed++;
++      if (expected[branch] == 0 && wrong[branch] != 0) step_missed++;
++      if (expected[branch] != 0 && (wrong[branch] != STEP_WINDOW || model.decision_turn[branch] != expected[branch]))
++        step_missed++;
++    end
++  endtask
++
++  // QUARTER_TURN word of a count for each branch, modulo 4
++  function automatic bit [31:0] step_word(int count_h, int count_v);
++    return ((count_h % 4) & 3) | (((count_v % 4) & 3) << 2);
++  endfunction
++
++  task automatic step_start(int modulation);
++    level_restart(modulation, STEP_LEVEL, STEP_LEVEL, level_gain(STEP_LEVEL), level_gain(STEP_LEVEL), 0.0);
++    run_symbols(600);
++    stop_traffic();
++  endtask
++
++  // ==========================================================================
++  // Run quarter_turn_steps, q of 1, 2 and 3 on each branch and on both
++  // ==========================================================================
++
++  task automatic test_quarter_turn_steps();
++    int modulations[2] = '{1, 4};
++    level_setup(0);
++    step_missed = 0;
++    expect_register(ADDRESS_ID, TABLE_ID);
++    expect_register(QUARTER_TURN_ADDRESS, 0);
++    foreach (modulations[row]) begin
++      step_start(modulations[row]);
++      for (int count = 1; count <= 3; count++) begin
++        for (int target = 0; target < 3; target++) begin
++          int h;
++          int v;
++          h = (target != 1) ? count : 0;
++          v = (target != 0) ? count : 0;
++          step_check($sformatf("%s, q_H %0d and q_V %0d", modulation_name(modulations[row]), h, v),
++                     step_word(h, v), 0, FLUSH_NONE, (4 - h) % 4, (4 - v) % 4);
++          step_check($sformatf("%s, back by q_H %0d and q_V %0d", modulation_name(modulations[row]), (4 - h) % 4,
++                               (4 - v) % 4),
++                     step_word(4 - h, 4 - v), 0, FLUSH_NONE, 0, 0);
++        end
++      end
++    end
++    expect_register(QUARTER_TURN_ADDRESS, 0);
++    level_finish("quarter_turn_steps", 0);
++    if (step_missed != 0) fail($sformatf("quarter_turn_steps: %0d branch checks differ from the specified step", step_missed));
++  endtask
++
++  // ==========================================================================
++  // Run quarter_turn_events, a pending step against writes, flushes and resets
++  // ==========================================================================
++
++  // CTRL.PLL_EN clear in a frame holds a step written during traffic, and
++  // the first update of the next frame with PLL_EN set takes it
++  task automatic step_without_loop();
++    int        wrong[2];
++    int        frame_pair;
++    longint    written;
++    write_mid_frame(ADDRESS_CTRL, 32'h1);
++    written = edge_count;
++    while (model.last_frame_pair_cycle < written) @(posedge core_clk);
++    wait_cycles(60);
++    write_mid_frame(QUARTER_TURN_ADDRESS, step_word(1, 2));
++    wrong_over(model.outputs_done, 20, wrong);
++    $display("turn: written with PLL_EN clear: H %0d and V %0d of 20 wrong in the same frame", wrong[0], wrong[1]);
++    if (wrong[0] != 0 || wrong[1] != 0) step_missed++;
++    write_mid_frame(ADDRESS_CTRL, 32'h3);
++    written = edge_count;
++    while (model.last_frame_pair_cycle < written) @(posedge core_clk);
++    frame_pair = model.pairs_formed - 1;
++    wrong_over(frame_pair + 2, STEP_WINDOW, wrong);
++    stop_traffic();
++    $display("turn: PLL_EN set again: from output %0d of the next frame, H %0d and V %0d of %0d wrong, decisions turned by H %0d, V %0d",
++             frame_pair + 2, wrong[0], wrong[1], STEP_WINDOW, model.decision_turn[0], model.decision_turn[1]);
++    if (wrong[0] != STEP_WINDOW || wrong[1] != STEP_WINDOW || model.decision_turn[0] != 3 || model.decision_turn[1] != 2)
++      step_missed++;
++    step_check("back after the PLL_EN case", step_word(3, 2), 0, FLUSH_NONE, 0, 0);
++  endtask
++
++  task automatic test_quarter_turn_events();
++    level_setup(0);
++    step_missed = 0;
++    step_start(1);
++
++    // Second write before the first is applied
++    step_check("q 1 and 3, then 2 and 3, before an update", step_word(1, 3), step_word(2, 3), FLUSH_NONE, 1, 2);
++    step_check("back by 1 and 2", step_word(1, 2), 0, FLUSH_NONE, 0, 0);
++
++    // Written mid-frame, with PLL_EN clear
++    resume_traffic();
++    step_without_loop();
++
++    // Flush without RESTART keeps the step, with RESTART discards it
++    step_check("q 2 and 0, then a flush", step_word(2, 0), 0, FLUSH_KEEP, 2, 0);
++    step_check("back by 2 and 0", step_word(2, 0), 0, FLUSH_NONE, 0, 0);
++    step_check("q 1 and 3, then a flush with RESTART", step_word(1, 3), 0, FLUSH_RESTART, 0, 0, 400);
++
++    // Register port reset with a step pending, then a second write in the
++    // first cycle after the reset ends
++    write_register(QUARTER_TURN_ADDRESS, step_word(1, 0));
++    align_to_register_cycle();
++    pulse_reg_reset();
++    step_check("q 1 and 0, a register port reset, then 2 and 1", step_word(2, 1), 0, FLUSH_NONE, 1, 3);
++    step_check("back by 1 and 3", step_word(1, 3), 0, FLUSH_NONE, 0, 0);
++
++    // Core reset with a step pending; the first access reads the command's
++    // address, and QPSK then starts from the reset values without a flush
++    write_register(QUARTER_TURN_ADDRESS, step_word(3, 1));
++    align_to_register_cycle();
++    pulse_core_reset();
++    expect_register(QUARTER_TURN_ADDRESS, 0);
++    expect_register(ADDRESS_ID, TABLE_ID);
++    level_defaults();
++    configure(0, 64, 3);
++    planned_modulation = 0;
++    start_traffic();
++    run_symbols(400);
++    stop_traffic();
++    step_check("after the core reset, no step", 0, 0, FLUSH_NONE, 0, 0);
++
++    level_finish("quarter_turn_events", 0);
++    if (step_missed != 0) fail($sformatf("quarter_turn_events: %0d branch checks differ from the specified step", step_missed));
++  endtask
++
++  initial begin
++    forever begin
++      wait (eco_request == 23);
++      test_quarter_turn_steps();
++      eco_done = 1;
++      wait (eco_request != 23);
++    end
++  end
++
++  initial begin
++    forever begin
++      wait (eco_request == 24);
++      test_quarter_turn_events();
++      eco_done = 1;
++      wait (eco_request != 24);
++    end
++  end
+diff --git a/tb/xpic_phase_tests.svh b/tb/xpic_phase_tests.svh
+index 86b832d..661ecc3 100644
+--- a/tb/xpic_phase_tests.svh
++++ b/tb/xpic_phase_tests.svh
+@@ -314,7 +314,7 @@
+   // ==========================================================================
+ 
+   // ID of this build in the table of the interface description
+-  localparam bit [31:0] TABLE_ID = {16'h5850, 8'h11, 8'(COPOL_TAPS)};
++  localparam bit [31:0] TABLE_ID = {16'h5850, 8'h31, 8'(COPOL_TAPS)};
+ 
+   // The first access after each reset alone and after both reads ID
+   task automatic test_id_read();
