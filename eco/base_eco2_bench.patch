@@ -234,7 +234,7 @@ index 0000000..7dc18ff
 +    end
 +  end
 diff --git a/tb/xpic_phase_tests.svh b/tb/xpic_phase_tests.svh
-index 86b832d..661ecc3 100644
+index 56a7319..ba99825 100644
 --- a/tb/xpic_phase_tests.svh
 +++ b/tb/xpic_phase_tests.svh
 @@ -314,7 +314,7 @@
