@@ -266,68 +266,93 @@ following table, each with the runs that cover it.
 ==================
 
 The plan's section on spare cells and the quarter-turn step (release 1.2) was
-read once before design work by one reviewer who had no part in it and was
-given the requirements, the plan and the released design's documents and run
-records. Five faults were shown, none of high severity. The bit-exact model
+read once before design work, in a reading that was given the requirements,
+the plan and the released design's documents and run records. Five faults were shown, none of high severity. The bit-exact model
 then settled the step's behaviour in run quarter_turn_model_1. The rows are
 listed in the following table, each with the runs that cover it.
 
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
-| G1    | Final revision, PILOT.EN set, P =   | med.   | The write is ignored while     | Model run                      | quarter_turn_model_1:    |
-|       | 64, L = 32: the pilots end a        |        | PILOT.EN is set in the PILOT   | quarter_turn_model_1: pilots   | with pilots on no write  |
-|       | quarter-turn lock at the first      |        | register (specification 12.2). | on, and a write after PILOT.EN | changed a decision (120  |
-|       | block's end, but a QPSK codeword of |        | Rule I10 uses the command only | is cleared inside a pilot      | runs); a write after the |
-|       | 512 LLRs needs four block ends      |        | without pilots, from the frame | frame. Bench                   | field was cleared, in a  |
-|       | before the decoder can report the   |        | after PILOT.EN is cleared. The | quarter_turn_pilots.           | frame that still had     |
-|       | lock. The command that rule I10     |        | frame's own setting is not     |                                | pilots, took effect      |
-|       | then sends turns a corrected branch |        | used, because no register      |                                | until the pilots turned  |
-|       | off until the next block's end (up  |        | carries it to the phase loop.  |                                | the branch back, 63 to   |
-|       | to 4,064 outputs at P = 4,096), and |        |                                |                                | 1,302 outputs (W9).      |
-|       | a step 21 pairs into a block makes  |        |                                |                                | Bench run not yet        |
-|       | the estimator add a second step.    |        |                                |                                | written.                 |
+| G1    | Final revision, PILOT.EN set, P =   | med.   | The write is ignored while     | Model run                      | Bench                    |
+|       | 64, L = 32: the pilots end a        |        | PILOT.EN is set in the PILOT   | quarter_turn_model_1: pilots   | quarter_turn_pilots      |
+|       | quarter-turn lock at the first      |        | register (specification 12.2). | on, and a write after PILOT.EN | passes on the final ECO  |
+|       | block's end, but a QPSK codeword of |        | Rule I10 uses the command only | is cleared inside a pilot      | 2 RTL: with PILOT.EN set |
+|       | 512 LLRs needs four block ends      |        | without pilots, from the frame | frame. Bench                   | the command is ignored,  |
+|       | before the decoder can report the   |        | after PILOT.EN is cleared. The | quarter_turn_pilots.           | joint filter off and on; |
+|       | lock. The command that rule I10     |        | frame's own setting is not     |                                | a write after the field  |
+|       | then sends turns a corrected branch |        | used, because no register      |                                | is cleared, in a frame   |
+|       | off until the next block's end (up  |        | carries it to the phase loop.  |                                | that still has pilots,   |
+|       | to 4,064 outputs at P = 4,096), and |        |                                |                                | leaves 119 (H) and 31    |
+|       | a step 21 pairs into a block makes  |        |                                |                                | (V) outputs wrong until  |
+|       | the estimator add a second step.    |        |                                |                                | the pilots turn the      |
+|       |                                     |        |                                |                                | branch back (run         |
+|       |                                     |        |                                |                                | quarter_turn_bench, W9). |
+|       |                                     |        |                                |                                | Model: no change in 120  |
+|       |                                     |        |                                |                                | runs with pilots on      |
+|       |                                     |        |                                |                                | (quarter_turn_model_1).  |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
-| G2    | Equivalence on the final revision's | med.   | Planned as a tool row on both  | Equivalence runs of both final | open: no ECO 2 layout    |
-|       | 1.2 builds. The spare build keeps   |        | final builds from the start,   | builds against their start     | yet. The own proof of    |
-|       | release 1.0's multiplier, so the    |        | with two stand-ins: the        | builds; the own proof of each  | the cone stands for the  |
-|       | prover leaves the 19 registers of   |        | command's equivalence against  | undecided cone, seen to fail   | final ECO 1 build (run   |
-|       | u_branch_v.product_i[0] undecided   |        | the start build's netlist for  | once on a planted fault.       | cone_proof_1); fresh     |
-|       | again, and the ECO 2 build's fresh  |        | every register outside the     |                                | synthesis of the patched |
-|       | synthesis rebuilds all sixteen      |        | change, and the project's own  |                                | RTL moves hundreds of    |
-|       | product cones differently. Under    |        | complete proof of each         |                                | cells by kind (run       |
-|       | the release bars the item fails.    |        | undecided cone.                |                                | eco2_rtl_1).             |
+| G2    | Equivalence on the final revision's | med.   | Planned as a tool row on both  | Equivalence runs of both final | final_spare leaves the   |
+|       | 1.2 builds. The spare build keeps   |        | final builds from the start,   | builds against their start     | 19 registers undecided   |
+|       | release 1.0's multiplier, so the    |        | with two stand-ins: the        | builds; the own proof of each  | (tool row, run spare_1); |
+|       | prover leaves the 19 registers of   |        | command's equivalence against  | undecided cone, seen to fail   | its own checks run the   |
+|       | u_branch_v.product_i[0] undecided   |        | the start build's netlist for  | once on a planted fault.       | cone proof. On           |
+|       | again, and the ECO 2 build's fresh  |        | every register outside the     |                                | final_eco2 the prover    |
+|       | synthesis rebuilds all sixteen      |        | change, and the project's own  |                                | decided every register   |
+|       | product cones differently. Under    |        | complete proof of each         |                                | against the patched      |
+|       | the release bars the item fails.    |        | undecided cone.                |                                | RTL's synthesis in a     |
+|       |                                     |        |                                |                                | partial run, and against |
+|       |                                     |        |                                |                                | the start netlist        |
+|       |                                     |        |                                |                                | exactly the change's 49  |
+|       |                                     |        |                                |                                | registers differ (run    |
+|       |                                     |        |                                |                                | eco2_1). The own proof   |
+|       |                                     |        |                                |                                | stands for final_eco1    |
+|       |                                     |        |                                |                                | (run cone_proof_1).      |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | G3    | The own floorplan and scan check    | low    | The check counts unused spare  | Floorplan and scan check on    | The check counts unused  |
 |       | counts every cell with an SCD pin   |        | flops apart, and holds a spare | all four new builds, with a    | spare flops apart and    |
 |       | as a scan flop and fails when chain |        | or ECO build to its start      | planted fault (a design flop   | holds routed builds to   |
 |       | members differ from scan flops, so  |        | build's routed utilization     | left off its chain) that still | their start plus the     |
-|       | every build with unused spare flops |        | plus the area that the change  | fails it.                      | change's area, with      |
-|       | fails. The final builds also pass   |        | adds.                          |                                | planted spare faults     |
-|       | the check's 48.0% (release 1.1      |        |                                |                                | found (run               |
-|       | final 48.4%, about 450 spares add   |        |                                |                                | floorplan_check_2). Not  |
-|       | about 0.3 point).                   |        |                                |                                | yet run on the ECO 2     |
-|       |                                     |        |                                |                                | builds, which have no    |
-|       |                                     |        |                                |                                | layout.                  |
+|       | every build with unused spare flops |        | plus the area that the change  | fails it.                      | change's area; planted   |
+|       | fails. The final builds also pass   |        | adds.                          |                                | spare faults found (run  |
+|       | the check's 48.0% (release 1.1      |        |                                |                                | floorplan_check_2). Both |
+|       | final 48.4%, about 450 spares add   |        |                                |                                | spare builds pass it, 19 |
+|       | about 0.3 point).                   |        |                                |                                | unused spare flops each  |
+|       |                                     |        |                                |                                | (base 45.215% of         |
+|       |                                     |        |                                |                                | 45.215%, final 48.771%   |
+|       |                                     |        |                                |                                | of 48.772%), and the     |
+|       |                                     |        |                                |                                | scan shift check passes  |
+|       |                                     |        |                                |                                | with them (run spare_1   |
+|       |                                     |        |                                |                                | and the spare sign-off   |
+|       |                                     |        |                                |                                | runs).                   |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
-| G4    | Rerouted-net goals. ECO 1's script  | low    | The bound allows for moved     | Sign-off frozen check and      | open: the difference     |
-|       | routed 1,642 (base) and 1,511       |        | neighbours at ECO 1's measured | goals on the spare and ECO 2   | synthesizes to 4 flops   |
-|       | (final) nets and sign-off counted   |        | ratio (about 1.5 rerouted nets | builds.                        | and 33 gates on 65       |
-|       | 2,406 and 2,156 rerouted, 43% to    |        | for each routed one), unless   |                                | (base) and 66 (final)    |
-|       | 47% more, because the router moves  |        | the stage holds the other      |                                | nets, goals 195 and 198  |
-|       | neighbours aside. A goal taken from |        | nets' wiring. ECO 2's count    |                                | rerouted nets (run       |
-|       | the tie nets or ECO 2's net count   |        | comes from the change's        |                                | eco2_rtl_1); no layout   |
-|       | alone fails.                        |        | synthesized difference.        |                                | yet.                     |
+| G4    | Rerouted-net goals. ECO 1's script  | low    | The bound allows for moved     | Sign-off frozen check and      | Spare builds: the stage  |
+|       | routed 1,642 (base) and 1,511       |        | neighbours at ECO 1's measured | goals on the spare and ECO 2   | holds every other net's  |
+|       | (final) nets and sign-off counted   |        | ratio (about 1.5 rerouted nets | builds.                        | wire, so sign-off counts |
+|       | 2,406 and 2,156 rerouted, 43% to    |        | for each routed one), unless   |                                | 53 (base) and 49 (final) |
+|       | 47% more, because the router moves  |        | the stage holds the other      |                                | rerouted nets, exactly   |
+|       | neighbours aside. A goal taken from |        | nets' wiring. ECO 2's count    |                                | the tie nets (run        |
+|       | the tie nets or ECO 2's net count   |        | comes from the change's        |                                | spare_1). ECO 2: 165 and |
+|       | alone fails.                        |        | synthesized difference.        |                                | 171 rerouted against     |
+|       |                                     |        |                                |                                | bounds of 433 and 424,   |
+|       |                                     |        |                                |                                | no other net changed     |
+|       |                                     |        |                                |                                | (run eco2_1).            |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
-| G5    | Telling the builds apart. The       | low    | Revisions 0x31 and 0x32 fixed  | Bench id_read on every build   | The release 1.1 register |
-|       | revision field is 0x11 (base) and   |        | in the interface description   | against the interface's table; | runs pass on both ECO 2  |
-|       | 0x12 (final) in release 1.1. A      |        | (2.5) before the spare list:   | the release 1.1 register runs  | RTL builds with the new  |
-|       | metal change can only clear a       |        | bit 13 of the ID read gains an | read ID against the model.     | ID (run eco2_rtl_1).     |
-|       | constant bit or add a read term:    |        | OR with the address-0 decode,  |                                | Bench id_read not yet    |
-|       | from 0x12 cuts reach 0x10, 0x02 or  |        | whose spare gates are reserved |                                | written.                 |
-|       | 0x00, and 0x02 is final 1.0's       |        | in the register file's         |                                |                          |
-|       | value. Without an added read term   |        | cluster. The spare builds keep |                                |                          |
-|       | QUARTER_TURN reads 0 like any free  |        | 0x11 and 0x12.                 |                                |                          |
-|       | address and only a live NCO jump    |        |                                |                                |                          |
-|       | would show the build.               |        |                                |                                |                          |
+| G5    | Telling the builds apart. The       | low    | Revisions 0x31 and 0x32 fixed  | Bench id_read on every build   | Bench id_read passes:    |
+|       | revision field is 0x11 (base) and   |        | in the interface description   | against the interface's table; | 0x5850_1107 and          |
+|       | 0x12 (final) in release 1.1. A      |        | (2.5) before the spare list:   | the release 1.1 register runs  | 0x5850_1207 on the       |
+|       | metal change can only clear a       |        | bit 13 of the ID read gains an | read ID against the model.     | release 1.1 RTL,         |
+|       | constant bit or add a read term:    |        | OR with the address-0 decode,  |                                | 0x5850_3107 and          |
+|       | from 0x12 cuts reach 0x10, 0x02 or  |        | whose spare gates are reserved |                                | 0x5850_3207 on the ECO 2 |
+|       | 0x00, and 0x02 is final 1.0's       |        | in the register file's         |                                | RTL builds, where the    |
+|       | value. Without an added read term   |        | cluster. The spare builds keep |                                | release 1.1 value fails  |
+|       | QUARTER_TURN reads 0 like any free  |        | 0x11 and 0x12.                 |                                | (run                     |
+|       | address and only a live NCO jump    |        |                                |                                | quarter_turn_bench). The |
+|       | would show the build.               |        |                                |                                | ECO 2 layouts build the  |
+|       |                                     |        |                                |                                | term from a spare        |
+|       |                                     |        |                                |                                | inverter and nand2b      |
+|       |                                     |        |                                |                                | beside the read-back     |
+|       |                                     |        |                                |                                | register (run eco2_1).   |
+|       |                                     |        |                                |                                | No bench ran on the      |
+|       |                                     |        |                                |                                | netlists.                |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 
 
@@ -377,7 +402,12 @@ modulation captured every seed only up to 40 degrees at QPSK, 15 at 16-QAM,
 (run level_model_1). At 45 degrees, even after a QPSK start, at least one
 branch of every run locked a quarter turn off, which the base revision does
 not detect. Integration rule I10 asks for a QPSK start, and the bench run
-level_phase must use one to pass at 20 and 45 degrees. Release 1.2 adds the remedy:
+level_phase must use one to pass at 20 and 45 degrees. Bench run
+quarter_turn fails on release 1.1 as it must: after a ladder start at 45
+degrees every modulation left a branch one quarter turn off, and no write
+short of a restart moved it (run quarter_turn_fault). On both ECO 2 builds'
+RTL one ``QUARTER_TURN`` write ends the lock at every modulation (run
+quarter_turn_bench). Release 1.2 adds the remedy:
 software turns a branch that locked off back by whole quarter turns with
 ``QUARTER_TURN``, following rule I10, without a restart. In run
 quarter_turn_model_1 every branch locked 1, 2 or 3 quarter turns off decided
@@ -415,11 +445,15 @@ wrong): the bit-exact model loses no lock without a remedy but decides 17 to
 1.05 of effective gain at 1024-QAM) are close to the measured 0.964 to 1.064
 at level 0.73.
 
-W8. Not checked: the rounding's guard at the maximum frequency (no run drives
-f to 2^23 - 1, and the model without the guard still passes the bench), the
-rounding in the final revision's joint mode beyond the pilot runs against the
-model, and the level range of the final revision (run level_model_1 uses the
-base model with pilots off).
+W8. Bench runs frequency_limit (both release 1.1 builds and both ECO 2
+builds) and frequency_joint (final revision, ``PILOT.JOINT`` set) hold f at
+2^23 - 1 and at -2^23. At the upper limit 231 to 404 set rounding bits a case
+are dropped by the guard, at the lower limit they are added as usual, and
+every word equals the model's; the guard removed from the RTL or from the
+model fails both runs (run w8_frequency_limit). The release 1.1 sign-off
+bench lists are unchanged, so its sign-off runs neither. Not checked: the
+limits with pilot blocks on, and the level range of the final revision (run
+level_model_1 uses the base model with pilots off).
 
 W9. The final revision's command is gated by the ``PILOT`` register's EN
 field, not by the frame's own setting, which no register carries to the phase
@@ -430,7 +464,9 @@ constellation again 63 outputs after the write at QPSK and up to 1,302 after
 it at 1024-QAM, with up to 733 outputs decided wrongly in between. Rule I10 asks software to wait for the next frame start. A step
 that is still pending when ``PILOT.EN`` is written as 1, which needs a stop of
 the pairs or a clear ``CTRL.PLL_EN``, is likewise applied in a pilot frame.
-Neither case is driven by a bench run yet.
+Bench run quarter_turn_pilots drives the first case: 119 (H) and 31 (V)
+outputs are decided wrongly until the pilots turn the branch back (run
+quarter_turn_bench). The second case is not driven.
 
 W10. The model takes a ``QUARTER_TURN`` write between two completed outputs,
 whereas the RTL takes it at the first commit after the write is performed in

@@ -84,6 +84,9 @@ quarter_turn_model_2  7          model        --         --       --        --  
 eco2_rtl_1            7, both    synthesis    --         --       --        --       --     see record
 eco2_1                7          ECO 2 route  -3.403     -6.793   +0.085    0        0      498,604
 eco2_1                7 (final)  ECO 2 route  -7.421     -23.49   +0.072    0        0      537,818
+w8_frequency_limit    7, ECO     bench        --         --       --        --       --     --
+quarter_turn_fault    7, 1.1     bench, fails --         --       --        --       --     --
+quarter_turn_bench    7, ECO 2   bench        --         --       --        --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
