@@ -87,6 +87,9 @@ eco2_1                7 (final)  ECO 2 route  -7.421     -23.49   +0.072    0   
 w8_frequency_limit    7, ECO     bench        --         --       --        --       --     --
 quarter_turn_fault    7, 1.1     bench, fails --         --       --        --       --     --
 quarter_turn_bench    7, ECO 2   bench        --         --       --        --       --     --
+spare_signoff_1       7          sign-off     +0.381     0        +0.085    --       0      498,604
+spare_signoff_2       7          sign-off     +0.381     0        +0.085    --       0      498,604
+spare_signoff_3       7 (final)  sign-off     +0.416     0        +0.074    --       0      537,818
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
