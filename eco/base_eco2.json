@@ -66,10 +66,9 @@
       "+test=registers,gain_writes +seed=6",
       "+test=core_reset,level_phase +seed=7",
       "+test=handshake,gain_edges +seed=8",
-      "+test=stalls +seed=11",
-      "+test=overflow +seed=12",
-      "+test=overrun +seed=13",
-      "+test=id_read,quarter_turn,quarter_turn_steps,quarter_turn_events +seed=9"
+      "+test=stalls,frequency_limit +seed=11",
+      "+test=overflow,id_read,quarter_turn +seed=12",
+      "+test=overrun,quarter_turn_steps,quarter_turn_events +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
