@@ -9,6 +9,15 @@ set eco_units {
     quarter_pending_v u_phase_v.quarter_pending
 }
 
+# Register next to which each register group of the difference is placed,
+# with the logic that feeds it. The pending counts sit at the register
+# crossing's write data, whose clusters hold the scan flops and XOR gates
+# that their next state needs; the phase loops' clusters hold too few.
+set eco_homes {
+    u_phase_h.quarter_pending u_regs.access_wdata[0]
+    u_phase_v.quarter_pending u_regs.access_wdata[0]
+}
+
 # Clock ports of the difference and the gate whose clock they take: the
 # pending counts run on the core clock's own tree.
 set eco_clock_cells {clk {}}

@@ -21,22 +21,17 @@ set tie_pattern   {^spare_c[0-9]+_(lo|hi)$}
 set hold_spare    sky130_fd_sc_hd__dlygate4sd3_1
 set diode_spare   sky130_fd_sc_hd__diode_2
 
-# Spares that serve as buffers, with their input and output pins. An a21o_1
-# with A1 and A2 on the net and B1 left on its tie net's low passes the net
-# on, and the spares hold about 60 of them beside about 90 buffers.
-set buffer_pins {
-    sky130_fd_sc_hd__buf_4     {A X}
-    sky130_fd_sc_hd__buf_2     {A X}
-    sky130_fd_sc_hd__clkbuf_4  {A X}
-    sky130_fd_sc_hd__buf_1     {A X}
-    sky130_fd_sc_hd__clkbuf_1  {A X}
-    sky130_fd_sc_hd__a21o_1    {{A1 A2} X}
+# Spares that carry a long net, strongest first, each with the distance in
+# um by which it counts farther when a buffer is chosen. Logic spares never
+# drive a long wire: an a21o_1 used as a buffer left 0.8 ns slews.
+set buffer_spares {
+    sky130_fd_sc_hd__buf_4     0
+    sky130_fd_sc_hd__clkbuf_4  0
+    sky130_fd_sc_hd__buf_2     30
+    sky130_fd_sc_hd__buf_1     90
+    sky130_fd_sc_hd__clkbuf_1  90
 }
-set buffer_spares [dict keys $buffer_pins]
-
-# A scan path takes buffers alone, which the chain checks trace through.
-set scan_buffer_spares [lsearch -all -inline -not $buffer_spares *a21o*]
-set buffer_step   200.0
+set buffer_step   180.0
 
 read_db $eco_start_db
 set ::clock_tree_built 1
@@ -428,42 +423,104 @@ proc fixed_points {net_name} {
     return $points
 }
 
-# Target of a cell: the mean of its fixed points, or without any the mean
-# of the spares already taken by its neighbours, so that logic that reads
-# the register file stays there and logic that feeds the phase loops stays
-# there, and the long wires run between the two groups. Clock, reset and
-# scan nets do not place a cell.
-proc target {name} {
-    foreach source {fixed neighbours} {
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach {pin net_name} [dict get $::cell_pins $name] {
-            if {$pin in {CLK RESET_B SET_B SCE SCD}} continue
-            set points {}
-            if {$source eq "fixed"} {
-                set points [fixed_points $net_name]
-            } elseif {[dict exists $::net_cells $net_name] && [llength [dict get $::net_cells $net_name]] <= 8} {
-                foreach other [dict get $::net_cells $net_name] {
-                    if {$other ne $name && [dict exists $::assigned $other]} {
-                        lappend points [centre [dict get $::assigned $other]]
+# Each cell is placed by the geometry of its path, at an anchor: the adder
+# bits of a net taken over beside that net's driver and loads, a cell that
+# drives a register's D pin beside that register, a difference register at
+# its home (eco_homes in the map), and any other cell at the anchor of the
+# first register or output that it feeds. Long wires then run only between
+# these groups, where chains of spare buffers carry them.
+proc point_mean {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        lassign $point x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc output_pin {master pin} {
+    set mterm [[$::db findMaster $master] findMTerm $pin]
+    return [expr {$mterm ne "NULL" && [$mterm getIoType] eq "OUTPUT"}]
+}
+
+set takeover_ports [dict create]
+foreach {old new} $eco_net_takeovers {
+    set points [list [centre [net_driver [dict get $port_nets $old]]]]
+    foreach iterm [[dict get $port_nets $new] getITerms] {
+        lappend points [centre [$iterm getInst]]
+    }
+    dict set takeover_ports $old [point_mean $points]
+    dict set takeover_ports $new [point_mean $points]
+}
+foreach {old new name} $eco_d_pins {
+    dict set takeover_ports $new [centre [register $name]]
+}
+
+proc home {name} {
+    set design [dict get $::eco_register_names $name]
+    dict for {prefix register} $::eco_homes {
+        if {[string first $prefix $design] == 0} {
+            return [centre [register $register]]
+        }
+    }
+    error "no home for the difference register $design"
+}
+
+set cell_loads [dict create]
+foreach name [dict keys $cell_master] {
+    foreach {pin net_name} [dict get $cell_pins $name] {
+        if {![output_pin [dict get $cell_master $name] $pin]} {
+            dict lappend cell_loads $net_name [list $name $pin]
+        }
+    }
+}
+
+proc anchor {name} {
+    if {[dict exists $::eco_register_names $name]} {
+        return [home $name]
+    }
+    foreach {pin net_name} [dict get $::cell_pins $name] {
+        if {[dict exists $::takeover_ports $net_name]} {
+            return [dict get $::takeover_ports $net_name]
+        }
+    }
+    set front [list $name]
+    set seen [dict create $name 1]
+    while {[llength $front]} {
+        set points {}
+        set next {}
+        foreach cell $front {
+            foreach {pin net_name} [dict get $::cell_pins $cell] {
+                if {![output_pin [dict get $::cell_master $cell] $pin]} continue
+                if {[dict exists $::takeover_ports $net_name]} {
+                    lappend points [dict get $::takeover_ports $net_name]
+                }
+                if {![dict exists $::cell_loads $net_name]} continue
+                foreach load [dict get $::cell_loads $net_name] {
+                    lassign $load other other_pin
+                    if {[dict exists $::eco_register_names $other]} {
+                        lappend points [home $other]
+                    } elseif {![dict exists $seen $other]} {
+                        dict set seen $other 1
+                        lappend next $other
                     }
                 }
             }
-            foreach point $points {
-                lassign $point x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr count
-            }
         }
-        if {$count} {
-            return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        if {[llength $points]} {
+            return [point_mean $points]
         }
+        set front $next
     }
-    return {}
+    error "difference cell $name feeds no register or output"
 }
 
+set anchors [dict create]
+foreach name [dict keys $cell_master] {
+    dict set anchors $name [anchor $name]
+}
 proc take_nearest {master point} {
     set best ""
     set best_distance 1e30
@@ -483,47 +540,36 @@ proc take_nearest {master point} {
     return $best
 }
 
-# Cells are taken one at a time, the one with most placed neighbours first,
-# each by the nearest unused spare of its master to its target.
+# The cell whose nearest free spare of its master is farthest ahead of its
+# second nearest takes that spare first, so that a scarce master goes to
+# the group that would lose most without it.
+proc spare_distances {master point} {
+    return [lsort -real [lmap inst [dict get $::spares $master] {distance $inst $point}]]
+}
+
 set assigned [dict create]
 set waiting  [dict keys $cell_master]
 while {[llength $waiting]} {
     set best_cell ""
-    set best_count -1
+    set best_regret -1.0
     foreach name $waiting {
-        set point [target $name]
-        if {$point eq ""} continue
-        set count 0
-        foreach {pin net_name} [dict get $cell_pins $name] {
-            incr count [llength [fixed_points $net_name]]
-            if {[dict exists $net_cells $net_name]} {
-                foreach other [dict get $net_cells $net_name] {
-                    if {[dict exists $assigned $other]} {
-                        incr count
-                    }
-                }
-            }
+        set lengths [spare_distances [dict get $cell_master $name] [dict get $anchors $name]]
+        if {![llength $lengths]} {
+            error "no unused spare [dict get $cell_master $name] left for $name"
         }
-        if {$count > $best_count} {
-            set best_count $count
+        set regret [expr {[llength $lengths] > 1 ? [lindex $lengths 1] - [lindex $lengths 0] : 1e12}]
+        if {$regret > $best_regret} {
+            set best_regret $regret
             set best_cell $name
         }
     }
-    if {$best_cell eq ""} {
-        error "[llength $waiting] difference cells have no placed neighbour"
-    }
-    dict set assigned $best_cell [take_nearest [dict get $cell_master $best_cell] [target $best_cell]]
+    dict set assigned $best_cell [take_nearest [dict get $cell_master $best_cell] [dict get $anchors $best_cell]]
     set index [lsearch -exact $waiting $best_cell]
     set waiting [lreplace $waiting $index $index]
 }
-
-# Then each cell moves to an unused spare of its master, or swaps with a
-# cell of its master, while that shortens the difference's wire: the sum
-# over its nets of the half perimeter of the spares, the released pins that
-# a net must reach (a register's D pin, the loads taken over, an old driver)
-# and the nearest driver of a net that may be read from any buffered copy.
-# A net longer than 250 um counts three times over the excess, since such
-# a wire breaks the slew limit from a small spare and costs buffers.
+# The difference's wire, for the report: the sum over its nets of the half
+# perimeter of the spares, the released pins that a net must reach and the
+# nearest driver of a net that may be read from any buffered copy.
 set wire_required   [dict create]
 set wire_candidates [dict create]
 dict for {net_name cells} $net_cells {
@@ -584,7 +630,7 @@ proc net_wire {net_name} {
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    return [expr {$length + 3.0 * max(0.0, $length - $::wire_limit)}]
+    return $length
 }
 
 proc cell_wire {names} {
@@ -602,66 +648,8 @@ proc cell_wire {names} {
     return $sum
 }
 
-# The moves are tried first at random, taking a longer wire now and then
-# with a chance that falls over the run (annealing, fixed seed), so that a
-# group of cells can move from one cluster to another; then one by one
-# while each gains.
-expr {srand(1)}
-set names  [dict keys $assigned]
-set moves  [expr {400 * [llength $names]}]
-set heat   [expr {200.0 * $dbu}]
-set cool   [expr {pow(0.5 * $dbu / $heat, 1.0 / $moves)}]
-set best_assigned $assigned
-set best_spares   $spares
-set current 0.0
-foreach net_name [dict keys $net_cells] {
-    set current [expr {$current + [net_wire $net_name]}]
-}
-set best_total $current
-for {set move 0} {$move < $moves} {incr move} {
-    set name   [lindex $names [expr {int(rand() * [llength $names])}]]
-    set master [dict get $cell_master $name]
-    set here   [dict get $assigned $name]
-    set free   [dict get $spares $master]
-    set others [lmap other $names {expr {$other ne $name && [dict get $cell_master $other] eq $master ? $other : [continue]}}]
-    if {rand() < 0.5 && [llength $others]} {
-        set other  [lindex $others [expr {int(rand() * [llength $others])}]]
-        set there  [dict get $assigned $other]
-        set before [cell_wire [list $name $other]]
-        dict set assigned $name $there
-        dict set assigned $other $here
-        set delta [expr {[cell_wire [list $name $other]] - $before}]
-        if {$delta > 0 && rand() >= exp(-$delta / $heat)} {
-            dict set assigned $name $here
-            dict set assigned $other $there
-            set delta 0.0
-        }
-    } elseif {[llength $free]} {
-        set index  [expr {int(rand() * [llength $free])}]
-        set there  [lindex $free $index]
-        set before [cell_wire [list $name]]
-        dict set assigned $name $there
-        set delta [expr {[cell_wire [list $name]] - $before}]
-        if {$delta > 0 && rand() >= exp(-$delta / $heat)} {
-            dict set assigned $name $here
-            set delta 0.0
-        } else {
-            dict set spares $master [lreplace $free $index $index $here]
-        }
-    } else {
-        set delta 0.0
-    }
-    set current [expr {$current + $delta}]
-    if {$current < $best_total - $dbu} {
-        set best_total    $current
-        set best_assigned $assigned
-        set best_spares   $spares
-    }
-    set heat [expr {$heat * $cool}]
-}
-set assigned $best_assigned
-set spares   $best_spares
-
+# Then each cell moves to an unused spare of its master, or swaps with a
+# cell of its master, while that shortens the difference's wire.
 for {set pass 0} {$pass < 8} {incr pass} {
     set gained 0
     foreach name [dict keys $assigned] {
@@ -701,15 +689,19 @@ for {set pass 0} {$pass < 8} {incr pass} {
     }
     if {!$gained} break
 }
+
 set difference_wire 0.0
 set long_nets 0
+set file [open $eco_dir/difference_nets.rpt w]
 foreach net_name [dict keys $net_cells] {
     set wire [net_wire $net_name]
+    puts $file [format "%-28s %8s  %s" $net_name [um $wire] [lmap cell [dict get $net_cells $net_name] {[dict get $assigned $cell] getName}]]
     set difference_wire [expr {$difference_wire + $wire}]
     if {$wire > $wire_limit} {
         incr long_nets
     }
 }
+close $file
 puts "eco: difference wire [um $difference_wire] um, $long_nets nets over [um $wire_limit] um"
 
 set assignment [open $eco_dir/assignment.rpt w]
@@ -718,14 +710,14 @@ set total_distance 0.0
 set longest 0.0
 foreach name [lsort [dict keys $assigned]] {
     set inst [dict get $assigned $name]
-    set length [distance $inst [target $name]]
+    set length [distance $inst [dict get $anchors $name]]
     set total_distance [expr {$total_distance + $length}]
     set longest [expr {max($longest, $length)}]
     set label [expr {[dict exists $eco_register_names $name] ? [dict get $eco_register_names $name] : $name}]
     puts $assignment [format "%-34s %-30s %-18s %8s" $label [dict get $cell_master $name] [$inst getName] [um $length]]
 }
 close $assignment
-puts "eco: [dict size $assigned] difference cells on spares, mean [um [expr {$total_distance / max(1, [dict size $assigned])}]] um and at most [um $longest] um from their targets"
+puts "eco: [dict size $assigned] difference cells on spares, mean [um [expr {$total_distance / max(1, [dict size $assigned])}]] um and at most [um $longest] um from their anchors"
 
 # ----------------------------------------------------------------------------
 # Rewiring
@@ -955,20 +947,17 @@ proc spare_ahead {masters iterms point label} {
     return $spare
 }
 
-# A long net reaches the given load pins through a chain of spare buffers
-# on the way from its driver, taken from the driver on, each new one ahead
-# of the loads: the first within 100 um of the driver, since
-# a small spare's output slew passes 0.75 ns at the slow corner beyond
-# about 150 um of wire, and then one every buffer_step um. Each is the
-# nearest unused spare within 150 um of its point, a small one counted 60 um
-# farther; a point without one is skipped.
-proc take_near {masters point radius} {
+# The nearest unused spare of the given masters to a point within a radius,
+# a weaker buffer counted farther, and, where a goal is given, only one that
+# lies nearer the goal than the given distance
+proc take_near {masters point radius {goal {}} {limit 0}} {
     set best ""
     set best_distance $radius
     foreach master $masters {
         if {![dict exists $::spares $master]} continue
-        set handicap [expr {[regexp {_1$} $master] ? 60.0 * $::dbu : 0.0}]
+        set handicap [expr {[dict exists $::buffer_spares $master] ? [dict get $::buffer_spares $master] * $::dbu : 0.0}]
         foreach inst [dict get $::spares $master] {
+            if {[llength $goal] && [distance $inst $goal] >= $limit} continue
             set length [expr {[distance $inst $point] + $handicap}]
             if {$length < $best_distance} {
                 set best_distance $length
@@ -1010,28 +999,41 @@ proc load_groups {iterms} {
     return $groups
 }
 
-proc spare_chain {masters iterms from label} {
+# A long net reaches a group of load pins through a chain of spare buffers
+# from its driver on: the first beside the driver, since a small spare's
+# output passes the 0.75 ns slew limit at the slow corner on about 150 um of
+# wire, and then one every buffer_step um towards the loads. Each is the
+# nearest unused buffer within 100 um of its point (150 um where none is),
+# and each must lie at least 60 um nearer the loads than the one before it.
+proc spare_chain {iterms from label {start 30.0}} {
+    set masters [dict keys $::buffer_spares]
     lassign $from from_x from_y
-    lassign [load_centre $iterms] to_x to_y
+    set goal [load_centre $iterms]
+    lassign $goal to_x to_y
     set length [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
-    set offsets [list [expr {min(100.0 * $::dbu, $length / 2.0)}]]
+    if {$length - $start * $::dbu < 90.0 * $::dbu} {
+        return {}
+    }
+    set offsets [list [expr {min($start * $::dbu, $length / 2.0)}]]
     while {$length - [lindex $offsets end] > $::buffer_step * $::dbu} {
         lappend offsets [expr {[lindex $offsets end] + $::buffer_step * $::dbu}]
     }
     set loads $iterms
     set chain {}
+    set left [expr {$length + 30.0 * $::dbu}]
     foreach offset $offsets {
         set fraction [expr {$offset / max(1.0, $length)}]
         set point [list [expr {$from_x + ($to_x - $from_x) * $fraction}] [expr {$from_y + ($to_y - $from_y) * $fraction}]]
-        set spare [take_near $masters $point [expr {150.0 * $::dbu}]]
+        set spare [take_near $masters $point [expr {100.0 * $::dbu}] $goal $left]
+        if {$spare eq ""} {
+            set spare [take_near $masters $point [expr {150.0 * $::dbu}] $goal $left]
+        }
         if {$spare eq ""} continue
+        set left   [expr {[distance $spare $goal] - 60.0 * $::dbu}]
         set net    [[lindex $loads 0] getNet]
         set driven [new_net "${::eco_prefix}_${label}_[dict size $::inserted]"]
-        lassign [dict get $::buffer_pins [[$spare getMaster] getName]] inputs output
-        foreach pin $inputs {
-            rewire [$spare findITerm $pin] $net
-        }
-        rewire [$spare findITerm $output] $driven
+        rewire [$spare findITerm A] $net
+        rewire [$spare findITerm X] $driven
         foreach iterm $loads {
             rewire $iterm $driven
         }
@@ -1040,6 +1042,85 @@ proc spare_chain {masters iterms from label} {
     }
     puts "eco: [llength $chain] of [llength $offsets] spare buffers on [um $length] um to [llength $iterms] pins: $chain"
     return $chain
+}
+
+# Loads of a changed net that the difference added: every load of a new
+# net, and the used spares' pins on a released one, which a chain then
+# takes off the released net beside its driver. Clock nets are left to the
+# tree.
+proc added_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] in {CLK GATE}} {
+            return {}
+        }
+        if {[dict exists $::new_nets $net] || [dict exists $::used_spares [$iterm getInst]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Every group of added loads farther than 90 um from its net's driver takes
+# a chain, the net with the longest reach first.
+proc transport {nets} {
+    set items {}
+    foreach net $nets {
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set groups {}
+        set reach 0.0
+        foreach group [load_groups [added_loads $net]] {
+            set length [distance $driver [load_centre $group]]
+            if {$length > 90.0 * $::dbu} {
+                lappend groups $group
+                set reach [expr {$reach + $length}]
+            }
+        }
+        if {[llength $groups]} {
+            lappend items [list $groups [centre $driver] $reach]
+        }
+    }
+    set items [lsort -real -decreasing -index 2 $items]
+
+    # First one buffer within 70 um of each driver for all far groups of its
+    # net, since a cluster's few buffers are wanted by every net that starts
+    # there; then the rest of each group's chain from that buffer on.
+    set masters [dict keys $::buffer_spares]
+    set count 0
+    set chained {}
+    foreach item $items {
+        lassign $item groups from
+        set spare [take_near $masters $from [expr {70.0 * $::dbu}]]
+        if {$spare eq ""} {
+            foreach group $groups {
+                lappend chained [list $group $from 30.0]
+            }
+            continue
+        }
+        set net    [[lindex $groups 0 0] getNet]
+        set driven [new_net "${::eco_prefix}_slew_[dict size $::inserted]"]
+        rewire [$spare findITerm A] $net
+        rewire [$spare findITerm X] $driven
+        foreach iterm [concat {*}$groups] {
+            rewire $iterm $driven
+        }
+        dict set ::inserted $spare slew
+        dict set ::used_spares $spare 1
+        incr count
+        foreach group $groups {
+            lappend chained [list $group [centre $spare] $::buffer_step]
+        }
+    }
+    foreach item $chained {
+        lassign $item group from start
+        foreach name [spare_chain $group $from slew $start] {
+            dict set ::used_spares [$::block findInst $name] 1
+            incr count
+        }
+    }
+    return $count
 }
 
 # ----------------------------------------------------------------------------
@@ -1106,6 +1187,15 @@ proc route_changed {} {
     free_nets
 }
 
+# Long nets of the difference are carried by chains of spare buffers before
+# the first route.
+set used_spares [dict create]
+foreach inst [dict values $assigned] {
+    dict set used_spares $inst 1
+}
+set slew_buffers [transport [concat [dict keys $changed_nets] [dict keys $new_nets]]]
+puts "eco: $slew_buffers spare buffers carry the long nets"
+
 route_changed
 
 # ----------------------------------------------------------------------------
@@ -1129,10 +1219,6 @@ proc extract_both {} {
     }
 }
 
-set used_spares [dict create]
-foreach inst [dict values $assigned] {
-    dict set used_spares $inst 1
-}
 set hold_pins {}
 dict for {name inst} $assigned {
     foreach pin {D SCD GATE} {
@@ -1145,7 +1231,6 @@ foreach inst $next_members {
     lappend hold_pins [$inst findITerm SCD]
 }
 
-set slew_buffers 0
 set hold_cells   0
 for {set round 0} {$round < 3} {incr round} {
     extract_both
@@ -1199,11 +1284,7 @@ for {set round 0} {$round < 3} {incr round} {
     foreach item $over {
         lassign $item loads from
         foreach group [load_groups $loads] {
-            set masters $buffer_spares
-            if {"SCD" in [lmap iterm $group {[$iterm getMTerm] getName}]} {
-                set masters $scan_buffer_spares
-            }
-            foreach name [spare_chain $masters $group $from slew] {
+            foreach name [spare_chain $group $from slew] {
                 dict set used_spares [$block findInst $name] 1
                 incr slew_buffers
             }
