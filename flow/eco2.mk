@@ -40,9 +40,22 @@ SPARE_LIB       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc
 $(ECO_DIR)/start.stamp: FORCE $(FROZEN_START) $(START_BUILD)/final/$(DESIGN).v
 	$(call stamp,$(FROZEN_START) $(START_BUILD)/final/$(DESIGN).v)
 
-$(ECO_DIR)/difference/dont_use.txt: $(ECO_DIR)/start.stamp flow/spare_dont_use.py
+# Masters that the spares hold too few of near the change's paths are kept
+# out as well: and2_1 and inv_1 stand one or two to a cluster on both spare
+# builds, so cells of those masters landed 400 to 760 um from the logic they
+# join. Synthesis then takes nand2, nand2b and inv_2, of which most clusters
+# hold several.
+ECO_KEEP_OUT    := sky130_fd_sc_hd__and2_1 sky130_fd_sc_hd__inv_1
+
+$(ECO_DIR)/difference/keep_out.txt: FORCE
 	@mkdir -p $(@D)
-	python3 flow/spare_dont_use.py $(FROZEN_START) $(SPARE_LIB) > $@
+	@echo '$(ECO_KEEP_OUT)' > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/difference/dont_use.txt: $(ECO_DIR)/start.stamp flow/spare_dont_use.py $(ECO_DIR)/difference/keep_out.txt
+	@mkdir -p $(@D)
+	python3 flow/spare_dont_use.py $(FROZEN_START) $(SPARE_LIB) > $@.new
+	cat $(ECO_DIR)/difference/keep_out.txt >> $@.new
+	tr '\n' ' ' < $@.new > $@ && rm $@.new
 
 $(ECO_DIR)/difference/inputs.stamp: FORCE $(VIEWS) $(ECO_DIR)/difference/dont_use.txt
 	$(call stamp,$(ECO_DIFFERENCE) $(ECO_SDC) rtl/xpic_clock_gate.sv $(SETTINGS) $(SYNTH_SCRIPT) $(VIEWS) flow/spare_dont_use.py \

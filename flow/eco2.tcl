@@ -1231,6 +1231,25 @@ foreach inst $next_members {
     lappend hold_pins [$inst findITerm SCD]
 }
 
+# The adder bits hand a pending count to released registers (the phase and
+# the sine and cosine bits) in one or two gates, which missed hold at the
+# fast corner on the final build; their inputs from the difference's
+# registers are held as well.
+dict for {name inst} $assigned {
+    set adder 0
+    foreach {pin net_name} [dict get $cell_pins $name] {
+        if {[dict exists $takeover_ports $net_name]} {
+            set adder 1
+        }
+    }
+    if {!$adder} continue
+    foreach {pin net_name} [dict get $cell_pins $name] {
+        if {[dict exists $register_nets $net_name]} {
+            lappend hold_pins [$inst findITerm $pin]
+        }
+    }
+}
+
 set hold_cells   0
 for {set round 0} {$round < 3} {incr round} {
     extract_both
