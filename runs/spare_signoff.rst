@@ -32,6 +32,11 @@ spare_signoff_3  e6fedba   ``make REVISION=final_spare               final spare
                                                                      check passed, the cone proof in 184 s
 ================ ========= ========================================= ============================================
 
+A fourth run, spare_release_1 (commit a6512b3, layout unchanged), ran
+``signoff run signoff/xpic_spare.toml --release`` on the base spare build:
+SIGNOFF PASS, 31 checks, release true. The release run was not made on the
+final spare build, whose equivalence item is a tool row.
+
 The first run's failure was the make rule's: a spare build's stage needs no
 sources, so its sign-off rule now names them (``flow/spare.mk``).
 
@@ -84,5 +89,4 @@ The final spare build's equivalence item leaves the 19 registers of
 build, which the plan foresaw (review row G2). The own cone proof, run as
 part of the build's own checks, proves that register's whole cone in the
 routed netlist equal to the RTL's product (184 s) and rejects the swapped
-cell of its fault case. The release run (``--release``) was not made on
-either spare build.
+cell of its fault case. The release run was not made on the final spare build.
