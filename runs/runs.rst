@@ -93,6 +93,7 @@ spare_signoff_3       7 (final)  sign-off     +0.416     0        +0.074    --  
 eco2_2                7          ECO 2 route  +0.370     0        +0.085    0        0      498,604
 eco2_2                7 (final)  ECO 2 route  -2.624     -4.53    +0.070    0        0      537,818
 spare_release_1       7          release      +0.381     0        +0.085    --       0      498,604
+ci_6                  7, all     placement    --         --       --        --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
