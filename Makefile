@@ -507,10 +507,13 @@ check-floorplan-faults: $(CHECK_DEF)
 	@for check in macro_slots macro_halo channel_blockage pin_sides scan_chains; do \
 	    grep -q "^FAIL $$check " $(LOGS)/check_floorplan_faults.log || { echo "fault in $$check not found"; exit 1; }; \
 	done
+	# The case's clusters stand for the spare build that starts on this one,
+	# so the unlisted cell fails the utilization item on every routed build
+	# but an ECO 2 build, on which no spare build starts.
 	! CHECK_EDIT=tests/cases/floorplan_spare_faults.tcl $(OPENROAD) -log $(LOGS)/check_floorplan_spare_faults.log flow/check_floorplan.tcl > /dev/null
 	@for line in "scan_chains +2 of [0-9]+ design scan flops off the chains \([^,]+, spare_c902_4\)" \
 	             "spare_flops +[0-9]+ unused spare flops; spare_c903_2 D is off the spare tie nets" \
-	             $(if $(CHECK_ROUTED),"utilization .* in 56 cells of "); do \
+	             $(if $(and $(CHECK_ROUTED),$(filter-out %_eco2,$(REVISION))),"utilization .* in 56 cells of "); do \
 	    grep -Eq "^FAIL $$line" $(LOGS)/check_floorplan_spare_faults.log || { echo "fault not found: $$line"; exit 1; }; \
 	done
 	@echo "all planted floorplan faults found"
