@@ -112,6 +112,7 @@ The cause of the clock slew miss on the NAND-form layout was not traced. Setup s
 and load on both builds, for the causes of run eco2_2. The planned buffer
 allocation by need (worst nets first, a cap of about 60 um or 30 fF on a
 size-1 logic spare, borrowing a buffer from the nearest cluster) was not
-written. The base build was not run again. This run did not check DRC, LVS,
+written. The global routes' overflow of the NAND-form layout was not read before its
+log was replaced. The base build was not run again. This run did not check DRC, LVS,
 antenna, the layout checks of the sign-off, the goals, the bench, gate
 simulation, coverage, mutants or the rtl proof, nor the floorplan check.
