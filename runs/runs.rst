@@ -90,10 +90,11 @@ quarter_turn_bench    7, ECO 2   bench        --         --       --        --  
 spare_signoff_1       7          sign-off     +0.381     0        +0.085    --       0      498,604
 spare_signoff_2       7          sign-off     +0.381     0        +0.085    --       0      498,604
 spare_signoff_3       7 (final)  sign-off     +0.416     0        +0.074    --       0      537,818
-eco2_2                7          ECO 2 route  +0.370     0        +0.085    0        0      498,604
+eco2_2                7          ECO 2 route  +0.370     0        +0.085    1        0      498,604
 eco2_2                7 (final)  ECO 2 route  -2.624     -4.53    +0.070    0        0      537,818
 spare_release_1       7          release      +0.381     0        +0.085    --       0      498,604
 ci_6                  7, all     placement    --         --       --        --       --     --
+eco2_3                7 (final)  ECO 2 trial  -2.201     -4.139   +0.075    --       0      537,818
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
