@@ -292,20 +292,22 @@ listed in the following table, each with the runs that cover it.
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | G2    | Equivalence on the final revision's | med.   | Planned as a tool row on both  | Equivalence runs of both final | final_spare leaves the   |
 |       | 1.2 builds. The spare build keeps   |        | final builds from the start,   | builds against their start     | 19 registers undecided   |
-|       | release 1.0's multiplier, so the    |        | with two stand-ins: the        | builds; the own proof of each  | (tool row, run spare_1); |
-|       | prover leaves the 19 registers of   |        | command's equivalence against  | undecided cone, seen to fail   | its own checks run the   |
-|       | u_branch_v.product_i[0] undecided   |        | the start build's netlist for  | once on a planted fault.       | cone proof. On           |
-|       | again, and the ECO 2 build's fresh  |        | every register outside the     |                                | final_eco2 the prover    |
-|       | synthesis rebuilds all sixteen      |        | change, and the project's own  |                                | decided every register   |
-|       | product cones differently. Under    |        | complete proof of each         |                                | against the patched      |
-|       | the release bars the item fails.    |        | undecided cone.                |                                | RTL's synthesis in a     |
-|       |                                     |        |                                |                                | partial run, and against |
-|       |                                     |        |                                |                                | the start netlist        |
-|       |                                     |        |                                |                                | exactly the change's 49  |
-|       |                                     |        |                                |                                | registers differ (run    |
-|       |                                     |        |                                |                                | eco2_1). The own proof   |
-|       |                                     |        |                                |                                | stands for final_eco1    |
-|       |                                     |        |                                |                                | (run cone_proof_1).      |
+|       | release 1.0's multiplier, so the    |        | with two stand-ins: the        | builds; the own proof of each  | (tool row, runs spare_1  |
+|       | prover leaves the 19 registers of   |        | command's equivalence against  | undecided cone, seen to fail   | and spare_signoff_3);    |
+|       | u_branch_v.product_i[0] undecided   |        | the start build's netlist for  | once on a planted fault.       | its own checks run the   |
+|       | again, and the ECO 2 build's fresh  |        | every register outside the     |                                | cone proof, which passes |
+|       | synthesis rebuilds all sixteen      |        | change, and the project's own  |                                | in 184 s. On final_eco2  |
+|       | product cones differently. Under    |        | complete proof of each         |                                | the prover decided every |
+|       | the release bars the item fails.    |        | undecided cone.                |                                | register against the     |
+|       |                                     |        |                                |                                | patched RTL's synthesis  |
+|       |                                     |        |                                |                                | (runs eco2_1 and         |
+|       |                                     |        |                                |                                | eco2_signoff_2), and     |
+|       |                                     |        |                                |                                | against the start        |
+|       |                                     |        |                                |                                | netlist exactly the      |
+|       |                                     |        |                                |                                | change's 49 registers    |
+|       |                                     |        |                                |                                | differ (run eco2_1); the |
+|       |                                     |        |                                |                                | cone proof passes there  |
+|       |                                     |        |                                |                                | too (140 s).             |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | G3    | The own floorplan and scan check    | low    | The check counts unused spare  | Floorplan and scan check on    | The check counts unused  |
 |       | counts every cell with an SCD pin   |        | flops apart, and holds a spare | all four new builds, with a    | spare flops apart and    |
@@ -322,19 +324,27 @@ listed in the following table, each with the runs that cover it.
 |       |                                     |        |                                |                                | scan shift check passes  |
 |       |                                     |        |                                |                                | with them (run spare_1   |
 |       |                                     |        |                                |                                | and the spare sign-off   |
-|       |                                     |        |                                |                                | runs).                   |
+|       |                                     |        |                                |                                | runs). On both ECO 2     |
+|       |                                     |        |                                |                                | builds the check passes  |
+|       |                                     |        |                                |                                | with 15 unused spare     |
+|       |                                     |        |                                |                                | flops apart and the four |
+|       |                                     |        |                                |                                | used ones on core chains |
+|       |                                     |        |                                |                                | (run eco2_signoff_1 and  |
+|       |                                     |        |                                |                                | _2).                     |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | G4    | Rerouted-net goals. ECO 1's script  | low    | The bound allows for moved     | Sign-off frozen check and      | Spare builds: the stage  |
 |       | routed 1,642 (base) and 1,511       |        | neighbours at ECO 1's measured | goals on the spare and ECO 2   | holds every other net's  |
 |       | (final) nets and sign-off counted   |        | ratio (about 1.5 rerouted nets | builds.                        | wire, so sign-off counts |
 |       | 2,406 and 2,156 rerouted, 43% to    |        | for each routed one), unless   |                                | 53 (base) and 49 (final) |
 |       | 47% more, because the router moves  |        | the stage holds the other      |                                | rerouted nets, exactly   |
-|       | neighbours aside. A goal taken from |        | nets' wiring. ECO 2's count    |                                | the tie nets (run        |
-|       | the tie nets or ECO 2's net count   |        | comes from the change's        |                                | spare_1). ECO 2: 165 and |
-|       | alone fails.                        |        | synthesized difference.        |                                | 171 rerouted against     |
+|       | neighbours aside. A goal taken from |        | nets' wiring. ECO 2's count    |                                | the tie nets (runs       |
+|       | the tie nets or ECO 2's net count   |        | comes from the change's        |                                | spare_1, spare_signoff_2 |
+|       | alone fails.                        |        | synthesized difference.        |                                | and _3). ECO 2: 149 and  |
+|       |                                     |        |                                |                                | 166 rerouted against     |
 |       |                                     |        |                                |                                | bounds of 433 and 424,   |
 |       |                                     |        |                                |                                | no other net changed     |
-|       |                                     |        |                                |                                | (run eco2_1).            |
+|       |                                     |        |                                |                                | (runs eco2_2,            |
+|       |                                     |        |                                |                                | eco2_signoff_1 and _2).  |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | G5    | Telling the builds apart. The       | low    | Revisions 0x31 and 0x32 fixed  | Bench id_read on every build   | Bench id_read passes:    |
 |       | revision field is 0x11 (base) and   |        | in the interface description   | against the interface's table; | 0x5850_1107 and          |

@@ -32,7 +32,7 @@ spare_signoff_3  e6fedba   ``make REVISION=final_spare               final spare
                                                                      check passed, the cone proof in 184 s
 ================ ========= ========================================= ============================================
 
-A fourth run, spare_release_1 (commit a6512b3, layout unchanged), ran
+A fourth run, spare_release_1 (commit 28eccac, layout unchanged), ran
 ``signoff run signoff/xpic_spare.toml --release`` on the base spare build:
 SIGNOFF PASS, 31 checks, release true. The release run was not made on the
 final spare build, whose equivalence item is a tool row.
