@@ -93,3 +93,8 @@ wires from the register crossing to the phase loops driven through size-1
 spares, and on the final build a released register's D pin and a released
 buffer that the change loads more. They are pending with their cause. The
 release run was not made on either build.
+
+The pictures ``doc/images/base_eco2_placed.png`` and
+``doc/images/final_eco2_placed.png``, drawn by ``make eco-picture`` from
+these layouts, mark the spares taken by the difference (41 on the final
+build), by slew and hold repair (65) and the unused ones (364).
