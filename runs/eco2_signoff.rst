@@ -98,3 +98,24 @@ The pictures ``doc/images/base_eco2_placed.png`` and
 ``doc/images/final_eco2_placed.png``, drawn by ``make eco-picture`` from
 these layouts, mark the spares taken by the difference (41 on the final
 build), by slew and hold repair (65) and the unused ones (364).
+
+5 Figures recorded (run eco2_record_1)
+======================================
+
+Since the record item failed only for want of a row, the figures of both
+ECO 2 builds were then written to ``runs/signoff.csv`` by the command's
+``--record`` option, in a run of their own for each build, in the main
+working copy at commit b9eca4d on the unchanged layouts of run eco2_2, at
+four threads each, both side by side:
+
+.. code-block:: text
+
+   signoff run signoff/xpic_eco2.toml --only bench,size,placement,routing,power,slack,exceptions,constrained --record -j 4
+   signoff run signoff/xpic_final_eco2.toml (the same options)
+
+Each run checked only the groups that give the recorded figures and wrote 16
+figures a build (10 min 21 s and 10 min 52 s). The recorded values equal the
+table of section 2: setup +0.370 ns and -2.624 ns, hold +0.085 ns and +0.070
+ns, power 87.55 mW (base). The final build's slack group stayed open on its
+pending row. Recording makes the record item compare these figures in later
+runs; it does not close the slew, load or setup items, which stay pending.

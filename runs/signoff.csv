@@ -31,6 +31,22 @@ xpic_eco1,setup_slack_ns,0.381085
 xpic_eco1,synth_cells,39929
 xpic_eco1,timed_endpoints,28485
 xpic_eco1,wire_length_um,2.32002e+06
+xpic_eco2,bench_steady_from_ns,17799.7
+xpic_eco2,bench_steady_to_ns,222267
+xpic_eco2,bench_symbol_rate_mbaud,26.042
+xpic_eco2,cell_area_um2,498604
+xpic_eco2,core_area_um2,2.62232e+06
+xpic_eco2,die_area_um2,2.71612e+06
+xpic_eco2,excepted_endpoints,5438
+xpic_eco2,exceptions,12
+xpic_eco2,hold_slack_ns,0.085162
+xpic_eco2,max_delays_ns,87.8
+xpic_eco2,period_ns,12.8
+xpic_eco2,power_mw,87.5514
+xpic_eco2,setup_slack_ns,0.370461
+xpic_eco2,synth_cells,40037
+xpic_eco2,timed_endpoints,28509
+xpic_eco2,wire_length_um,2.34207e+06
 xpic_final,bench_steady_from_ns,17799.7
 xpic_final,bench_steady_to_ns,222267
 xpic_final,bench_symbol_rate_mbaud,26.042
@@ -63,6 +79,22 @@ xpic_final_eco1,setup_slack_ns,0.425086
 xpic_final_eco1,synth_cells,43058
 xpic_final_eco1,timed_endpoints,31554
 xpic_final_eco1,wire_length_um,2.44799e+06
+xpic_final_eco2,bench_steady_from_ns,17799.7
+xpic_final_eco2,bench_steady_to_ns,222267
+xpic_final_eco2,bench_symbol_rate_mbaud,26.042
+xpic_final_eco2,cell_area_um2,537818
+xpic_final_eco2,core_area_um2,2.62232e+06
+xpic_final_eco2,die_area_um2,2.71612e+06
+xpic_final_eco2,excepted_endpoints,5976
+xpic_final_eco2,exceptions,12
+xpic_final_eco2,hold_slack_ns,0.06956
+xpic_final_eco2,max_delays_ns,87.8
+xpic_final_eco2,period_ns,12.8
+xpic_final_eco2,power_mw,87.5677
+xpic_final_eco2,setup_slack_ns,-2.62355
+xpic_final_eco2,synth_cells,43297
+xpic_final_eco2,timed_endpoints,31578
+xpic_final_eco2,wire_length_um,2.4781e+06
 xpic_final_spare,bench_steady_from_ns,17799.7
 xpic_final_spare,bench_steady_to_ns,222267
 xpic_final_spare,bench_symbol_rate_mbaud,26.042
