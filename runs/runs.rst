@@ -99,6 +99,7 @@ eco2_signoff_1        7          ECO 2 sign.  +0.370     0        +0.085    --  
 eco2_signoff_2        7 (final)  ECO 2 sign.  -2.624     -4.53    +0.070    --       0      537,818
 ci_7                  7, all     placement    --         --       --        --       --     --
 eco2_record_1         7, both    record       +0.370     0        +0.085    --       0      498,604
+handoff_4             7, all     hand-off     --         --       --        --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
