@@ -46,6 +46,19 @@ frozen outline (runs freeze_1 to signoff_4), the final revision's from its
 routed database after the slew repair (run final_sign_2). The size of every
 file of each revision is listed in the record of run handoff_2.
 
+Releases 1.1 and 1.2 add six builds of the same outline: each revision with
+ECO 1, with spare cells, and with metal-only ECO 2 (``REVISION=base_eco1``,
+``final_eco1``, ``base_spare``, ``final_spare``, ``base_eco2``,
+``final_eco2``). ``make REVISION=... handoff`` writes each build's views,
+with the same file names, into its own build folder (for example
+``build/xpic_eco2/handoff/``). The outline, pins, supply pins, obstructions
+and the GDS's die and pin shapes of every build compare equal to the
+base's (runs handoff_3 and handoff_4); their antenna figures follow each
+build's routing, and the ECO 2 builds' ``ID`` register reads revisions
+0x31 and 0x32. The timing models of the spare and ECO 2 builds agree with
+their routed blocks as closely as the released ones (run handoff_4). The
+figures below are the two revisions' of release 1.0.
+
 2 Layout and abstract
 =====================
 
