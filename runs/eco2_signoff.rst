@@ -92,7 +92,7 @@ The slew, load and final setup misses are the change's own nets: long
 wires from the register crossing to the phase loops driven through size-1
 spares, and on the final build a released register's D pin and a released
 buffer that the change loads more. They are pending with their cause. The
-release run was not made on either build.
+release runs of both builds were made in run release_2.
 
 The pictures ``doc/images/base_eco2_placed.png`` and
 ``doc/images/final_eco2_placed.png``, drawn by ``make eco-picture`` from

@@ -100,6 +100,14 @@ eco2_signoff_2        7 (final)  ECO 2 sign.  -2.624     -4.53    +0.070    --  
 ci_7                  7, all     placement    --         --       --        --       --     --
 eco2_record_1         7, both    record       +0.370     0        +0.085    --       0      498,604
 handoff_4             7, all     hand-off     --         --       --        --       --     --
+release_2             7          sign-off     +0.691     0        +0.085    12       0      486,523
+release_2             7 (final)  sign-off     +0.683     0        +0.077    49       0      526,261
+release_2             7          ECO sign-off +0.381     0        +0.085    82       0      494,906
+release_2             7 (final)  ECO sign-off +0.425     0        +0.074    173      0      534,112
+release_2             7          sign-off     +0.381     0        +0.085    --       0      498,604
+release_2             7 (final)  sign-off     +0.416     0        +0.074    --       0      537,818
+release_2             7          ECO 2 sign.  +0.370     0        +0.085    --       0      498,604
+release_2             7 (final)  ECO 2 sign.  -2.624     -4.53    +0.070    --       0      537,818
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
