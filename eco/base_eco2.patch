@@ -1,5 +1,5 @@
 diff --git a/model/xpic_model_pkg.sv b/model/xpic_model_pkg.sv
-index 07fc606..4b8a988 100644
+index 07fc606..01fa809 100644
 --- a/model/xpic_model_pkg.sv
 +++ b/model/xpic_model_pkg.sv
 @@ -33,9 +33,10 @@ package xpic_model_pkg;
@@ -10,7 +10,7 @@ index 07fc606..4b8a988 100644
    localparam int ADDRESS_COEF        = 8'h80;
  
 -  localparam bit [31:0] ID_VALUE         = 32'h5850_1100;
-+  localparam bit [31:0] ID_VALUE         = 32'h5850_3100;
++  localparam bit [31:0] ID_VALUE         = 32'h5850_7100;
    localparam bit [31:0] RESET_CTRL       = 32'h0000_0003;
    localparam bit [31:0] RESET_MODULATION = 32'h0000_0000;
    localparam bit [31:0] RESET_CW_LENGTH  = 32'h0000_0400;
@@ -148,7 +148,7 @@ index 604a45d..fa7ce86 100644
      .y_q              (y_v_q),
      .tag_valid        (tag_v_valid),
 diff --git a/rtl/xpic_phase_loop.sv b/rtl/xpic_phase_loop.sv
-index 58b11fd..b4dc425 100644
+index 58b11fd..5b57e97 100644
 --- a/rtl/xpic_phase_loop.sv
 +++ b/rtl/xpic_phase_loop.sv
 @@ -9,6 +9,8 @@ module xpic_phase_loop (
@@ -168,7 +168,7 @@ index 58b11fd..b4dc425 100644
    logic [23:0]       next_phase;
    logic [8:0]        quarter_sine;
    logic [8:0]        quarter_cosine;
-@@ -417,14 +420,40 @@ module xpic_phase_loop (
+@@ -417,14 +420,41 @@ module xpic_phase_loop (
  
    always_comb begin
      if (filter_high) begin
@@ -189,13 +189,14 @@ index 58b11fd..b4dc425 100644
 +
 +  // A written count adds to the pending one modulo 4, and the commit adds the
 +  // sum to phi[23:22] and clears it. The register runs on the ungated clock:
-+  // with no write and no commit it adds zero and holds. A restart drops it.
++  // with no write and no commit it adds zero and holds. It clears whenever
++  // the state gate opens, on the gate's own enable, so a restart drops it.
 +  logic [1:0] quarter_pending;
 +  logic       quarter_taken;
 +  logic [1:0] quarter_kept;
 +  logic [1:0] quarter_added;
 +
-+  assign quarter_taken = (pair_issue & filter_commit) | reinitialize;
++  assign quarter_taken = (pair_issue & filter_commit) | reinitialize | !rst_n;
 +  assign quarter_kept  = quarter_taken ? 2'd0 : quarter_pending;
 +  assign quarter_added = quarter_write ? quarter_count : 2'd0;
 +
@@ -213,7 +214,7 @@ index 58b11fd..b4dc425 100644
      .index  (next_phase[21:14]),
      .sine   (quarter_sine),
 diff --git a/rtl/xpic_regs.sv b/rtl/xpic_regs.sv
-index 13cf347..c06323c 100644
+index 13cf347..541a869 100644
 --- a/rtl/xpic_regs.sv
 +++ b/rtl/xpic_regs.sv
 @@ -29,6 +29,8 @@ module xpic_regs #(
@@ -230,7 +231,7 @@ index 13cf347..c06323c 100644
  );
  
 -  localparam logic [7:0]  REVISION      = 8'h11;
-+  localparam logic [7:0]  REVISION      = 8'h31;
++  localparam logic [7:0]  REVISION      = 8'h71;
    localparam logic [31:0] ID_VALUE      = {16'h5850, REVISION, 8'(COPOL_TAPS)};
    localparam logic [3:0]  REF_TAP_RESET = 4'((COPOL_TAPS - 1) / 2);
  
@@ -242,7 +243,7 @@ index 13cf347..c06323c 100644
  
    // ==========================================================================
    // Access sequence
-@@ -320,6 +323,13 @@ module xpic_regs #(
+@@ -320,6 +323,23 @@ module xpic_regs #(
      end
    end
  
@@ -250,14 +251,24 @@ index 13cf347..c06323c 100644
 +  // Quarter-turn command
 +  // ==========================================================================
 +
-+  assign quarter_write = write_strobe && (access_addr == ADDR_QUARTER);
++  // The decoded write is registered beside the register file, so that only
++  // registered signals travel to the phase loops. The write data hold for
++  // the whole access, so the count is still there when the strobe arrives.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      quarter_write <= 1'b0;
++    end else begin
++      quarter_write <= write_strobe && (access_addr == ADDR_QUARTER);
++    end
++  end
++
 +  assign quarter_count = access_wdata[3:0];
 +
    // ==========================================================================
    // Status and counters
    // ==========================================================================
 diff --git a/tb/xpic_eco1_tests.svh b/tb/xpic_eco1_tests.svh
-index dac025d..4650ef7 100644
+index 1f00b15..edd3fef 100644
 --- a/tb/xpic_eco1_tests.svh
 +++ b/tb/xpic_eco1_tests.svh
 @@ -6,7 +6,7 @@
