@@ -109,6 +109,7 @@ release_2             7 (final)  sign-off     +0.416     0        +0.074    --  
 release_2             7          ECO 2 sign.  +0.370     0        +0.085    --       0      498,604
 release_2             7 (final)  ECO 2 sign.  -2.624     -4.53    +0.070    --       0      537,818
 ci_8                  7, all     placement    --         --       --        --       --     --
+eco2_clock_slew       7 (final)  ECO 2 trial  --         --       --        --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
