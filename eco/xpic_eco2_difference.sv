@@ -16,16 +16,15 @@ module xpic_eco2_difference (
   input  logic       address_low,
   input  logic [3:0] access_wdata,
   input  logic       address_zero,
-  input  logic       rdata_old,
-  output logic       rdata_new,
+  input  logic       rdata_13_old,
+  output logic       rdata_13_new,
+  input  logic       rdata_14_old,
+  output logic       rdata_14_new,
 
-  input  logic       reinitialize,
-  input  logic       commit_step_h,
-  input  logic       filter_commit_h,
+  input  logic       state_enable_h,
   input  logic [1:0] next_phase_h_old,
   output logic [1:0] next_phase_h_new,
-  input  logic       commit_step_v,
-  input  logic       filter_commit_v,
+  input  logic       state_enable_v,
   input  logic [1:0] next_phase_v_old,
   output logic [1:0] next_phase_v_new
 );
@@ -38,34 +37,90 @@ module xpic_eco2_difference (
 
   // address_low is the released read logic's decode of address bits 4 to 0
   // (0x02), and address_high holds bits 7 to 5.
-  assign quarter_write = !write_idle && address_low && (address_high == 3'b001);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quarter_write <= 1'b0;
+    end else begin
+      quarter_write <= !write_idle && address_low && (address_high == 3'b001);
+    end
+  end
 
-  // Revision 0x11 reads 0x31
-  assign rdata_new = rdata_old || address_zero;
+  // Revision 0x11 reads 0x71
+  assign rdata_13_new = rdata_13_old || address_zero;
+  assign rdata_14_new = rdata_14_old || address_zero;
 
   // ==========================================================================
-  // Pending counts and the step
+  // Pending counts
   // ==========================================================================
 
   logic [1:0] quarter_pending_h;
   logic [1:0] quarter_pending_v;
-  logic       taken_h;
-  logic       taken_v;
 
-  assign taken_h = (commit_step_h && filter_commit_h) || reinitialize;
-  assign taken_v = (commit_step_v && filter_commit_v) || reinitialize;
-
+  // The state gate's enable is the commit, the reinitialization or the reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quarter_pending_h <= 2'd0;
       quarter_pending_v <= 2'd0;
     end else begin
-      quarter_pending_h <= (taken_h ? 2'd0 : quarter_pending_h) + (quarter_write ? access_wdata[1:0] : 2'd0);
-      quarter_pending_v <= (taken_v ? 2'd0 : quarter_pending_v) + (quarter_write ? access_wdata[3:2] : 2'd0);
+      quarter_pending_h <= (state_enable_h ? 2'd0 : quarter_pending_h) + (quarter_write ? access_wdata[1:0] : 2'd0);
+      quarter_pending_v <= (state_enable_v ? 2'd0 : quarter_pending_v) + (quarter_write ? access_wdata[3:2] : 2'd0);
     end
   end
 
-  assign next_phase_h_new = next_phase_h_old + quarter_pending_h;
-  assign next_phase_v_new = next_phase_v_old + quarter_pending_v;
+  // ==========================================================================
+  // Step into phi[23:22]
+  // ==========================================================================
+
+  xpic_eco2_step u_step_h (
+    .pending  (quarter_pending_h),
+    .phase    (next_phase_h_old),
+    .stepped  (next_phase_h_new)
+  );
+
+  xpic_eco2_step u_step_v (
+    .pending  (quarter_pending_v),
+    .phase    (next_phase_v_old),
+    .stepped  (next_phase_v_new)
+  );
 
 endmodule
+
+// The phase bits arrive late in the loop's cycle and the count early, so
+// each late bit drives a select or the last gate. The cells are given by
+// hand because the spares near the phase loops hold multiplexers and few
+// XOR gates.
+module xpic_eco2_step (
+  input  logic [1:0] pending,
+  input  logic [1:0] phase,
+  output logic [1:0] stepped
+);
+
+  logic pending_low_n;
+  logic pending_sum;
+  logic high_step;
+
+  assign pending_low_n = !pending[0];
+  assign pending_sum   = pending[1] ^ pending[0];
+
+  sky130_fd_sc_hd__mux2_1 u_low (
+    .A0 (pending[0]),
+    .A1 (pending_low_n),
+    .S  (phase[0]),
+    .X  (stepped[0])
+  );
+
+  sky130_fd_sc_hd__mux2_1 u_carry (
+    .A0 (pending[1]),
+    .A1 (pending_sum),
+    .S  (phase[0]),
+    .X  (high_step)
+  );
+
+  sky130_fd_sc_hd__xor2_1 u_high (
+    .A (phase[1]),
+    .B (high_step),
+    .X (stepped[1])
+  );
+
+endmodule
+

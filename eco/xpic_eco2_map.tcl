@@ -5,28 +5,25 @@
 # Design names of the difference's registers: a name that starts with a
 # prefix of the left column takes the right column instead
 set eco_units {
+    quarter_write     u_regs.quarter_write
     quarter_pending_h u_phase_h.quarter_pending
     quarter_pending_v u_phase_v.quarter_pending
 }
 
-# Register next to which each register group of the difference is placed,
-# with the logic that feeds it. The pending counts sit at the register
-# crossing's write data, whose clusters hold the scan flops and XOR gates
-# that their next state needs; the phase loops' clusters hold too few.
+# Cell next to which each register group of the difference is placed, with
+# the logic that feeds it. The registered write sits at the read-back
+# register, whose cluster holds a spare flop, so that only registered
+# signals leave the register file. Each pending count sits at its phase
+# loop's state gate, whose enable clears it and whose loop reads it.
 set eco_homes {
-    u_phase_h.quarter_pending u_regs.access_wdata[0]
-    u_phase_v.quarter_pending u_regs.access_wdata[0]
+    u_regs.quarter_write      u_regs.core_rdata[13]
+    u_phase_h.quarter_pending u_phase_h.u_state_gate.u_cell
+    u_phase_v.quarter_pending u_phase_v.u_state_gate.u_cell
 }
 
 # Clock ports of the difference and the gate whose clock they take: the
 # pending counts run on the core clock's own tree.
 set eco_clock_cells {clk {}}
-
-# Register that marks the commit step of the phase loops, with %s for the
-# branch. The final revision's map sets its own.
-if {![info exists eco_commit_step]} {
-    set eco_commit_step u_deskew.pair_issue
-}
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -40,8 +37,7 @@ set eco_inputs [dict create \
     rst_n        {pin u_phase_h.filter_commit* RESET_B} \
     write_idle   {function} \
     address_zero {function} \
-    address_low  {function} \
-    reinitialize {function}]
+    address_low  {function}]
 
 # Each port bus takes a register bus from the given bit on.
 set eco_registers {
@@ -53,17 +49,18 @@ foreach {port register first width} $eco_registers {
         dict set eco_inputs "$port\[$bit\]" [list register "$register\[[expr {$first + $bit}]\]"]
     }
 }
+# Each pending count clears on its phase loop's state-gate enable, the
+# commit, the reinitialization or the reset, rather than on the deskew's
+# far registers.
 foreach branch {h v} {
-    dict set eco_inputs commit_step_$branch [list register [format $eco_commit_step $branch]]
-    dict set eco_inputs filter_commit_$branch [list register u_phase_$branch.filter_commit]
+    dict set eco_inputs state_enable_$branch [list pin u_phase_$branch.u_state_gate.u_cell GATE]
 }
 
 # Functions: a Tcl expression of variables, each a register bit or bus
 set eco_functions [dict create \
     write_idle   {{!($busy && $step == 0 && $write)} {busy u_regs.busy step u_regs.step[1:0] write u_regs.access_write}} \
     address_zero {{$address == 0} {address u_regs.access_addr[7:0]}} \
-    address_low  {{$address == 0x02} {address u_regs.access_addr[4:0]}} \
-    reinitialize {{$flush && $restart} {flush u_deskew.flush restart u_deskew.restart}}]
+    address_low  {{$address == 0x02} {address u_regs.access_addr[4:0]}}]
 
 # ----------------------------------------------------------------------------
 # Nets taken over
@@ -96,4 +93,6 @@ foreach branch {h v} {
 
 # Each entry pairs an old and a new port bit with a register: the net on the
 # register's D pin feeds the old bit, and the new bit drives the pin.
-set eco_d_pins [list rdata_old rdata_new "u_regs.core_rdata\[13\]"]
+set eco_d_pins [list \
+    rdata_13_old rdata_13_new "u_regs.core_rdata\[13\]" \
+    rdata_14_old rdata_14_new "u_regs.core_rdata\[14\]"]

@@ -43,9 +43,13 @@ $(ECO_DIR)/start.stamp: FORCE $(FROZEN_START) $(START_BUILD)/final/$(DESIGN).v
 # Masters that the spares hold too few of near the change's paths are kept
 # out as well: and2_1 and inv_1 stand one or two to a cluster on both spare
 # builds, so cells of those masters landed 400 to 760 um from the logic they
-# join. Synthesis then takes nand2, nand2b and inv_2, of which most clusters
-# hold several.
-ECO_KEEP_OUT    := sky130_fd_sc_hd__and2_1 sky130_fd_sc_hd__inv_1
+# join. The XOR gates and multiplexers go only to the step into phi[23:22],
+# whose cells the difference gives by hand, since the phase loops' clusters
+# hold two XOR gates and two multiplexers a branch. Synthesis then takes
+# nand2, nand2b, the AOI and OAI gates and inv_2, of which most clusters hold
+# several.
+ECO_KEEP_OUT    := sky130_fd_sc_hd__and2_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__xor2_1 \
+                   sky130_fd_sc_hd__xnor2_1 sky130_fd_sc_hd__mux2_1
 
 $(ECO_DIR)/difference/keep_out.txt: FORCE
 	@mkdir -p $(@D)

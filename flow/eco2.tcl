@@ -21,17 +21,24 @@ set tie_pattern   {^spare_c[0-9]+_(lo|hi)$}
 set hold_spare    sky130_fd_sc_hd__dlygate4sd3_1
 set diode_spare   sky130_fd_sc_hd__diode_2
 
-# Spares that carry a long net, strongest first, each with the distance in
-# um by which it counts farther when a buffer is chosen. Logic spares never
-# drive a long wire: an a21o_1 used as a buffer left 0.8 ns slews.
+# Spares that carry a net out of its cluster, strongest first, each with the
+# distance in um by which it counts farther when a buffer is chosen. Only
+# drivers of size 2 and up do: an a21o_1 used as a buffer left 0.8 ns slews,
+# and a size-1 gate drove 97 fF on the base build of release 1.2.
 set buffer_spares {
     sky130_fd_sc_hd__buf_4     0
     sky130_fd_sc_hd__clkbuf_4  0
     sky130_fd_sc_hd__buf_2     30
-    sky130_fd_sc_hd__buf_1     90
-    sky130_fd_sc_hd__clkbuf_1  90
+    sky130_fd_sc_hd__clkbuf_16 30
 }
 set buffer_step   180.0
+set used_spares   [dict create]
+set inserted      [dict create]
+
+# A size-1 driver whose net reaches farther than this takes a strong buffer
+# of its own cluster
+set local_reach   60.0
+set move_limit    60.0
 
 read_db $eco_start_db
 set ::clock_tree_built 1
@@ -175,19 +182,67 @@ proc buffered_copies {net} {
     return $copies
 }
 
+# The copy with a released pin nearest the point, since a tap adds wire
+# from the net's nearest pin rather than from its driver
 proc nearest_copy {nets point} {
     set best [lindex $nets 0]
     set best_distance 1e30
-    foreach copy [concat {*}[lmap net $nets {buffered_copies $net}]] {
-        set driver [net_driver $copy]
-        if {$driver eq ""} continue
-        set length [distance $driver $point]
+    set copies [concat {*}[lmap net $nets {buffered_copies $net}]]
+    set easy [lmap copy $copies {expr {[copy_slew $copy] <= $::tap_slew ? $copy : [continue]}}]
+    if {[llength $easy]} {
+        set copies $easy
+    }
+    foreach copy $copies {
+        if {[net_driver $copy] eq ""} continue
+        set pin [nearest_released_pin $copy $point]
+        if {$pin eq ""} continue
+        set length [distance [$pin getInst] $point]
         if {$length < $best_distance} {
             set best_distance $length
             set best $copy
         }
     }
     return $best
+}
+
+# A tap reroutes the whole released net, so a copy whose start slew leaves
+# little room is taken only where no other carries the function
+set tap_slew 0.45
+set leaf_slew 0.18
+proc copy_slew {net} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return 1e30
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins [pin_name $iterm]]
+            return [expr {max([get_property $pin actual_rise_transition_max], [get_property $pin actual_fall_transition_max])}]
+        }
+    }
+    return 1e30
+}
+
+proc nearest_released_pin {net point} {
+    set best ""
+    set best_distance 1e30
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $::used_spares $inst] || [regexp $::spare_pattern [$inst getName]]} continue
+        set length [distance $inst $point]
+        if {$length < $best_distance} {
+            set best_distance $length
+            set best $iterm
+        }
+    }
+    return $best
+}
+
+proc cluster_of {inst} {
+    if {[regexp {^spare_(c[0-9]+)_} [$inst getName] whole cluster]} {
+        return $cluster
+    }
+    return [$inst getName]
 }
 
 # Pins over their slew or load limit, with the worst slack of each
@@ -458,11 +513,18 @@ foreach {old new name} $eco_d_pins {
     dict set takeover_ports $new [centre [register $name]]
 }
 
+set home_cells [dict create]
 proc home {name} {
     set design [dict get $::eco_register_names $name]
-    dict for {prefix register} $::eco_homes {
+    dict for {prefix cell} $::eco_homes {
         if {[string first $prefix $design] == 0} {
-            return [centre [register $register]]
+            if {[dict exists $::registers $cell]} {
+                return [centre [register $cell]]
+            }
+            if {![dict exists $::home_cells $cell]} {
+                dict set ::home_cells $cell [cell_by_pattern $cell]
+            }
+            return [centre [dict get $::home_cells $cell]]
         }
     }
     error "no home for the difference register $design"
@@ -649,7 +711,15 @@ proc cell_wire {names} {
 }
 
 # Then each cell moves to an unused spare of its master, or swaps with a
-# cell of its master, while that shortens the difference's wire.
+# cell of its master, while that shortens the difference's wire. A cell
+# keeps within home_radius of its anchor, or no farther than before, since
+# shorter wire overall had taken the pending counts across to the other
+# branch's loop.
+set home_radius 400.0
+proc stays_home {name inst before} {
+    set anchor [dict get $::anchors $name]
+    return [expr {[distance $inst $anchor] <= max($::home_radius * $::dbu, [distance $before $anchor])}]
+}
 for {set pass 0} {$pass < 8} {incr pass} {
     set gained 0
     foreach name [dict keys $assigned] {
@@ -658,6 +728,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
         foreach other [dict keys $assigned] {
             if {$other eq $name || [dict get $cell_master $other] ne $master} continue
             set there  [dict get $assigned $other]
+            if {![stays_home $name $there $here] || ![stays_home $other $here $there]} continue
             set before [cell_wire [list $name $other]]
             dict set assigned $name $there
             dict set assigned $other $here
@@ -673,6 +744,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
         set best $here
         set best_wire [cell_wire [list $name]]
         foreach inst $free {
+            if {![stays_home $name $inst $here]} continue
             dict set assigned $name $inst
             set wire [cell_wire [list $name]]
             if {$wire < $best_wire - $dbu} {
@@ -689,6 +761,137 @@ for {set pass 0} {$pass < 8} {incr pass} {
     }
     if {!$gained} break
 }
+
+# ----------------------------------------------------------------------------
+# Strong drivers by cluster
+# ----------------------------------------------------------------------------
+
+# The strong drivers of each cluster are counted before the difference is
+# placed. Each size-1 cell whose net leaves its cluster then takes one of its
+# own cluster's, the farthest-reaching net first; a cell whose cluster has
+# none left moves to the nearest spare of its master, from its anchor, in a
+# cluster that has one.
+proc strong_left {cluster} {
+    set found {}
+    foreach master [dict keys $::buffer_spares] {
+        if {![dict exists $::spares $master]} continue
+        foreach inst [dict get $::spares $master] {
+            if {[cluster_of $inst] eq $cluster} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+set strong_before [dict create]
+foreach master [dict keys $buffer_spares] {
+    if {![dict exists $spares $master]} continue
+    foreach inst [dict get $spares $master] {
+        dict incr strong_before [cluster_of $inst]
+    }
+}
+foreach name [dict keys $assigned] {
+    dict incr strong_before [cluster_of [dict get $assigned $name]] 0
+}
+
+proc output_net_name {name} {
+    foreach {pin net_name} [dict get $::cell_pins $name] {
+        if {[output_pin [dict get $::cell_master $name] $pin]} {
+            return $net_name
+        }
+    }
+    return ""
+}
+
+proc net_reach {name inst} {
+    set net_name [output_net_name $name]
+    set reach 0.0
+    if {$net_name eq ""} {
+        return $reach
+    }
+    set points [expr {[dict exists $::wire_required $net_name] ? [dict get $::wire_required $net_name] : {}}]
+    foreach cell [dict get $::net_cells $net_name] {
+        if {$cell ne $name} {
+            lappend points [centre [dict get $::assigned $cell]]
+        }
+    }
+    foreach point $points {
+        set reach [expr {max($reach, [distance $inst $point])}]
+    }
+    return $reach
+}
+
+# Flops and the step's cells stay where their anchors put them: the phase
+# bits reach the step late in the loop's cycle.
+proc movable {name} {
+    if {[dict exists $::eco_register_names $name]} {
+        return 0
+    }
+    foreach {pin net_name} [dict get $::cell_pins $name] {
+        if {[dict exists $::takeover_ports $net_name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc size_one {master} {
+    return [regexp {_[01]$} $master]
+}
+
+set needs {}
+foreach name [dict keys $assigned] {
+    if {![size_one [dict get $cell_master $name]]} continue
+    set reach [net_reach $name [dict get $assigned $name]]
+    if {$reach > $local_reach * $dbu} {
+        lappend needs [list $name $reach]
+    }
+}
+set reserved [dict create]
+set moved_for_drivers 0
+foreach item [lsort -real -decreasing -index 1 $needs] {
+    lassign $item name reach
+    set inst [dict get $assigned $name]
+    set local [strong_left [cluster_of $inst]]
+    if {![llength $local] && [movable $name]} {
+        set master [dict get $cell_master $name]
+        set anchor [dict get $anchors $name]
+        set best ""
+        set best_distance [expr {[distance $inst $anchor] + $move_limit * $dbu}]
+        foreach other [dict get $spares $master] {
+            if {![llength [strong_left [cluster_of $other]]]} continue
+            set length [distance $other $anchor]
+            if {$length < $best_distance} {
+                set best_distance $length
+                set best $other
+            }
+        }
+        if {$best eq ""} {
+            puts "eco: $name keeps [$inst getName], no strong driver left within [um [expr {$move_limit * $dbu}]] um farther"
+            continue
+        }
+        set free [dict get $spares $master]
+        set index [lsearch -exact $free $best]
+        dict set spares $master [lreplace $free $index $index $inst]
+        dict set assigned $name $best
+        set inst $best
+        set local [strong_left [cluster_of $inst]]
+        incr moved_for_drivers
+        puts "eco: $name moves to [$inst getName], whose cluster has a strong driver left"
+    }
+    if {![llength $local]} {
+        puts "eco: $name keeps [$inst getName] with no strong driver of its cluster left"
+        continue
+    }
+    set buffer [lindex [lsort -real -index 1 [lmap one $local {list $one [distance $one [centre $inst]]}]] 0 0]
+    set master [[$buffer getMaster] getName]
+    set list [dict get $spares $master]
+    set index [lsearch -exact $list $buffer]
+    dict set spares $master [lreplace $list $index $index]
+    dict set reserved $inst $buffer
+}
+puts "eco: [dict size $reserved] size-1 drivers of long nets hold a strong driver of their cluster, $moved_for_drivers moved for one"
 
 set difference_wire 0.0
 set long_nets 0
@@ -760,6 +963,95 @@ proc rewire {iterm net} {
     }
 }
 
+# A released net that a used spare must reach over distance is taken
+# through a strong spare buffer beside one of its released pins, so that the
+# released driver sees a short stub and the buffer drives the new wire.
+# Every far load of a copy shares that copy's buffer.
+set tap_reach  60.0
+set tap_stub   80.0
+set taps       [dict create]
+set tap_count  0
+proc tap {nets net inst} {
+    set pin [nearest_released_pin $net [centre $inst]]
+    if {$pin ne "" && [distance [$pin getInst] [centre $inst]] <= $::tap_reach * $::dbu} {
+        return $net
+    }
+    set copies [concat {*}[lmap one $nets {buffered_copies $one}]]
+    foreach copy $copies {
+        if {[dict exists $::taps $copy]} {
+            return [dict get $::taps $copy]
+        }
+    }
+    set best ""
+    set best_cost 1e30
+    foreach master [dict keys $::buffer_spares] {
+        if {![dict exists $::spares $master]} continue
+        foreach spare [dict get $::spares $master] {
+            foreach copy $copies {
+                set near [nearest_released_pin $copy [centre $spare]]
+                if {$near eq ""} continue
+                set stub [distance $spare [centre [$near getInst]]]
+                if {$stub > $::tap_stub * $::dbu} continue
+                set cost [expr {$stub + 0.3 * [distance $spare [centre $inst]]}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best [list $spare $copy]
+                }
+            }
+        }
+    }
+    # A size-1 buffer of the load's own cluster may tap for that load alone
+    if {$best eq ""} {
+        foreach master {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1} {
+            if {![dict exists $::spares $master]} continue
+            foreach spare [dict get $::spares $master] {
+                if {[distance $spare [centre $inst]] > $::local_reach * $::dbu} continue
+                foreach copy $copies {
+                    set near [nearest_released_pin $copy [centre $spare]]
+                    if {$near eq ""} continue
+                    set stub [distance $spare [centre [$near getInst]]]
+                    if {$stub > $::tap_stub * $::dbu} continue
+                    if {$stub < $best_cost} {
+                        set best_cost $stub
+                        set best [list $spare $copy]
+                    }
+                }
+            }
+        }
+        if {$best ne ""} {
+            lassign $best spare copy
+            set master [[$spare getMaster] getName]
+            set list [dict get $::spares $master]
+            set index [lsearch -exact $list $spare]
+            dict set ::spares $master [lreplace $list $index $index]
+            set driven [new_net "${::eco_prefix}_tap_[incr ::tap_count]"]
+            rewire [$spare findITerm A] $copy
+            rewire [$spare findITerm X] $driven
+            dict set ::inserted $spare tap
+            dict set ::used_spares $spare 1
+            puts "eco: [$spare getName] taps [$copy getName] for [$inst getName] alone"
+            return $driven
+        }
+    }
+    if {$best eq ""} {
+        puts "eco: no strong spare within [um [expr {$::tap_stub * $::dbu}]] um of [$net getName] for [$inst getName]"
+        return $net
+    }
+    lassign $best spare copy
+    set master [[$spare getMaster] getName]
+    set list [dict get $::spares $master]
+    set index [lsearch -exact $list $spare]
+    dict set ::spares $master [lreplace $list $index $index]
+    set driven [new_net "${::eco_prefix}_tap_[incr ::tap_count]"]
+    rewire [$spare findITerm A] $copy
+    rewire [$spare findITerm X] $driven
+    dict set ::inserted $spare tap
+    dict set ::used_spares $spare 1
+    dict set ::taps $copy $driven
+    puts "eco: [$spare getName] taps [$copy getName] for [$inst getName]"
+    return $driven
+}
+
 set clocked [dict create]
 dict for {name inst} $assigned {
     foreach {pin net_name} [dict get $cell_pins $name] {
@@ -776,6 +1068,7 @@ dict for {name inst} $assigned {
             if {![dict exists $new_nets $net] && ![$iterm isOutputSignal]} {
                 set nets [expr {[dict exists $port_copies $net_name] ? [dict get $port_copies $net_name] : [list $net]}]
                 set net [nearest_copy $nets [centre $inst]]
+                set net [tap $nets $net $inst]
             }
         } elseif {[dict exists $register_nets $net_name]} {
             set net [new_net [dict get $register_nets $net_name]]
@@ -820,6 +1113,13 @@ dict for {port gate_name} $eco_clock_cells {
         if {![llength $leaves]} {
             set leaves [list [pin_net $gate GCLK]]
         }
+    }
+    # A leaf whose start slew leaves little room takes no spare flop: one
+    # flop's clock pin on a leaf at 148.5 ps of its 150 ps limit at
+    # tt_025C_1v80 passed the limit.
+    set roomy [lmap leaf $leaves {expr {[copy_slew $leaf] <= $leaf_slew ? $leaf : [continue]}}]
+    if {[llength $roomy]} {
+        set leaves $roomy
     }
     set loaded [dict create]
     foreach iterm [expr {[dict exists $clocked $port] ? [dict get $clocked $port] : {}}] {
@@ -916,7 +1216,6 @@ dict for {name inst} $assigned {
 
 # The nearest unused spare of a master (a delay cell) to a point takes the
 # given load pins of one net through a new net, by metal alone.
-set inserted [dict create]
 proc load_centre {iterms} {
     set sum_x 0.0
     set sum_y 0.0
@@ -1063,26 +1362,44 @@ proc added_loads {net} {
 }
 
 # Every group of added loads farther than 90 um from its net's driver takes
-# a chain, the net with the longest reach first.
+# a chain. On a released net the distance counts from the released pin
+# nearest the group, where the tap joins, and the chain starts there, so
+# that the released driver sees a short stub. Nets of size-1 drivers go
+# first, then the net with the longest reach.
 proc transport {nets} {
     set items {}
     foreach net $nets {
         set driver [net_driver $net]
         if {$driver eq ""} continue
-        set groups {}
+        set released [expr {![dict exists $::new_nets $net]}]
+        set weak [expr {[dict exists $::reserved $driver] ? 1 : 0}]
+        set far {}
         set reach 0.0
         foreach group [load_groups [added_loads $net]] {
-            set length [distance $driver [load_centre $group]]
-            if {$length > 90.0 * $::dbu} {
-                lappend groups $group
+            set from [centre $driver]
+            if {$released} {
+                set pin [nearest_released_pin $net [load_centre $group]]
+                if {$pin ne ""} {
+                    set from [centre [$pin getInst]]
+                }
+            }
+            lassign [load_centre $group] x y
+            lassign $from fx fy
+            set length [expr {abs($x - $fx) + abs($y - $fy)}]
+            if {$length <= ($weak ? $::local_reach : 90.0) * $::dbu} continue
+            if {$released} {
+                lappend items [list [list $group] $from $length $weak $driver]
+            } else {
+                lappend far $group
                 set reach [expr {$reach + $length}]
             }
         }
-        if {[llength $groups]} {
-            lappend items [list $groups [centre $driver] $reach]
+        if {[llength $far]} {
+            lappend items [list $far [centre $driver] $reach $weak $driver]
         }
     }
     set items [lsort -real -decreasing -index 2 $items]
+    set items [lsort -integer -decreasing -index 3 $items]
 
     # First one buffer within 70 um of each driver for all far groups of its
     # net, since a cluster's few buffers are wanted by every net that starts
@@ -1091,8 +1408,13 @@ proc transport {nets} {
     set count 0
     set chained {}
     foreach item $items {
-        lassign $item groups from
-        set spare [take_near $masters $from [expr {70.0 * $::dbu}]]
+        lassign $item groups from reach weak driver
+        if {[dict exists $::reserved $driver] && [dict get $::reserved $driver] ne ""} {
+            set spare [dict get $::reserved $driver]
+            dict set ::reserved $driver ""
+        } else {
+            set spare [take_near $masters $from [expr {70.0 * $::dbu}]]
+        }
         if {$spare eq ""} {
             foreach group $groups {
                 lappend chained [list $group $from 30.0]
@@ -1194,6 +1516,13 @@ foreach inst [dict values $assigned] {
     dict set used_spares $inst 1
 }
 set slew_buffers [transport [concat [dict keys $changed_nets] [dict keys $new_nets]]]
+
+# A strong driver held for a net that needed none goes back to the spares
+dict for {driver buffer} $reserved {
+    if {$buffer ne ""} {
+        dict lappend spares [[$buffer getMaster] getName] $buffer
+    }
+}
 puts "eco: $slew_buffers spare buffers carry the long nets"
 
 route_changed
