@@ -205,7 +205,7 @@ In the final revision a write is ignored while ``PILOT.EN`` is set in the
 ``PILOT`` register. ``NCO_H`` and ``NCO_V`` show phi with the step from that
 update on. Addresses 0x23 to 0x7F remain unmapped.
 
-The revision field of ``ID`` tells the six builds apart. The values are
+The revision field of ``ID`` tells the eight builds apart. The values are
 listed in the following table.
 
 ============================ ======== ==============
@@ -217,6 +217,8 @@ Base, release 1.1            0x11     0x5850_1107
 Final, release 1.1           0x12     0x5850_1207
 Base, release 1.2 (ECO 2)    0x31     0x5850_3107
 Final, release 1.2 (ECO 2)   0x32     0x5850_3207
+Base, release 1.3 (ECO 2)    0x71     0x5850_7107
+Final, release 1.3 (ECO 2)   0x72     0x5850_7207
 ============================ ======== ==============
 
 The spare builds of release 1.2 (specification, section 12.5) carry release

@@ -913,11 +913,16 @@ from u + 2 with the new one (section 4.2). The frequency, the coefficients
 and the rest of the loop's state are not changed, and the turned lock point
 is a lock point of the loop, so the loop holds it from the first update.
 
-The write is performed in the core about four ``core_clk`` cycles after the
-request reaches it. With pairs back to back a branch updates once a slot, so
-a write during traffic is taken by the first update that commits after it,
-at most one slot later, and which output's update that is depends on the
-crossing (order free).
+The write is performed in the core about five ``core_clk`` cycles after the
+request reaches it, one cycle later than in release 1.2, because the decoded
+write is registered in the register file (section 12.6). The counts are added
+to the pending counts in the cycle after the write strobe, so an update that
+commits two or more cycles after the strobe takes them, and an update that
+commits in the cycle after the strobe leaves them for the branch's next
+update. With pairs back to back a branch updates once a slot, so a write
+during traffic is taken by the first update that commits after it, at most
+one slot later, and which output's update that is depends on the crossing
+(order free).
 
 12.2 Pending step
 -----------------
@@ -1077,6 +1082,25 @@ Three- and four-input gates       5            4
 Total cells                       37           37
 Two-input spares needed           41           42
 ================================= ============ ============
+
+12.6 Release 1.3
+----------------
+
+Release 1.3 makes the same command from the same spare cells, with the
+decoded ``QUARTER_TURN`` write held in a register of the register file, so
+that only registered signals travel from the register crossing to the phase
+loops. The count is still taken from the write data of the access, which
+hold until the next access starts. Each pending count clears whenever its
+phase loop's state gate opens, which is the function of release 1.2, since
+the count is held at zero in reset. Addition modulo 4 and every rule of
+section 12.2 are unchanged.
+
+The ECO 2 builds of release 1.3 read revision 0x71 (base, ``ID``
+0x5850_7107) and 0x72 (final, 0x5850_7207). They need values of their own
+because software can tell them from release 1.2's builds by the LLR words: a
+write whose strobe lands in the cycle before a committing update is taken by
+that update in release 1.2 and by the next one in release 1.3 (section
+12.1).
 
 13 Verification and sign-off
 ============================
