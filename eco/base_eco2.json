@@ -68,7 +68,8 @@
       "+test=handshake,gain_edges +seed=8",
       "+test=stalls,frequency_limit +seed=11",
       "+test=overflow,id_read,quarter_turn +seed=12",
-      "+test=overrun,quarter_turn_steps,quarter_turn_events +seed=13"
+      "+test=overrun,quarter_turn_steps,quarter_turn_events +seed=13",
+      "+test=quarter_turn_sweep,quarter_turn_back_to_back,quarter_turn_resets +seed=14"
     ]
   },
   "spec": "doc/specification.rst",
