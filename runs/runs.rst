@@ -110,6 +110,7 @@ release_2             7          ECO 2 sign.  +0.370     0        +0.085    --  
 release_2             7 (final)  ECO 2 sign.  -2.624     -4.53    +0.070    --       0      537,818
 ci_8                  7, all     placement    --         --       --        --       --     --
 eco2_clock_slew       7 (final)  ECO 2 trial  --         --       --        --       --     --
+quarter_turn_bench_2  7, ECO 2   bench        --         --       --        --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
