@@ -134,4 +134,27 @@ eco-picture: $(BUILD)/final/$(DESIGN).def flow/eco2_picture.py
 	    --lef $(CELL_LEF) $(filter %.lef,$(VIEWS)) --width 1200 --out $(ECO_PICTURE)
 	convert $(ECO_PICTURE) -colors 64 PNG8:$(ECO_PICTURE)
 
+# ----------------------------------------------------------------------------
+# Released loads
+# ----------------------------------------------------------------------------
+
+# Load and slew of every released net on the start database and on the ECO
+# build, from the same list of rerouted nets
+LOADS_DIR       := $(ECO_DIR)/loads
+
+.PHONY: eco-loads
+
+eco-loads: $(ECO_DIR)/released_loads.rpt
+
+$(LOADS_DIR)/inputs.stamp: FORCE $(BUILD)/final/$(DESIGN).def $(ECO_START)
+	$(call stamp,flow/eco2_loads.tcl flow/eco2_loads.py flow/corners.tcl $(SETTINGS) $(SDC) $(VIEWS) \
+	    $(BUILD)/final/$(DESIGN).odb $(ECO_DIR)/nets_rerouted.txt $(ECO_START))
+
+$(ECO_DIR)/released_loads.rpt: $(LOADS_DIR)/inputs.stamp
+	XPIC_LOADS_DB=$(ECO_START) XPIC_LOADS_NETS=$(ECO_DIR)/nets_rerouted.txt XPIC_LOADS_OUT=$(LOADS_DIR)/before.txt \
+	    $(PNR_HANDOFF) -log $(LOADS_DIR)/before.log flow/eco2_loads.tcl > /dev/null || { grep -E "Error|loads:" $(LOADS_DIR)/before.log; exit 1; }
+	XPIC_LOADS_DB=$(BUILD)/final/$(DESIGN).odb XPIC_LOADS_NETS=$(ECO_DIR)/nets_rerouted.txt XPIC_LOADS_OUT=$(LOADS_DIR)/after.txt \
+	    $(PNR_HANDOFF) -log $(LOADS_DIR)/after.log flow/eco2_loads.tcl > /dev/null || { grep -E "Error|loads:" $(LOADS_DIR)/after.log; exit 1; }
+	python3 flow/eco2_loads.py $(LOADS_DIR)/before.txt $(LOADS_DIR)/after.txt $@
+
 endif
