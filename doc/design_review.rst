@@ -366,7 +366,57 @@ listed in the following table, each with the runs that cover it.
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 
 
-6 Weaknesses found by probing
+6 ECO 2 closure
+===============
+
+The plan's section on ECO 2 closure on the frozen base layers (release 1.3)
+was read before the fourth attempt, with release 1.2's run records and the
+findings of run eco2_findings. Four faults were shown, one of high
+severity. The rows are listed in the following table, each with the runs
+that cover it.
+
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| Row   | Failing case                        | Sev.   | Fix                            | Test or run                    | Status                   |
++=======+=====================================+========+================================+================================+==========================+
+| H1    | Multicycle path from the crossing.  | high   | No multicycle path. The        | Bench runs                     | Both builds pass every   |
+|       | access_addr and access_wdata hold   |        | decoded write is registered    | quarter_turn_back_to_back      | bench run; the sweep's   |
+|       | for an access's steps, but the      |        | beside the register file, and  | (both orders, the port's       | step lands only on       |
+|       | pending count loads every cycle, so |        | the count is taken from        | fastest rate) and              | commits two or more      |
+|       | a 2-cycle path from them would let  |        | access_wdata in the next       | quarter_turn_sweep; the step   | cycles after the strobe, |
+|       | QUARTER_TURN and the next write     |        | cycle, while it still holds.   | and data checks; the           | and the checks fail on   |
+|       | share a strobe: a step gained with  |        | The added cycle is in the      | sign-off's exceptions item.    | planted faults (run      |
+|       | no command, or one lost.            |        | specification (12.1).          |                                | quarter_turn_bench_2).   |
+|       |                                     |        |                                |                                | No exception was added   |
+|       |                                     |        |                                |                                | (run eco2_4).            |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| H2    | Size-1 spares as buffers. A size-1  | med.   | Strong drivers counted by      | Sign-off electrical item on    | Not met. Every strong    |
+|       | cell that drives to the next        |        | cluster before placement and   | both ECO 2 builds; the stage's | driver of the phase-loop |
+|       | cluster, 57 to 185 um away, puts    |        | held for size-1 drivers of     | held-driver count.             | and register-file        |
+|       | about 33 fF of wire on its output;  |        | nets that leave their cluster; |                                | clusters is taken, and   |
+|       | on the base of release 1.2          |        | chains of size-2 buffers and   |                                | 32 (base) and 102        |
+|       | spare_c016_06 drove 97 fF.          |        | up only; logic spares never    |                                | (final) pins miss the    |
+|       |                                     |        | buffer.                        |                                | slew limit at ss (run    |
+|       |                                     |        |                                |                                | eco2_4; pending rows).   |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| H3    | The base taps far registers. The    | med.   | Each pending count clears on   | Equivalence of both ECO 2      | Equivalence passes on    |
+|       | commit term came from               |        | its phase loop's state-gate    | builds; make eco-loads, the    | the final build (run     |
+|       | u_deskew.pair_issue and the         |        | enable. A released net is      | list of released pins whose    | eco2_4). Released pins   |
+|       | reinitialization from the deskew's  |        | tapped at its nearest pin,     | load changed.                  | still miss limits that   |
+|       | flush and restart, several hundred  |        | through a strong spare within  |                                | they met on the spare    |
+|       | um away.                            |        | 80 um where one is free.       |                                | builds, where 12 (base)  |
+|       |                                     |        |                                |                                | and 19 (final) taps      |
+|       |                                     |        |                                |                                | found no strong spare    |
+|       |                                     |        |                                |                                | (make eco-loads).        |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+| H4    | Logic spares on scan paths. An      | low    | Scan and clock nets take spare | Scan shift simulation through  | Own checks of the final  |
+|       | a21o_1 used as a buffer on a scan   |        | buffers and clock buffers      | every chain of both ECO 2      | build's whole sign-off   |
+|       | path stopped the chain check 214    |        | only; a spare flop joins only  | builds (own check              | (run eco2_4); the clock  |
+|       | flops short of scan_out[6].         |        | a clock leaf with slew to      | check-scan-shift); sign-off    | item passes on both      |
+|       |                                     |        | spare.                         | clocks item.                   | builds.                  |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
+
+
+7 Weaknesses found by probing
 =============================
 
 The following weaknesses were found by probe simulations of the final

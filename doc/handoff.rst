@@ -55,7 +55,8 @@ with the same file names, into its own build folder (for example
 and the GDS's die and pin shapes of every build compare equal to the
 base's (runs handoff_3 and handoff_4); their antenna figures follow each
 build's routing, and the ECO 2 builds' ``ID`` register reads revisions
-0x31 and 0x32. The timing models of the spare and ECO 2 builds agree with
+0x31 and 0x32 in release 1.2 (0x71 and 0x72 from release 1.3, whose ECO 2
+views were not written again). The timing models of the spare and ECO 2 builds agree with
 their routed blocks as closely as the released ones (run handoff_4). The
 figures below are the two revisions' of release 1.0.
 

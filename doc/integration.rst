@@ -181,3 +181,9 @@ LLR words are release 1.1's, so software written for release 1.1 runs
 unchanged, and rule I10 gives the procedure that uses the command. The spare
 builds that carry release 1.2's spare cells have release 1.1's function and
 ``ID``.
+
+Release 1.3 remakes ECO 2 on the same spare builds. Its ECO 2 builds read
+revision 0x71 (base, 0x5850_7107) or 0x72 (final, 0x5850_7207), and a
+command's counts reach the pending counts one ``core_clk`` cycle later than
+in release 1.2 (specification, section 12.1). Software that waits for the
+step as rule I10 gives is unaffected.
