@@ -104,13 +104,13 @@ listed in the following table. "Asked" near the gates counts the strong
 drivers held, the size-1 drivers that kept their place without one and the
 loads whose tap found none, in clusters within 200 um of a state gate.
 
-.. note:: Refresh this table, and name its run, from the final run of the
-   fourth attempt. Its figures were read from the stage reports of a trial
-   layout (summary, assignment, log, setup and design-rule reports of each
-   ECO 2 build), not from a sign-off run.
+The figures are those of trial t7 of run eco2_4, read from the stage's
+reports of each ECO 2 build, not from a sign-off run. The kept layout (trial
+t8) uses fewer cells and spreads them less; its figures are in run eco2_4's
+record.
 
 ==================================================== ============ ============
-Fourth attempt, trial layout                         Base         Final
+Run eco2_4, trial t7                                 Base         Final
 ==================================================== ============ ============
 Difference cells on spares                           61           63
 Spares used: difference, taps, chains, hold          61/10/44/2   63/2/55/0
@@ -166,8 +166,7 @@ the stage allows. Against the present lists the mix gives up the following:
 =============
 
 No spare list was generated or placed with this mix, and no ECO 2 layout was
-made on it. The demand figures come from a trial layout and will change with
-the fourth attempt's final run. Whether the fill clear of met1 near the state
+made on it. The demand figures come from trial t7 of run eco2_4. Whether the fill clear of met1 near the state
 gates holds 23 cells a cluster was not checked. The mix is held below the
 present spares' area, which added 0.34 points to the final revision's
 utilization of 48.8% (run spare_1).
