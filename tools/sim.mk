@@ -12,6 +12,9 @@ SIM_OPTIONS    := --threads $(SIM_THREADS) --timescale 1ns/1ps
 # Netlists run on the kit's functional cell models, without specify paths
 SIM_NETLIST    := -nospecify
 
+# Include folders of a bench's sources
+sim_include     = $(addprefix +incdir+,$(1))
+
 # Random two-state start of every register and memory in one module
 sim_start       = --two-state=random:$(1) --two-state-module $(2)
 
