@@ -162,6 +162,11 @@ CI_PARTS    := $(addprefix ci-function-,$(FUNCTION_REVISIONS)) $(addprefix ci-la
 # The project's own checks of the function, which need no layout
 FUNCTION_CHECKS := check-cycle-bounds check-cycle-bounds-faults check-xcheck-faults
 
+# ECO 2's quarter-turn checks on the design's internal signals, which the
+# sign-off bench may not reach (run quarter_turn_bench_2)
+ECO2_CHECKS     := check-quarter-steps
+revision_checks  = $(FUNCTION_CHECKS) $(if $(filter %_eco2,$(1)),$(ECO2_CHECKS))
+
 .PHONY: $(CI_PARTS)
 
 CI_RESULTS  := build/ci
@@ -184,13 +189,13 @@ ci_part = start=$$(date +%s); status=PASS; \
           test $$status = PASS
 
 $(addprefix ci-function-,$(FUNCTION_REVISIONS)): ci-function-%:
-	@$(call ci_part,$(MAKE) --no-print-directory -k -j 1 REVISION=$* ci-function $(FUNCTION_CHECKS))
+	@$(call ci_part,$(MAKE) --no-print-directory -k -j 1 REVISION=$* ci-function $(call revision_checks,$*))
 
 $(addprefix ci-layout-,$(LAID_OUT)): ci-layout-%:
 	@$(call ci_part,$(MAKE) --no-print-directory -j 1 REVISION=$* THREADS=$(CI_THREADS) ci-layout)
 
 # One revision alone
-ci-revision: ci-function $(FUNCTION_CHECKS) $(if $(START_REVISION),,ci-layout)
+ci-revision: ci-function $(call revision_checks,$(REVISION)) $(if $(START_REVISION),,ci-layout)
 
 # Function checks of the sign-off command, on the sources alone
 ci-function: $(SOURCES)
@@ -613,7 +618,8 @@ else
 OWN_CHECKS := check-floorplan check-floorplan-faults check-stage check-stage-faults \
               check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults \
               check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults \
-              $(if $(filter %_eco1 %_eco2,$(REVISION)),check-eco-registers-faults)
+              $(if $(filter %_eco1 %_eco2,$(REVISION)),check-eco-registers-faults) \
+              $(if $(filter %_eco2,$(REVISION)),$(ECO2_CHECKS))
 endif
 
 # The own proof of the product cone that sign-off's equivalence item leaves
@@ -645,7 +651,7 @@ signoff-revision:
 
 own-checks: $(OWN_CHECKS)
 
-function-checks: $(FUNCTION_CHECKS)
+function-checks: $(call revision_checks,$(REVISION))
 
 # ----------------------------------------------------------------------------
 # Equivalence and the project's own checks
@@ -657,6 +663,7 @@ include tests/tests.mk
 
 # The simulations read the revision's RTL, which a patched revision copies
 check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults: $(RTL)
+check-quarter-steps: $(SOURCES)
 
 # ----------------------------------------------------------------------------
 # Functional ECOs

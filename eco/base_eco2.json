@@ -63,13 +63,12 @@
       "+test=deskew,level_turn +seed=3",
       "+test=radio,drift_hold +seed=4",
       "+test=overflow +seed=5",
-      "+test=registers,gain_writes +seed=6",
+      "+test=registers,gain_writes,quarter_turn_back_to_back,quarter_turn_resets +seed=6",
       "+test=core_reset,level_phase +seed=7",
       "+test=handshake,gain_edges +seed=8",
       "+test=stalls,frequency_limit +seed=11",
       "+test=overflow,id_read,quarter_turn +seed=12",
-      "+test=overrun,quarter_turn_steps,quarter_turn_events +seed=13",
-      "+test=quarter_turn_sweep,quarter_turn_back_to_back,quarter_turn_resets +seed=14"
+      "+test=overrun,quarter_turn_steps,quarter_turn_events +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,10 +24,10 @@ index edd3fef..89ec59d 100644
      endcase
 diff --git a/tb/xpic_eco2_tests.svh b/tb/xpic_eco2_tests.svh
 new file mode 100644
-index 0000000..2c1dfdd
+index 0000000..81063ac
 --- /dev/null
 +++ b/tb/xpic_eco2_tests.svh
-@@ -0,0 +1,686 @@
+@@ -0,0 +1,621 @@
 +// ============================================================================
 +// xpic_eco2_tests.svh  Quarter-turn command runs of release 1.2
 +// ============================================================================
@@ -244,30 +244,21 @@ index 0000000..2c1dfdd
 +  end
 +
 +  // ==========================================================================
-+  // Quarter-turn checks, active in every run
++  // Quarter-turn timing from the design's inside
 +  // ==========================================================================
 +
-+  // Signals are taken half a cycle after each edge. A decoded QUARTER_TURN
-+  // write strobe in cycle s must reach the phase loops as quarter_write in
-+  // cycle s + 1, with the count of the write's own data. Its counts enter
-+  // each branch's pending count at the end of cycle s + 1, so a commit in
-+  // cycle s + 2 or later adds them and a commit in s + 1 leaves them for the
-+  // next one. Every commit must add exactly the counts entered before its
-+  // cycle and not yet added, and a restart drops them.
-+  bit [3:0] quarter_request_data   = 0;
-+  int       quarter_entering       = -1;
-+  int       quarter_outstanding[2] = '{0, 0};
-+  bit       quarter_committed[2]   = '{0, 0};
-+  int       quarter_expected[2]    = '{0, 0};
-+  int       quarter_filter[2]      = '{0, 0};
-+  longint   quarter_strobe_cycle   = -1;
-+  longint   quarter_commit_cycle   = -1;
-+  int       quarter_commits        = 0;
-+  int       quarter_steps          = 0;
-+  int       quarter_counts         = 0;
-+  int       quarter_cut            = 0;
-+
-+  always @(request_raised) quarter_request_data = reg_wdata[3:0];
++  // This bench sees the design at its ports alone. The project's quarter-turn
++  // check compiles a module beside it that follows the write strobe and the
++  // phase loops' commits, holds every commit to its pending counts, sets
++  // quarter_inside and keeps the cycles and counts below. Runs that need the
++  // strobe's cycle fail without it.
++  bit     quarter_inside       = 0;
++  longint quarter_strobe_cycle = -1;
++  longint quarter_commit_cycle = -1;
++  int     quarter_commits      = 0;
++  int     quarter_steps        = 0;
++  int     quarter_counts       = 0;
++  int     quarter_cut          = 0;
 +
 +  // Sweep of run quarter_turn_sweep, decided at its pair's commit
 +  bit        sweep_armed   = 0;
@@ -277,71 +268,8 @@ index 0000000..2c1dfdd
 +  int        sweep_points[int];
 +  int        sweep_taken_points[int];
 +
-+  function automatic bit quarter_decoded();
-+    return dut.u_regs.write_strobe && dut.u_regs.access_addr == 8'h22;
-+  endfunction
-+
-+  function automatic void quarter_branch(int branch, bit gate_open, bit restart, bit [1:0] filter_quadrant,
-+                                         bit [1:0] phase_quadrant, int entering);
-+    bit commit;
-+    if (quarter_committed[branch]) begin
-+      bit [1:0] difference;
-+      int       applied;
-+      difference = phase_quadrant - 2'(quarter_filter[branch]);
-+      applied    = int'(difference);
-+      if (applied != quarter_expected[branch])
-+        fail($sformatf("quarter-turn step: branch %s commit in cycle %0d added %0d quarter turns, %0d were pending",
-+                       branch ? "V" : "H", edge_count - 1, applied, quarter_expected[branch]));
-+      quarter_commits++;
-+      if (applied != 0) quarter_steps++;
-+      quarter_committed[branch] = 0;
-+    end
-+    commit = gate_open && !restart;
-+    if (commit) begin
-+      quarter_committed[branch] = 1;
-+      quarter_expected[branch]  = quarter_outstanding[branch];
-+      quarter_filter[branch]    = filter_quadrant;
-+      if (branch == 0) quarter_commit_cycle = edge_count;
-+    end
-+    if (commit || restart) quarter_outstanding[branch] = 0;
-+    if (entering >= 0) quarter_outstanding[branch] = (quarter_outstanding[branch] + entering) % 4;
-+  endfunction
-+
-+  always @(negedge core_clk) begin
-+    if (!dut.u_phase_h.rst_n || !dut.u_phase_v.rst_n || !dut.u_regs.rst_n) begin
-+      if (quarter_entering >= 0) quarter_cut++;
-+      quarter_entering    = -1;
-+      quarter_outstanding = '{0, 0};
-+      quarter_committed   = '{0, 0};
-+    end else begin
-+      if (quarter_entering >= 0 && !dut.quarter_write)
-+        fail($sformatf("quarter-turn write: strobe in cycle %0d without quarter_write in the next cycle", edge_count - 1));
-+      if (quarter_entering < 0 && dut.quarter_write)
-+        fail("quarter-turn write: quarter_write without a decoded strobe in the cycle before");
-+      if (quarter_entering >= 0 && dut.quarter_count != 4'(quarter_entering))
-+        fail($sformatf("quarter-turn write: count %0h at quarter_write, %0h in the write data at the strobe",
-+                       dut.quarter_count, quarter_entering));
-+      quarter_branch(0, dut.u_phase_h.u_state_gate.enable, dut.u_phase_h.reinitialize,
-+                     dut.u_phase_h.filter_phase[23:22], dut.u_phase_h.phase[23:22],
-+                     (quarter_entering >= 0) ? quarter_entering % 4 : -1);
-+      quarter_branch(1, dut.u_phase_v.u_state_gate.enable, dut.u_phase_v.reinitialize,
-+                     dut.u_phase_v.filter_phase[23:22], dut.u_phase_v.phase[23:22],
-+                     (quarter_entering >= 0) ? quarter_entering / 4 : -1);
-+      if (quarter_entering >= 0) quarter_counts++;
-+      quarter_entering = -1;
-+      if (quarter_decoded()) begin
-+        if (dut.u_regs.access_wdata[3:0] != quarter_request_data)
-+          fail($sformatf("quarter-turn write: data %0h at the strobe, %0h written at the port",
-+                         dut.u_regs.access_wdata[3:0], quarter_request_data));
-+        quarter_entering     = int'(dut.u_regs.access_wdata[3:0]);
-+        quarter_strobe_cycle = edge_count;
-+      end
-+    end
-+    if (sweep_armed && quarter_commit_cycle == edge_count) sweep_decide();
-+  end
-+
-+  // A run that writes the command starts the counts afresh and ends with
-+  // both checks seen at work
++  // A run that writes the command starts the counts afresh and, with the
++  // internal checks compiled in, ends with both seen at work
 +  function automatic void quarter_checks_start();
 +    quarter_commits = 0;
 +    quarter_steps   = 0;
@@ -350,6 +278,7 @@ index 0000000..2c1dfdd
 +  endfunction
 +
 +  function automatic void quarter_checks_seen(string name);
++    if (!quarter_inside) return;
 +    $display("%s: %0d commits checked, %0d with a step, %0d counts entered, %0d writes cut by a core reset",
 +             name, quarter_commits, quarter_steps, quarter_counts, quarter_cut);
 +    if (quarter_steps == 0 || quarter_counts == 0) fail($sformatf("testbench: %s saw no quarter-turn step checked", name));
@@ -438,6 +367,8 @@ index 0000000..2c1dfdd
 +  task automatic test_quarter_turn_sweep();
 +    int point;
 +    level_setup(0);
++    if (!quarter_inside)
++      fail("quarter_turn_sweep: the strobe's cycle is known only to the internal quarter-turn checks, which are not compiled in");
 +    quarter_checks_start();
 +    step_start(1);
 +    sweep_points.delete();
@@ -649,13 +580,17 @@ index 0000000..2c1dfdd
 +    end
 +    step_check("back by 1 and 3", step_word(1, 3), 0, FLUSH_NONE, 0, 0);
 +
-+    // Register port reset swept across the write
-+    sweep_port_reset_step(taken, dropped);
-+    $display("quarter_turn_resets: register port reset sweep, %0d writes taken whole, %0d not taken", taken, dropped);
-+    if (taken == 0 || dropped == 0) fail("testbench: the register port reset sweep missed one outcome");
-+    resume_traffic();
-+    run_symbols(400);
-+    stop_traffic();
++    // Register port reset swept across the write. Whether a cut write was
++    // taken shows only at the strobe, so the sweep runs with the internal
++    // checks alone.
++    if (quarter_inside) begin
++      sweep_port_reset_step(taken, dropped);
++      $display("quarter_turn_resets: register port reset sweep, %0d writes taken whole, %0d not taken", taken, dropped);
++      if (taken == 0 || dropped == 0) fail("testbench: the register port reset sweep missed one outcome");
++      resume_traffic();
++      run_symbols(400);
++      stop_traffic();
++    end
 +
 +    // Core reset with a step pending; the first access, in the first cycle
 +    // after the release, writes the command, and the first update from the
@@ -680,7 +615,7 @@ index 0000000..2c1dfdd
 +    $display("quarter_turn_resets: core reset sweep, %0d writes acknowledged before the release, %0d after",
 +             earlier, later);
 +    if (earlier == 0 || later == 0) fail("testbench: the core reset sweep missed one outcome");
-+    if (quarter_cut == 0) fail("testbench: no core reset fell between a strobe and quarter_write");
++    if (quarter_inside && quarter_cut == 0) fail("testbench: no core reset fell between a strobe and quarter_write");
 +
 +    quarter_checks_seen("quarter_turn_resets");
 +    level_finish("quarter_turn_resets", 0);

@@ -1,11 +1,11 @@
 # ============================================================================
-# tests.mk  Cycle bounds, four-state and scan shift checks
+# tests.mk  Cycle bounds, four-state, scan shift and quarter-turn checks
 # ============================================================================
 
 include tools/sim.mk
 
 .PHONY: check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults \
-        check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults
+        check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults check-quarter-steps
 
 TESTS_BUILD   := $(BUILD)/tests
 CASES_BUILD   := $(BUILD)/cases
@@ -190,3 +190,51 @@ check-clocks-faults:
 	! python3 tests/clocks/check_clocks.py tests/cases/clock_arrivals_early_sram.rpt > $(LOGS)/check_clocks_faults.log
 	@grep -q "^FAIL slow  u_packer.u_half1_lo.u_macro" $(LOGS)/check_clocks_faults.log || { echo "early SRAM clock not found"; exit 1; }
 	@echo "planted early SRAM clock found"
+
+# ----------------------------------------------------------------------------
+# Quarter-turn steps inside the design
+# ----------------------------------------------------------------------------
+
+# The ECO 2 bench's quarter-turn runs with the step and data checks of
+# QUARTER_BENCH beside them. Those checks read the write strobe, the
+# registered write and the phase loops' commits, which the sign-off bench may
+# not reach. Each run must exit cleanly, end in BENCH PASS with no failure or
+# error, and print the checks' totals with steps and counts seen; a run of
+# the sweep, back-to-back or resets list must print its own totals too. The
+# final revision's decode also needs PILOT.EN clear.
+QUARTER_BENCH   := tests/quarter_steps/quarter_steps_tb.sv
+QUARTER_RUNS    := quarter_turn_sweep:14 quarter_turn_back_to_back:14 quarter_turn_resets:14 \
+                   quarter_turn_steps:13 quarter_turn_events:13
+QUARTER_TOTALS  := quarter_turn_sweep quarter_turn_back_to_back quarter_turn_resets
+QUARTER_DEFINES := $(MODEL_DEFINES) $(if $(filter final_eco2,$(REVISION)),PILOT_GATED)
+
+# core_clk period of the design description
+QUARTER_PERIOD  := 12.8
+
+QUARTER_FILES   = $(CELL_MODELS) $(RTL) $(SOURCE)/model/xpic_model_pkg.sv $(SOURCE)/tb/xpic_tb.sv $(QUARTER_BENCH)
+
+# $(call quarter_steps,RUN,SEED,LOG)
+quarter_steps   = $(call sim_run,quarter_steps_tb,$(2),$(QUARTER_DEFINES),$(QUARTER_FILES), \
+                    $(call sim_include,$(SOURCE) $(SOURCE)/tb),+test=$(1) +seed=$(2) +period_ns=$(QUARTER_PERIOD)) > $(3) 2>&1
+
+check-quarter-steps:
+	@test -n "$(filter base_eco2 final_eco2,$(REVISION))" || { echo "FAIL quarter-turn steps: no ECO 2 bench in revision $(REVISION)"; exit 1; }
+	@mkdir -p $(TESTS_BUILD)
+	@status=0; \
+	for item in $(QUARTER_RUNS); do \
+	    run=$${item%%:*}; seed=$${item#*:}; log=$(TESTS_BUILD)/$$run.log; verdict=PASS; \
+	    $(call quarter_steps,$$run,$$seed,$$log) || verdict="FAIL (exit $$?)"; \
+	    grep -Ei "BENCH FAIL|error|assert" $$log | head -5; \
+	    ! grep -Eiq "BENCH FAIL|error|assert" $$log || verdict="FAIL"; \
+	    grep -q "^BENCH PASS$$" $$log || verdict="FAIL"; \
+	    totals=$$(grep "^quarter-turn checks: " $$log); \
+	    echo "$$run: $${totals:-no totals of the checks}"; \
+	    echo "$$totals" | grep -Eq ", [1-9][0-9]* with a step, [1-9][0-9]* counts entered" || verdict="FAIL"; \
+	    if echo " $(QUARTER_TOTALS) " | grep -q " $$run "; then \
+	        grep "^$$run: [0-9]* commits checked" $$log || { echo "$$run: no totals of the run"; verdict="FAIL"; }; \
+	    fi; \
+	    echo "$$verdict $$run, see $$log"; \
+	    test "$$verdict" = PASS || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS quarter-turn steps"; else echo "FAIL quarter-turn steps"; fi; \
+	exit $$status
