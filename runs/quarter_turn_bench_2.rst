@@ -177,3 +177,113 @@ as in release 1.2 (46 s and 84 s).
 
 The integration rules, the hand-off description and the design review still
 give release 1.2's revisions 0x31 and 0x32 and were not changed.
+
+5 Sign-off bench and internal checks
+====================================
+
+The design check of the sign-off command failed on both ECO 2 builds with
+the bench above, because the sign-off bench may have at most twelve runs and
+must not reach inside the design::
+
+    bench/runs: 13 runs (at most 12)
+    bench/inside: 21 places where the bench reaches inside the design
+
+The bench was therefore split. The sign-off bench keeps the runs that judge
+the design at its ports, and the checks that need internal signals moved to
+a module beside it that the project's own check compiles. The moves are
+listed in the following table.
+
+=============================== =============================================
+Part                            Now
+=============================== =============================================
+``quarter_turn_back_to_back``   sign-off bench, joined to the seed 6 run
+                                (``registers,gain_writes`` on the base build,
+                                ``registers,pilot_zero_seed,pilot_open,
+                                gain_writes`` on the final build)
+``quarter_turn_resets``         sign-off bench, the same run, without the
+                                register port reset sweep
+Register port reset sweep       own check, since whether a cut write was
+                                taken shows only at the strobe
+``quarter_turn_sweep``          own check, since the model's order of pair
+                                and write follows the strobe's cycle; the run
+                                fails where the module is not compiled in
+Step and data checks            own check, module ``quarter_steps_tb`` in
+                                ``tests/quarter_steps``
+=============================== =============================================
+
+The module instantiates the bench, follows the write strobe, the registered
+write and each phase loop's commit, and gives the bench the strobe and
+commit cycles and the check totals. ``make REVISION=base_eco2
+check-quarter-steps`` (and ``final_eco2``) runs ``quarter_turn_sweep``,
+``quarter_turn_back_to_back`` and ``quarter_turn_resets`` at seed 14 and
+``quarter_turn_steps`` and ``quarter_turn_events`` at seed 13 in the
+simulator. A run passes when it ends in BENCH PASS with no failure or error
+and prints the checks' totals with steps and counts seen. The target is a
+function check of both ECO 2 revisions in CI and an own check of their
+sign-off. No patched bench file contains ``dut.`` after ``make
+REVISION=base_eco2 sources`` and ``final_eco2``.
+
+The sign-off bench was run on both builds at three threads, one after the
+other::
+
+    signoff run signoff/xpic_eco2.toml --only design,bench -j 3 --out build/so_b13_base
+    signoff run signoff/xpic_final_eco2.toml --only design,bench -j 3 --out build/so_b13_final
+
+Both pass design and bench::
+
+    xpic_eco2:       PASS  design       14 of 14 items passed, 2 s
+                     PASS  bench        16 of 16 items passed, 183 s
+                     note: the runs took 56 s in all; over 40 s makes gatesim and mutants slow
+    xpic_final_eco2: PASS  design       14 of 14 items passed, 2 s
+                     PASS  bench        16 of 16 items passed, 192 s
+                     note: the runs took 88 s in all; over 40 s makes gatesim and mutants slow
+
+The joined seed 6 run took 3.6 s of CPU on the base build and 5.6 s on the
+final build. On the base build the unchanged runs also took about 1.45
+times their time in the earlier run of the sign-off bench (``handshake,
+gain_edges`` 12.1 s against 7.7 s), so the 56 s against 45 s comes mostly
+from the machine's load and not from the bench. In the joined run the eight
+back-to-back pairs turned the branches by the command's counts alone, as
+before, and the core reset sweep gave 2 writes acknowledged before the
+release and 10 after.
+
+The own check passes on both builds with the following totals (base; the
+final build's are the same but for 40 steps in the sweep). Every run took
+under 1.5 s.
+
+============================== ========= ========== ========= ============
+Run                            Commits   With step  Counts    Cut by reset
+============================== ========= ========== ========= ============
+``quarter_turn_sweep``         5,646     39         22        0
+``quarter_turn_back_to_back``  9,246     16         10        0
+``quarter_turn_resets``        14,892    26         30        1
+``quarter_turn_steps``         31,424    48         36        0
+``quarter_turn_events``        12,654    14         13        0
+============================== ========= ========== ========= ============
+
+In the simulator the sweep's commits fell from 6 cycles before to 5 cycles
+after the strobe, and every commit 2 or more cycles after it took the count.
+The register port reset sweep took 12 writes whole and dropped 2.
+
+The own check was run once on each of two faults planted in scratch copies
+of the base ECO 2 RTL outside the repository, by the same target with its
+RTL list pointed at the copy. Both fail in all five runs, and the target
+ends in ``FAIL quarter-turn steps``. The first failures of
+``quarter_turn_steps`` were::
+
+    commit term dropped from the pending count's clear:
+    BENCH FAIL quarter-turn step: branch H commit in cycle 4692 added 1 quarter turns, 0 were pending (at 60071.7 ns, core cycle 4693)
+    quarter_write registered twice in the register file:
+    BENCH FAIL quarter-turn write: strobe in cycle 4668 without quarter_write in the next cycle (at 59764.5 ns, core cycle 4669)
+
+The sign-off bench built without the module stops the sweep at once::
+
+    BENCH FAIL quarter_turn_sweep: the strobe's cycle is known only to the internal quarter-turn checks, which are not compiled in (at 1425.0 ns, core cycle 111)
+
+The sign-off bench now checks the quarter-turn timing only through the LLR
+words and reads, and the step and data checks no longer run beside the
+release 1.2 runs other than ``quarter_turn_steps`` and
+``quarter_turn_events``. The own check runs in the simulator and not in the
+sign-off command's Verilator, and the planted faults were not run on the
+final build. The runs still take over the sign-off command's 40 s guidance
+on both builds.
