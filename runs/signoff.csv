@@ -37,16 +37,16 @@ xpic_eco2,bench_symbol_rate_mbaud,26.042
 xpic_eco2,cell_area_um2,498604
 xpic_eco2,core_area_um2,2.62232e+06
 xpic_eco2,die_area_um2,2.71612e+06
-xpic_eco2,excepted_endpoints,5438
+xpic_eco2,excepted_endpoints,5448
 xpic_eco2,exceptions,12
 xpic_eco2,hold_slack_ns,0.085162
 xpic_eco2,max_delays_ns,87.8
 xpic_eco2,period_ns,12.8
-xpic_eco2,power_mw,87.5514
-xpic_eco2,setup_slack_ns,0.370461
-xpic_eco2,synth_cells,40037
-xpic_eco2,timed_endpoints,28509
-xpic_eco2,wire_length_um,2.34207e+06
+xpic_eco2,power_mw,87.5427
+xpic_eco2,setup_slack_ns,0.367875
+xpic_eco2,synth_cells,39754
+xpic_eco2,timed_endpoints,28515
+xpic_eco2,wire_length_um,2.34334e+06
 xpic_final,bench_steady_from_ns,17799.7
 xpic_final,bench_steady_to_ns,222267
 xpic_final,bench_symbol_rate_mbaud,26.042
@@ -85,16 +85,16 @@ xpic_final_eco2,bench_symbol_rate_mbaud,26.042
 xpic_final_eco2,cell_area_um2,537818
 xpic_final_eco2,core_area_um2,2.62232e+06
 xpic_final_eco2,die_area_um2,2.71612e+06
-xpic_final_eco2,excepted_endpoints,5976
+xpic_final_eco2,excepted_endpoints,5986
 xpic_final_eco2,exceptions,12
-xpic_final_eco2,hold_slack_ns,0.06956
+xpic_final_eco2,hold_slack_ns,0.071169
 xpic_final_eco2,max_delays_ns,87.8
 xpic_final_eco2,period_ns,12.8
-xpic_final_eco2,power_mw,87.5677
-xpic_final_eco2,setup_slack_ns,-2.62355
-xpic_final_eco2,synth_cells,43297
-xpic_final_eco2,timed_endpoints,31578
-xpic_final_eco2,wire_length_um,2.4781e+06
+xpic_final_eco2,power_mw,87.5491
+xpic_final_eco2,setup_slack_ns,-1.59193
+xpic_final_eco2,synth_cells,42982
+xpic_final_eco2,timed_endpoints,31584
+xpic_final_eco2,wire_length_um,2.47676e+06
 xpic_final_spare,bench_steady_from_ns,17799.7
 xpic_final_spare,bench_steady_to_ns,222267
 xpic_final_spare,bench_symbol_rate_mbaud,26.042
