@@ -14,8 +14,10 @@ run at six pinned threads on the spare builds of run spare_1, which are
 unchanged, in eight trials (t1 to t8, about 2 minutes each). Trials t7 and
 t8 were judged by partial sign-off runs (command 1.6d, ``--only
 timing,electrical,clocks``, six jobs, each with its own output folder), the
-others by the stage's own counts. Trial t8 is kept, and whole sign-off runs
-of both builds were made on it (section 5). The RTL change of release 1.3
+others by the stage's own counts. Trial t8 is kept. A whole sign-off of the
+final build on it (run eco2_signoff_3, 20 min 42 s at ten jobs) and partial
+runs of both builds that wrote their figures to the record (run
+eco2_record_2) followed (section 6). The RTL change of release 1.3
 (the registered write, the pending count cleared on the state-gate enable,
 revisions 0x71 and 0x72) is in ``eco/base_eco2.patch`` and
 ``eco/final_eco2.patch``.
@@ -162,7 +164,23 @@ found too few spares near the gate. The placement pictures
 (``doc/images/base_eco2_placed.png``, ``final_eco2_placed.png``) mark the
 used spares.
 
-6 Not met or not checked
+6 Whole sign-off
+================
+
+Run eco2_signoff_3 ended SIGNOFF FAIL on the final build. Slack and
+electrical were open on their pending rows. The design check failed on the
+bench as it then stood, with 13 runs (at most 12) and checks that read
+signals inside the design, and mutants, gate simulation, power and IR drop
+failed because that bench did not build against a netlist. Every other
+check passed: equivalence (every register decided), frozen base layers,
+goals, LVS, DRC, antenna, rtl, coverage, clocks and bench. Every own check
+passed. The checks that read internal signals then moved to the own check
+``check-quarter-steps`` (run quarter_turn_bench_2, section 5), and run
+eco2_record_2 passed design, bench and power on both builds with the
+twelve-run bench. The whole sign-off of both builds with that bench is run
+release_3.
+
+7 Not met or not checked
 ========================
 
 Slew and load stay missed on both builds and setup on the final build.

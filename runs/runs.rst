@@ -114,6 +114,8 @@ quarter_turn_bench_2  7, ECO 2   bench        --         --       --        --  
 eco2_findings         7, ECO 2   reports      -2.624     -4.53    +0.070    --       --     --
 eco2_4                7          ECO 2 trial  +0.368     0        +0.085    --       0      --
 eco2_4                7 (final)  ECO 2 trial  -1.592     -1.592   +0.071    --       0      --
+eco2_signoff_3        7 (final)  ECO 2 sign.  -1.592     -1.592   +0.071    --       0      537,818
+eco2_record_2         7, ECO 2   record       +0.368     0        +0.085    --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
