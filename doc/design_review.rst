@@ -400,19 +400,23 @@ that cover it.
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | H3    | The base taps far registers. The    | med.   | Each pending count clears on   | Equivalence of both ECO 2      | Equivalence passes on    |
 |       | commit term came from               |        | its phase loop's state-gate    | builds; make eco-loads, the    | the final build (run     |
-|       | u_deskew.pair_issue and the         |        | enable. A released net is      | list of released pins whose    | eco2_4). Released pins   |
-|       | reinitialization from the deskew's  |        | tapped at its nearest pin,     | load changed.                  | still miss limits that   |
-|       | flush and restart, several hundred  |        | through a strong spare within  |                                | they met on the spare    |
-|       | um away.                            |        | 80 um where one is free.       |                                | builds, where 12 (base)  |
-|       |                                     |        |                                |                                | and 19 (final) taps      |
-|       |                                     |        |                                |                                | found no strong spare    |
-|       |                                     |        |                                |                                | (make eco-loads).        |
+|       | u_deskew.pair_issue and the         |        | enable. A released net is      | list of released pins whose    | eco2_signoff_3). Of 58   |
+|       | reinitialization from the deskew's  |        | tapped at its nearest pin,     | load changed.                  | (base) and 54 (final)    |
+|       | flush and restart, several hundred  |        | through a strong spare within  |                                | released nets whose load |
+|       | um away.                            |        | 80 um where one is free.       |                                | changed, 2 and 9 meet a  |
+|       |                                     |        |                                |                                | limit on the spare build |
+|       |                                     |        |                                |                                | and miss it at ss (make  |
+|       |                                     |        |                                |                                | eco-loads); 12 and 19    |
+|       |                                     |        |                                |                                | taps found no strong     |
+|       |                                     |        |                                |                                | spare (run eco2_4).      |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
-| H4    | Logic spares on scan paths. An      | low    | Scan and clock nets take spare | Scan shift simulation through  | Own checks of the final  |
-|       | a21o_1 used as a buffer on a scan   |        | buffers and clock buffers      | every chain of both ECO 2      | build's whole sign-off   |
-|       | path stopped the chain check 214    |        | only; a spare flop joins only  | builds (own check              | (run eco2_4); the clock  |
-|       | flops short of scan_out[6].         |        | a clock leaf with slew to      | check-scan-shift); sign-off    | item passes on both      |
-|       |                                     |        | spare.                         | clocks item.                   | builds.                  |
+| H4    | Logic spares on scan paths. An      | low    | Scan and clock nets take spare | Scan shift simulation through  | Scan shift and every own |
+|       | a21o_1 used as a buffer on a scan   |        | buffers and clock buffers      | every chain of both ECO 2      | check pass on the final  |
+|       | path stopped the chain check 214    |        | only; a spare flop joins only  | builds (own check              | build (run               |
+|       | flops short of scan_out[6].         |        | a clock leaf with slew to      | check-scan-shift); sign-off    | eco2_signoff_3); the     |
+|       |                                     |        | spare.                         | clocks item.                   | clock item passes on     |
+|       |                                     |        |                                |                                | both builds (run         |
+|       |                                     |        |                                |                                | eco2_4).                 |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 
 

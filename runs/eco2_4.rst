@@ -117,6 +117,8 @@ Strong drivers used, register file  8 of 10      10 of 10     4 of 4       4 of 
 Strong drivers used, LMS and grid   32 of 68     28 of 68     31 of 61     17 of 61
 Released nets tapped through spare  --           9            --           3
 Taps with no strong spare in 80 um  --           12           --           19
+Released nets, load changed         --           58           --           54
+Released nets, new miss at ss       --           2            --           9
 Nets rerouted, stage                185          184          215          175
 Other nets rerouted                 0            0            0            0
 Router DRC (stage)                  0            0            0            0
@@ -187,8 +189,15 @@ Slew and load stay missed on both builds and setup on the final build.
 Every strong driver of the phase-loop and register-file clusters is taken,
 so size-1 cells still drive nets that leave their cluster, and 12 (base)
 and 19 (final) taps of released nets found no strong spare within 80 um.
-``make eco-loads`` lists the released pins that met their limits on the
-spare build and miss them now. The cause is the spare list, which stays as
+``make eco-loads`` lists the released nets whose load the change altered,
+58 (base) and 54 (final), with their slew and load before and after. At
+ss_100C_1v60, 2 of them on the base (``net15859``, ``_15206_``; 14 pin
+checks) and 9 on the final (among them ``u_regs.access_addr[5]`` and
+``[7]``, the reset buffer's ``net9704`` and the phase nets ``_11384_``,
+``_11613_`` and ``net14822`` that the step's selects load; 74 pin checks)
+meet a limit on the spare build and miss it now, and none at ff_n40C_1v95
+on the final (4 pin checks on the base). Run eco2_findings counted 14 and
+44 released pins over the slew limit at ss for release 1.2. The cause is the spare list, which stays as
 frozen; ``doc/spare_recommendation.rst`` gives a mix for the next base
 layers, which was not tried. The stage writes no per-cluster driver report;
 the driver figures above were counted from ``spares_used.txt`` and the
