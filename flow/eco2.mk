@@ -157,4 +157,15 @@ $(ECO_DIR)/released_loads.rpt: $(LOADS_DIR)/inputs.stamp
 	    $(PNR_HANDOFF) -log $(LOADS_DIR)/after.log flow/eco2_loads.tcl > /dev/null || { grep -E "Error|loads:" $(LOADS_DIR)/after.log; exit 1; }
 	python3 flow/eco2_loads.py $(LOADS_DIR)/before.txt $(LOADS_DIR)/after.txt $@
 
+# ----------------------------------------------------------------------------
+# Strong drivers
+# ----------------------------------------------------------------------------
+
+# Strong spare drivers by cluster, held before the change and used by it
+.PHONY: eco-drivers
+
+eco-drivers: $(BUILD)/final/$(DESIGN).def flow/eco2_drivers.py
+	python3 flow/eco2_drivers.py --list eco/$(START_REVISION)_list.csv --used $(ECO_DIR)/spares_used.txt \
+	    --out $(ECO_DIR)/drivers.rpt
+
 endif

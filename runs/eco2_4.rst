@@ -199,7 +199,9 @@ meet a limit on the spare build and miss it now, and none at ff_n40C_1v95
 on the final (4 pin checks on the base). Run eco2_findings counted 14 and
 44 released pins over the slew limit at ss for release 1.2. The cause is the spare list, which stays as
 frozen; ``doc/spare_recommendation.rst`` gives a mix for the next base
-layers, which was not tried. The stage writes no per-cluster driver report;
-the driver figures above were counted from ``spares_used.txt`` and the
-spare lists. The global routes' overflow of the stage was not read.
+layers, which was not tried. The driver figures above come from ``make eco-drivers``
+(``flow/eco2_drivers.py``, written after this run), which counts each
+cluster's strong drivers from the spare list and the stage's
+``spares_used.txt`` into ``eco/drivers.rpt``; it stops on an unreadable
+line, which was tried once. The global routes' overflow of the stage was not read.
 Inverter pairs were not used as strong drivers.
