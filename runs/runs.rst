@@ -116,6 +116,14 @@ eco2_4                7          ECO 2 trial  +0.368     0        +0.085    --  
 eco2_4                7 (final)  ECO 2 trial  -1.592     -1.592   +0.071    --       0      --
 eco2_signoff_3        7 (final)  ECO 2 sign.  -1.592     -1.592   +0.071    --       0      537,818
 eco2_record_2         7, ECO 2   record       +0.368     0        +0.085    --       --     --
+release_3             7          sign-off     +0.691     0        +0.085    12       0      486,523
+release_3             7 (final)  sign-off     +0.683     0        +0.077    49       0      526,261
+release_3             7          ECO sign-off +0.381     0        +0.085    82       0      494,906
+release_3             7 (final)  ECO sign-off +0.425     0        +0.074    173      0      534,112
+release_3             7          sign-off     +0.381     0        +0.085    --       0      498,604
+release_3             7 (final)  sign-off     +0.416     0        +0.074    --       0      537,818
+release_3             7          ECO 2 sign.  +0.368     0        +0.085    --       0      498,604
+release_3             7 (final)  ECO 2 sign.  -1.592     -1.592   +0.071    --       0      537,818
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
