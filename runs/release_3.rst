@@ -112,7 +112,19 @@ figures differ, as each build's routing does, and are not compared. The
 planted moved pin and wider die were found on both ECO 2 builds
 (``compare-views-faults``).
 
-5 Not met or not checked
+5 Earlier releases
+==================
+
+Tag ``v1.2`` (commit d793d99) was checked out in another new clone with an
+empty build folder, and its eight layouts were built there (``make
+REVISION=base_eco2 gds`` and ``final_eco2``). Every routed DEF came out
+byte for byte run release_2's, the ECO 2 builds of release 1.2 included.
+Tags ``v1.0`` (454615b) and ``v1.1`` (d635f4d) were rebuilt to the same
+layouts in run release_2 and were not built again. The tags are refs: the
+repository restored for this run held none, and ``v1.0`` to ``v1.2`` were
+made again on the commits that the README names.
+
+6 Not met or not checked
 ========================
 
 Both ECO 2 builds stay SIGNOFF OPEN on their pending rows: slew and load on

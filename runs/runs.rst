@@ -124,6 +124,7 @@ release_3             7          sign-off     +0.381     0        +0.085    --  
 release_3             7 (final)  sign-off     +0.416     0        +0.074    --       0      537,818
 release_3             7          ECO 2 sign.  +0.368     0        +0.085    --       0      498,604
 release_3             7 (final)  ECO 2 sign.  -1.592     -1.592   +0.071    --       0      537,818
+ci_9                  7, all     placement    --         --       --        --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
