@@ -163,8 +163,9 @@ CI_PARTS    := $(addprefix ci-function-,$(FUNCTION_REVISIONS)) $(addprefix ci-la
 FUNCTION_CHECKS := check-cycle-bounds check-cycle-bounds-faults check-xcheck-faults
 
 # ECO 2's quarter-turn checks on the design's internal signals, which the
-# sign-off bench may not reach (run quarter_turn_bench_2)
-ECO2_CHECKS     := check-quarter-steps
+# sign-off bench may not reach (run quarter_turn_bench_2), and their planted
+# faults (run quarter_sweep_fault)
+ECO2_CHECKS     := check-quarter-steps check-quarter-steps-faults
 revision_checks  = $(FUNCTION_CHECKS) $(if $(filter %_eco2,$(1)),$(ECO2_CHECKS))
 
 .PHONY: $(CI_PARTS)
@@ -663,7 +664,7 @@ include tests/tests.mk
 
 # The simulations read the revision's RTL, which a patched revision copies
 check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults: $(RTL)
-check-quarter-steps: $(SOURCES)
+check-quarter-steps check-quarter-steps-faults: $(SOURCES)
 
 # ----------------------------------------------------------------------------
 # Functional ECOs

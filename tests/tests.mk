@@ -5,7 +5,8 @@
 include tools/sim.mk
 
 .PHONY: check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults \
-        check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults check-quarter-steps
+        check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults check-quarter-steps \
+        check-quarter-steps-faults
 
 TESTS_BUILD   := $(BUILD)/tests
 CASES_BUILD   := $(BUILD)/cases
@@ -211,10 +212,17 @@ QUARTER_DEFINES := $(MODEL_DEFINES) $(if $(filter final_eco2,$(REVISION)),PILOT_
 # core_clk period of the design description
 QUARTER_PERIOD  := 12.8
 
-QUARTER_FILES   = $(CELL_MODELS) $(RTL) $(SOURCE)/model/xpic_model_pkg.sv $(SOURCE)/tb/xpic_tb.sv $(QUARTER_BENCH)
+# Planted faults, each with the run that must find it and the check that
+# must (step, data, or word for the LLR word compare against the model).
+# Every run goes on each fault, and each run must pass or fail first on that
+# check.
+QUARTER_CASES   := quarter_table_late:quarter_turn_sweep:word
 
-# $(call quarter_steps,RUN,SEED,LOG)
-quarter_steps   = $(call sim_run,quarter_steps_tb,$(2),$(QUARTER_DEFINES),$(QUARTER_FILES), \
+# $(call quarter_files,RTL)
+quarter_files   = $(CELL_MODELS) $(1) $(SOURCE)/model/xpic_model_pkg.sv $(SOURCE)/tb/xpic_tb.sv $(QUARTER_BENCH)
+
+# $(call quarter_steps,RUN,SEED,LOG[,RTL])
+quarter_steps   = $(call sim_run,quarter_steps_tb,$(2),$(QUARTER_DEFINES),$(call quarter_files,$(or $(4),$(RTL))), \
                     $(call sim_include,$(SOURCE) $(SOURCE)/tb),+test=$(1) +seed=$(2) +period_ns=$(QUARTER_PERIOD)) > $(3) 2>&1
 
 check-quarter-steps:
@@ -238,3 +246,31 @@ check-quarter-steps:
 	done; \
 	if [ $$status = 0 ]; then echo "PASS quarter-turn steps"; else echo "FAIL quarter-turn steps"; fi; \
 	exit $$status
+
+check-quarter-steps-faults:
+	@test -n "$(filter base_eco2 final_eco2,$(REVISION))" || { echo "FAIL quarter-turn faults: no ECO 2 bench in revision $(REVISION)"; exit 1; }
+	@for entry in $(QUARTER_CASES); do \
+	    name=$${entry%%:*}; rest=$${entry#*:}; target=$${rest%%:*}; check=$${rest#*:}; folder=$(CASES_BUILD)/$$name; \
+	    case $$check in \
+	        step) failure="quarter-turn step:" ;; \
+	        data) failure="quarter-turn write:" ;; \
+	        word) failure="codeword |words .* begin no expected codeword" ;; \
+	        *) echo "$$name: no check $$check"; exit 1 ;; \
+	    esac; \
+	    $(call copy_case,$$name,$$folder) || exit 1; \
+	    found=0; \
+	    for item in $(QUARTER_RUNS); do \
+	        run=$${item%%:*}; seed=$${item#*:}; log=$$folder/$$run.log; \
+	        if $(call quarter_steps,$$run,$$seed,$$log,$(call case_rtl,$$folder)) && grep -q "^BENCH PASS$$" $$log; then \
+	            echo "$$name $$run: passes, $$(grep "^quarter-turn checks: " $$log)"; \
+	            continue; \
+	        fi; \
+	        first=$$(grep -m 1 "^BENCH FAIL" $$log); \
+	        echo "$$name $$run: $${first:-no verdict, see $$log}"; \
+	        echo "$$first" | grep -Eq "^BENCH FAIL ($$failure)" || { echo "$$name: $$run failed on another check than $$check"; exit 1; }; \
+	        echo "$$name $$run: $$(grep "^quarter-turn checks: " $$log)"; \
+	        test $$run != $$target || found=1; \
+	    done; \
+	    test $$found = 1 || { echo "$$name: not found by $$target"; exit 1; }; \
+	    echo "$$name: found by $$target, $$check check"; \
+	done
