@@ -126,6 +126,7 @@ release_3             7          ECO 2 sign.  +0.368     0        +0.085    --  
 release_3             7 (final)  ECO 2 sign.  -1.592     -1.592   +0.071    --       0      537,818
 ci_9                  7, all     placement    --         --       --        --       --     --
 quarter_sweep_fault   7, ECO 2   own check    --         --       --        --       --     --
+handoff_5             7, ECO 2   hand-off     --         --       --        --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
