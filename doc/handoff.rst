@@ -53,12 +53,16 @@ ECO 1, with spare cells, and with metal-only ECO 2 (``REVISION=base_eco1``,
 with the same file names, into its own build folder (for example
 ``build/xpic_eco2/handoff/``). The outline, pins, supply pins, obstructions
 and the GDS's die and pin shapes of every build compare equal to the
-base's (runs handoff_3 and handoff_4); their antenna figures follow each
-build's routing, and the ECO 2 builds' ``ID`` register reads revisions
-0x31 and 0x32 in release 1.2 (0x71 and 0x72 from release 1.3, whose ECO 2
-views were not written again). The timing models of the spare and ECO 2 builds agree with
-their routed blocks as closely as the released ones (run handoff_4). The
-figures below are the two revisions' of release 1.0.
+base's (runs handoff_3, handoff_4 and release_3). Their antenna figures
+follow each build's routing. The ECO 2 builds' ``ID`` register reads
+revisions 0x31 and 0x32 in release 1.2 and 0x71 and 0x72 from release 1.3.
+The timing models of the spare builds and of the ECO 2 builds of both
+releases agree with their routed blocks as closely as the released ones
+(runs handoff_4 and handoff_5). Every setup and hold arc of these models lies
+within 0.027 ns of the block, and every one more than 0.005 ns off is longer
+in the model, on the safe side. The ECO 2 builds of release 1.3 give the pin
+table of section 3 byte for byte (run handoff_5). The figures below are the
+two revisions' of release 1.0.
 
 2 Layout and abstract
 =====================
