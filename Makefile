@@ -91,8 +91,25 @@ EARLY_OUT      := build/signoff/final_eco2_early
 FINAL_PATCH    := final/base.patch
 ECO_PATCH      := eco/final_eco1.patch eco/final_eco2.patch eco/final_eco2_bench.patch
 START_REVISION := final_spare
+else ifeq ($(REVISION),final_lp)
+BUILD          := build/$(DESIGN)_final_lp
+CONFIG         := signoff/$(DESIGN)_final_lp.toml
+CI_OUT         := build/signoff/final_lp_ci_function
+EARLY_OUT      := build/signoff/final_lp_early
+FINAL_PATCH    := final/base.patch
+ECO_PATCH      := eco/final_eco1.patch eco/final_eco2.patch eco/final_eco2_bench.patch $(wildcard lp/power.patch)
+LP_SETTINGS    := lp/settings.tcl
+else ifeq ($(REVISION),final_lp_ref)
+BUILD          := build/$(DESIGN)_final_lp_ref
+CONFIG         := signoff/$(DESIGN)_final_lp.toml
+CI_OUT         := build/signoff/final_lp_ref_ci_function
+EARLY_OUT      := build/signoff/final_lp_ref_early
+FINAL_PATCH    := final/base.patch
+ECO_PATCH      := eco/final_eco1.patch eco/final_eco2.patch eco/final_eco2_bench.patch
+LP_SETTINGS    := lp/reference.tcl
+SIGNOFF_DEFS   := -D build=$(BUILD)
 else
-$(error REVISION is base, final, base_eco1, final_eco1, base_spare, final_spare, base_eco2 or final_eco2, not $(REVISION))
+$(error REVISION is base, final, base_eco1, final_eco1, base_spare, final_spare, base_eco2, final_eco2, final_lp or final_lp_ref, not $(REVISION))
 endif
 
 # Patched copies
@@ -108,7 +125,10 @@ SOURCES        := $(sort $(patsubst %,$(SOURCE)/%,$(BASE_FILES) $(PATCHED)) $(pa
 RTL            := $(filter $(SOURCE)/rtl/%.sv,$(SOURCES))
 export XPIC_BUILD := $(BUILD)
 export XPIC_RTL   := $(RTL_DIR)
-ifneq ($(FINAL_PATCH),)
+ifneq ($(LP_SETTINGS),)
+SETTINGS       += $(sort final/settings.tcl lp/reference.tcl $(LP_SETTINGS))
+export XPIC_SETTINGS := $(LP_SETTINGS)
+else ifneq ($(FINAL_PATCH),)
 SETTINGS       += final/settings.tcl
 export XPIC_SETTINGS := final/settings.tcl
 else
@@ -138,13 +158,15 @@ all: place check-floorplan
 
 # Revisions in the order of sign-off. The flow lays out the first two, each
 # later build changes the routed layout of the one before it: ECO 1, the
-# spare cells, then ECO 2 on the spares.
-REVISIONS   := base final base_eco1 final_eco1 base_spare final_spare base_eco2 final_eco2
-LAID_OUT    := base final
+# spare cells, then ECO 2 on the spares. The low-power build final_lp is laid
+# out again from its RTL, in the base's outline and pins. Its reference
+# build, final_lp_ref, is made only by make REVISION=final_lp_ref reference.
+REVISIONS   := base final base_eco1 final_eco1 base_spare final_spare base_eco2 final_eco2 final_lp
+LAID_OUT    := base final final_lp
 
 # A spare build has the RTL and bench of its ECO 1 build, so CI runs their
 # function checks once, for the ECO 1 build.
-FUNCTION_REVISIONS := base final base_eco1 final_eco1 base_eco2 final_eco2
+FUNCTION_REVISIONS := base final base_eco1 final_eco1 base_eco2 final_eco2 final_lp
 
 # CI runs the function checks of every revision and the flow of each laid-out
 # revision side by side, each part in a make of its own with its own output
@@ -166,7 +188,7 @@ FUNCTION_CHECKS := check-cycle-bounds check-cycle-bounds-faults check-xcheck-fau
 # sign-off bench may not reach (run quarter_turn_bench_2), and their planted
 # faults (run quarter_sweep_fault)
 ECO2_CHECKS     := check-quarter-steps check-quarter-steps-faults
-revision_checks  = $(FUNCTION_CHECKS) $(if $(filter %_eco2,$(1)),$(ECO2_CHECKS))
+revision_checks  = $(FUNCTION_CHECKS) $(if $(filter %_eco2 final_lp,$(1)),$(ECO2_CHECKS))
 
 .PHONY: $(CI_PARTS)
 
@@ -329,19 +351,35 @@ route:  $(BUILD)/final/$(DESIGN).def
 gds:    $(BUILD)/final/$(DESIGN).gds
 timing: $(BUILD)/final/timing/summary.rpt
 
+# The low-power builds place their spare cells between placement and the
+# tree (flow/lp.mk). final_lp builds its own tree, and its routed layout
+# goes to routed/ for the downsizing stage, which writes final/.
+ifneq ($(LP_SETTINGS),)
+CTS_START      := $(BUILD)/spare/$(DESIGN).odb
+CTS_TARGET     := $(CTS_START)
+CTS_ENV        := XPIC_CTS_START=$(CTS_START)
+else
+CTS_START      := $(BUILD)/place/$(DESIGN).odb
+CTS_TARGET     := $(BUILD)/place/$(DESIGN).def
+CTS_ENV        :=
+endif
+CTS_SCRIPT     := $(if $(filter final_lp,$(REVISION)),flow/lp_cts.tcl,flow/cts.tcl)
+ROUTE_DIR      := $(if $(filter final_lp,$(REVISION)),routed,final)
+ROUTE_ENV      := $(if $(filter final_lp,$(REVISION)),XPIC_ROUTE_DIR=$(BUILD)/routed)
+
 ifeq ($(START_REVISION),)
-$(BUILD)/cts/inputs.stamp: FORCE $(BUILD)/place/$(DESIGN).def
-	$(call stamp,flow/cts.tcl flow/corners.tcl $(SETTINGS) $(PNR_OPTIONS) $(SDC) $(VIEWS) $(BUILD)/place/$(DESIGN).odb)
+$(BUILD)/cts/inputs.stamp: FORCE $(CTS_TARGET)
+	$(call stamp,$(CTS_SCRIPT) flow/corners.tcl $(SETTINGS) $(PNR_OPTIONS) $(SDC) $(VIEWS) $(CTS_START))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.stamp
-	$(PNR) -log $(LOGS)/cts.log flow/cts.tcl > /dev/null
+	$(CTS_ENV) $(PNR) -log $(LOGS)/cts.log $(CTS_SCRIPT) > /dev/null
 
 # The routed database, its DEF (which sign-off reads) and netlist
 $(BUILD)/route/inputs.stamp: FORCE $(BUILD)/cts/$(DESIGN).odb
 	$(call stamp,flow/route.tcl flow/corners.tcl $(SETTINGS) $(PNR_OPTIONS) $(SDC) $(VIEWS) $(BUILD)/cts/$(DESIGN).odb)
 
-$(BUILD)/final/$(DESIGN).def: $(BUILD)/route/inputs.stamp
-	$(PNR) -log $(LOGS)/route.log flow/route.tcl > /dev/null
+$(BUILD)/$(ROUTE_DIR)/$(DESIGN).def: $(BUILD)/route/inputs.stamp
+	$(ROUTE_ENV) $(PNR) -log $(LOGS)/route.log flow/route.tcl > /dev/null
 endif
 
 # The DEF streamed with the kit's cell layouts and the SRAM layouts
@@ -494,7 +532,9 @@ sram-figures: $(HANDOFF)/$(DESIGN)_nom.spef $(BUILD)/final/timing/summary.rpt
 
 # Floorplan and scan targets on the placed design, or on an ECO's or spare
 # build's routed one, which flow/utilization_limits.tcl holds by revision
-ifeq ($(START_REVISION),)
+ifneq ($(LP_SETTINGS),)
+CHECK_DEF   := $(BUILD)/spare/$(DESIGN).def
+else ifeq ($(START_REVISION),)
 CHECK_DEF   := $(BUILD)/place/$(DESIGN).def
 else
 CHECK_DEF   := $(BUILD)/final/$(DESIGN).def
@@ -539,8 +579,8 @@ check-stage-faults: $(CHECK_DEF)
 	@echo "all planted stage faults found"
 
 # Constraints and taps against the limits, on the placed layout
-early: $(BUILD)/place/$(DESIGN).def
-	signoff run $(CONFIG) --early $(BUILD)/place/$(DESIGN).def -j $(THREADS) --out $(EARLY_OUT)
+early: $(CTS_TARGET:.odb=.def)
+	signoff run $(CONFIG) $(SIGNOFF_DEFS) --early $(CTS_TARGET:.odb=.def) -j $(THREADS) --out $(EARLY_OUT)
 
 # Pictures of the placed and the routed layout for the documents, named
 # after the revision: doc/images/placed.png for the base and
@@ -633,7 +673,7 @@ endif
 # The final revision's pins and outline are compared with the base's routed
 # layout, which is brought up to date first. An ECO's layout and its start
 # come from flow/eco.mk, which gives signoff-revision its prerequisites.
-ifeq ($(REVISION),final)
+ifneq ($(filter $(REVISION),final final_lp final_lp_ref),)
 FROZEN_START := build/$(DESIGN)/final/$(DESIGN).def
 
 $(FROZEN_START): FORCE
@@ -673,6 +713,7 @@ check-quarter-steps check-quarter-steps-faults: $(SOURCES)
 -include flow/eco.mk
 -include flow/spare.mk
 -include flow/eco2.mk
+-include flow/lp.mk
 
 clean:
 	rm -rf $(BUILD)

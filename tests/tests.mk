@@ -226,7 +226,7 @@ quarter_steps   = $(call sim_run,quarter_steps_tb,$(2),$(QUARTER_DEFINES),$(call
                     $(call sim_include,$(SOURCE) $(SOURCE)/tb),+test=$(1) +seed=$(2) +period_ns=$(QUARTER_PERIOD)) > $(3) 2>&1
 
 check-quarter-steps:
-	@test -n "$(filter base_eco2 final_eco2,$(REVISION))" || { echo "FAIL quarter-turn steps: no ECO 2 bench in revision $(REVISION)"; exit 1; }
+	@test -n "$(filter base_eco2 final_eco2 final_lp,$(REVISION))" || { echo "FAIL quarter-turn steps: no ECO 2 bench in revision $(REVISION)"; exit 1; }
 	@mkdir -p $(TESTS_BUILD)
 	@status=0; \
 	for item in $(QUARTER_RUNS); do \
@@ -248,7 +248,7 @@ check-quarter-steps:
 	exit $$status
 
 check-quarter-steps-faults:
-	@test -n "$(filter base_eco2 final_eco2,$(REVISION))" || { echo "FAIL quarter-turn faults: no ECO 2 bench in revision $(REVISION)"; exit 1; }
+	@test -n "$(filter base_eco2 final_eco2 final_lp,$(REVISION))" || { echo "FAIL quarter-turn faults: no ECO 2 bench in revision $(REVISION)"; exit 1; }
 	@for entry in $(QUARTER_CASES); do \
 	    name=$${entry%%:*}; rest=$${entry#*:}; target=$${rest%%:*}; check=$${rest#*:}; folder=$(CASES_BUILD)/$$name; \
 	    case $$check in \

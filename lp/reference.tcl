@@ -1,0 +1,36 @@
+# ============================================================================
+# reference.tcl  Stage settings of the low-power reference build
+# ============================================================================
+# Sourced at the end of flow/settings.tcl when XPIC_SETTINGS names this file
+# or lp/settings.tcl. The reference build runs the final revision's released
+# flow and settings on the final ECO 2 RTL, with the spare cells of the next
+# base layers placed between placement and the clock tree.
+
+source final/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set spare_dir         $build_dir/spare
+set spare_db          $spare_dir/$design.odb
+set spare_def         $spare_dir/$design.def
+
+# The tree starts from the spare stage's database, which the Makefile names
+# for the tree stage only.
+if {[info exists ::env(XPIC_CTS_START)]} {
+    set place_db $::env(XPIC_CTS_START)
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# A build with a stage after routing has its routed layout written to a
+# folder of its own, and that stage writes final/.
+if {[info exists ::env(XPIC_ROUTE_DIR)]} {
+    set final_dir     $::env(XPIC_ROUTE_DIR)
+    set final_db      $final_dir/$design.odb
+    set final_def     $final_dir/$design.def
+    set final_netlist $final_dir/$design.v
+}
