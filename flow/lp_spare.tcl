@@ -567,6 +567,7 @@ global_connect
 # ----------------------------------------------------------------------------
 
 set failures {}
+set reserved_farthest 0.0
 for {set index 0} {$index < [llength $clusters]} {incr index} {
     set cluster [lindex $clusters $index]
     set anchor_point [dict get $cluster anchor_point]
@@ -578,8 +579,11 @@ for {set index 0} {$index < [llength $clusters]} {incr index} {
         if {$anchor_point eq ""} continue
         set distance [manhattan [centre $inst] $anchor_point]
         set farthest [expr {max($farthest, $distance)}]
-        if {[string match spare_id_* [$inst getName]] && $distance > $reserved_reach} {
-            lappend failures "[$inst getName] lies [format %.1f $distance] um from [dict get $cluster anchor]"
+        if {[string match spare_id_* [$inst getName]]} {
+            set reserved_farthest [expr {max($reserved_farthest, $distance)}]
+            if {$distance > $reserved_reach} {
+                lappend failures "[$inst getName] lies [format %.1f $distance] um from [dict get $cluster anchor]"
+            }
         }
     }
     set reach [dict get $cluster reach]
@@ -658,6 +662,7 @@ foreach master [lsort [dict keys $by_master]] {
 puts $report [format "%-24s %.2f" spare_area_um2 $area]
 puts $report [format "%-24s %.2f" free_area_um2 $free]
 puts $report [format "%-24s %.4f" spare_share_percent [expr {100 * $area / $free}]]
+puts $report [format "%-24s %.2f" reserved_farthest_um $reserved_farthest]
 puts $report [format "%-24s %d" design_cells_moved $moved]
 puts $report [format "%-24s %.3f %s" largest_displacement_um $largest $largest_cell]
 puts $report [format "%-24s %d" distance_failures [llength $failures]]

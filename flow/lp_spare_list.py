@@ -58,7 +58,8 @@ for statement in nets.split(";"):
     match = re.match(r"\s*- (spare_c\d+)_(lo|hi)\s", statement)
     if not match:
         continue
-    for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement):
+    # Connections come ahead of the first property; routed wiring follows.
+    for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0]):
         if instance in cluster_of and cluster_of[instance] != match.group(1):
             fail(f"{instance} is tied to {cluster_of[instance]} and {match.group(1)}")
         cluster_of[instance] = match.group(1)
