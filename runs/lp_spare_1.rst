@@ -168,10 +168,13 @@ edge is crossed by a tie net. The rest lies elsewhere, and the router moves
 by that much on small changes. With the spares removed from the same
 clock-tree database the route gives 65 tracks, with only their tie nets
 removed 68, and one unconnected ``inv_2`` added to the reference in an open
-area gave 45 or 49 tracks, depending on where it was put. The growth thus
-comes mostly from the tree and repair that the clock-tree stage builds round
-the spares, not from the spares' own cells and wires. It is a growth all
-the same, and it was not traced further.
+area gave 45 or 49 tracks, depending on where it was put. The stage was
+also run on the reference's clock-tree database, so that the tree and its
+repair are the reference's, and the route then gave 52 tracks, 1 of them
+within 20 um of a spare. The growth thus comes mostly from the tree and
+repair that the clock-tree stage builds round the spares, and 3 tracks from
+the spares' own cells and wires. It is a growth all the same, and it was not
+traced further.
 
 The routed design cells take 47.879% of the core less macros against the
 reference's 47.723%: the clock-tree and route stages' repair sized and
