@@ -426,6 +426,8 @@ proc reserved_site {inst point} {
 
 set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 
+# Legalization of one round's cells, the design cells locked but those
+# within free_reach um of free_point
 proc legalize {new_cells {free_point {}} {free_reach 0}} {
     foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || $inst in $new_cells} continue
