@@ -14,6 +14,7 @@ args = parser.parse_args()
 CHANGED = "spare_c005_00"
 DROPPED = "spare_c010_03"
 MOVED = "spare_c020_05"
+PREFIX = "sky130_fd_sc_hd__"
 
 found = set()
 lines = []
@@ -28,7 +29,7 @@ with open(args.source) as file:
             found.add(name)
             continue
         if name == CHANGED:
-            fields[2] = fields[2].replace("nand2_1", "nand3_1")
+            fields[2] = PREFIX + ("nand3_1" if fields[2] != PREFIX + "nand3_1" else "nand4_1")
             found.add(name)
         if name == MOVED:
             fields[4] = f"{float(fields[4]) + 0.46:.2f}"
