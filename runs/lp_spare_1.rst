@@ -39,7 +39,9 @@ floorplan    ``flow/check_floorplan.tcl`` and both fault cases   PASS; every pla
 
 At three threads the reference reproduced the released clock-tree and route
 summaries of the final revision exactly. The stage writes the same DEF at
-one and at three threads.
+one and at three threads. It stopped, writing nothing, on its own output
+(``spare_c000_tie exists already``) and on the base revision's placement
+(``no cells of u_joint``).
 
 2 Failures and fixes
 ====================
