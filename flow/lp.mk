@@ -15,13 +15,36 @@ ifneq ($(LP_SETTINGS),)
 # alone and the clock gates keep their places.
 spare-stage: $(BUILD)/spare/$(DESIGN).odb
 
+SPARE_START := $(BUILD)/place/$(DESIGN).odb
+
 $(BUILD)/spare/inputs.stamp: FORCE $(BUILD)/place/$(DESIGN).def
-	$(call stamp,flow/lp_spare.tcl $(SETTINGS) $(BUILD)/place/$(DESIGN).odb)
+	$(call stamp,flow/lp_spare.tcl $(SETTINGS) $(VIEWS) $(SPARE_START))
 
 $(BUILD)/spare/$(DESIGN).odb: $(BUILD)/spare/inputs.stamp
-	$(PNR) -log $(LOGS)/spare.log flow/lp_spare.tcl > /dev/null
+	XPIC_LP_SPARE_IN=$(SPARE_START) XPIC_LP_SPARE_OUT=$@ $(PNR) -log $(LOGS)/spare.log flow/lp_spare.tcl > /dev/null
 
 $(BUILD)/spare/$(DESIGN).def: $(BUILD)/spare/$(DESIGN).odb
+
+# The placed spares against the committed list, which the same check must
+# fail with a cell changed, one lost and one moved. Both builds place the
+# spares near their own anchors; the committed list is final_lp's.
+SPARE_LIST      := lp/spare_list.csv
+SPARE_LIST_CASE := $(BUILD)/cases/spare_list_faults.csv
+
+.PHONY: spare-list check-spare-list check-spare-list-faults
+
+spare-list check-spare-list: $(BUILD)/spare/$(DESIGN).def
+	python3 flow/lp_spare_list.py --def $(BUILD)/spare/$(DESIGN).def --clusters $(BUILD)/spare/clusters.csv \
+	    --start "$(SPARE_START), the placed $(REVISION) build" \
+	    $(if $(filter spare-list,$@),--out $(SPARE_LIST),--out $(BUILD)/spare/spare_list.csv --check $(SPARE_LIST))
+
+check-spare-list-faults:
+	@mkdir -p $(dir $(SPARE_LIST_CASE)) $(LOGS)
+	python3 tests/cases/lp_spare_list_faults.py $(SPARE_LIST) $(SPARE_LIST_CASE)
+	! python3 flow/lp_spare_list.py --def $(BUILD)/spare/$(DESIGN).def --clusters $(BUILD)/spare/clusters.csv \
+	    --start "$(SPARE_START)" --out $(BUILD)/spare/spare_list_case.csv --check $(SPARE_LIST_CASE) > $(LOGS)/spare_list_faults.log
+	@grep -q "^FAIL spare_list 3 differences" $(LOGS)/spare_list_faults.log || { cat $(LOGS)/spare_list_faults.log; echo "planted spare list faults not found"; exit 1; }
+	@echo "planted spare list faults found"
 
 # ----------------------------------------------------------------------------
 # Bench runs

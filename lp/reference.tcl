@@ -9,12 +9,8 @@
 source final/settings.tcl
 
 # ----------------------------------------------------------------------------
-# Spare cells
+# Stage starts
 # ----------------------------------------------------------------------------
-
-set spare_dir         $build_dir/spare
-set spare_db          $spare_dir/$design.odb
-set spare_def         $spare_dir/$design.def
 
 # The tree starts from the spare stage's database, which the Makefile names
 # for the tree stage only.
