@@ -19,6 +19,10 @@ SYNTH_VERSION  := $(shell gatesyn --version 2>&1)
 # laypnr's own options for the layout stages, beyond OpenROAD's, stand in
 # pnr_options.tcl; the stages read the file that PNR_OPTIONS names.
 PNR_OPTIONS    := tools/pnr_options.tcl
+
+# laypnr's own options for the low-power build's tree stage (flow/lp_cts.tcl),
+# which reads the file that PNR_LP_OPTIONS names
+PNR_LP_OPTIONS := tools/lp_pnr_options.tcl
 PNR            := PNR_OPTIONS=$(PNR_OPTIONS) laypnr -exit -no_init -no_splash -threads $(THREADS)
 PNR_VERSION    := $(shell laypnr --version 2>&1)
 
