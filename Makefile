@@ -99,6 +99,9 @@ EARLY_OUT      := build/signoff/final_lp_early
 FINAL_PATCH    := final/base.patch
 ECO_PATCH      := eco/final_eco1.patch eco/final_eco2.patch eco/final_eco2_bench.patch $(wildcard lp/power.patch)
 LP_SETTINGS    := lp/settings.tcl
+LP_VCD         := $(BUILD)/power/ports.vcd
+export PNR_LP_OPTIONS
+export XPIC_PORT_VCD := $(LP_VCD)
 else ifeq ($(REVISION),final_lp_ref)
 BUILD          := build/$(DESIGN)_final_lp_ref
 CONFIG         := signoff/$(DESIGN)_final_lp.toml
@@ -126,7 +129,7 @@ RTL            := $(filter $(SOURCE)/rtl/%.sv,$(SOURCES))
 export XPIC_BUILD := $(BUILD)
 export XPIC_RTL   := $(RTL_DIR)
 ifneq ($(LP_SETTINGS),)
-SETTINGS       += $(sort final/settings.tcl lp/reference.tcl $(LP_SETTINGS))
+SETTINGS       += $(sort final/settings.tcl lp/reference.tcl $(LP_SETTINGS)) $(if $(LP_VCD),$(PNR_LP_OPTIONS) $(LP_VCD))
 export XPIC_SETTINGS := $(LP_SETTINGS)
 else ifneq ($(FINAL_PATCH),)
 SETTINGS       += final/settings.tcl

@@ -47,6 +47,28 @@ check-spare-list-faults:
 	@echo "planted spare list faults found"
 
 # ----------------------------------------------------------------------------
+# Workload at the ports
+# ----------------------------------------------------------------------------
+
+# final_lp's placement and repair price the power of the workload, played
+# from the design's ports as the bench's workload run drives them on the RTL.
+ifneq ($(LP_VCD),)
+PORT_DUMP := tests/power/port_dump.sv
+
+$(BUILD)/power/inputs.stamp: FORCE $(SOURCES)
+	$(call stamp,$(SOURCES) $(PORT_DUMP))
+
+$(LP_VCD): $(BUILD)/power/inputs.stamp
+	@mkdir -p $(LOGS)
+	$(call sim_run,xpic_tb,1,$(MODEL_DEFINES),$(SOURCE)/model/xpic_model_pkg.sv $(RTL) $(CELL_MODELS) $(SOURCE)/tb/xpic_tb.sv $(PORT_DUMP), \
+	    --top port_dump $(call sim_include,$(SOURCE)/tb),+test=workload +port_vcd=$@) > $(LOGS)/port_vcd.log 2>&1 \
+	    || { tail -20 $(LOGS)/port_vcd.log; exit 1; }
+	@grep -q "^BENCH PASS" $(LOGS)/port_vcd.log || { echo "workload run did not pass"; exit 1; }
+
+$(BUILD)/synth/inputs.stamp: $(LP_VCD)
+endif
+
+# ----------------------------------------------------------------------------
 # Bench runs
 # ----------------------------------------------------------------------------
 

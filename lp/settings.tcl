@@ -5,3 +5,9 @@
 # Everything not set here is the reference build's value.
 
 source lp/reference.tcl
+
+# The layout tool's own options for this build, among them the workload's
+# power test that placement and repair price
+if {[info exists ::env(PNR_LP_OPTIONS)]} {
+    source $::env(PNR_LP_OPTIONS)
+}
