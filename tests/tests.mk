@@ -274,3 +274,26 @@ check-quarter-steps-faults:
 	    test $$found = 1 || { echo "$$name: not found by $$target"; exit 1; }; \
 	    echo "$$name: found by $$target, $$check check"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Register groups on the workload
+# ----------------------------------------------------------------------------
+
+# Load rates of the register groups and clock gates from the last whole
+# sign-off's activity and power of this revision, its routed netlist, and
+# the workload run with the load conditions counted in the RTL
+.PHONY: activity-groups
+
+ACTIVITY_BENCH   := tests/activity/activity_tb.sv
+ACTIVITY_SIGNOFF ?= build/signoff/$(basename $(notdir $(CONFIG)))
+ACTIVITY_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+ACTIVITY_FILES    = $(CELL_MODELS) $(RTL) $(SOURCE)/model/xpic_model_pkg.sv $(SOURCE)/tb/xpic_tb.sv $(ACTIVITY_BENCH)
+
+activity-groups: $(SOURCES)
+	@mkdir -p $(TESTS_BUILD)
+	$(call sim_run,activity_tb,1,$(MODEL_DEFINES),$(ACTIVITY_FILES),$(call sim_include,$(SOURCE) $(SOURCE)/tb), \
+	    +test=workload +period_ns=$(QUARTER_PERIOD)) > $(TESTS_BUILD)/activity.log 2>&1 \
+	    || { tail -20 $(TESTS_BUILD)/activity.log; exit 1; }
+	python3 flow/activity_groups.py --netlist $(ACTIVITY_NETLIST) --activity $(ACTIVITY_SIGNOFF)/activity/activity.tcl \
+	    --power $(ACTIVITY_SIGNOFF)/power/instances.tsv --loads $(TESTS_BUILD)/activity.log > $(TESTS_BUILD)/activity_groups.rst
+	@cat $(TESTS_BUILD)/activity_groups.rst
