@@ -128,6 +128,7 @@ ci_9                  7, all     placement    --         --       --        --  
 quarter_sweep_fault   7, ECO 2   own check    --         --       --        --       --     --
 handoff_5             7, ECO 2   hand-off     --         --       --        --       --     --
 lp_spare_1            7 (final)  route        +0.537     0        +0.100    63       0      531,492
+activity_1            7 (final)  RTL workload --         --       --        --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
