@@ -297,3 +297,42 @@ activity-groups: $(SOURCES)
 	python3 flow/activity_groups.py --netlist $(ACTIVITY_NETLIST) --activity $(ACTIVITY_SIGNOFF)/activity/activity.tcl \
 	    --power $(ACTIVITY_SIGNOFF)/power/instances.tsv --loads $(TESTS_BUILD)/activity.log > $(TESTS_BUILD)/activity_groups.rst
 	@cat $(TESTS_BUILD)/activity_groups.rst
+
+# ----------------------------------------------------------------------------
+# Gated SRAM clocks
+# ----------------------------------------------------------------------------
+
+# Each SRAM wrapper beside the kit's macro model on an ungated clock, on
+# random accesses with idle runs; the wrapper's read data must equal the
+# model's at every rising edge where the model's are defined
+.PHONY: check-sram-gate check-sram-gate-faults
+
+SRAM_GATE_BENCH := tests/sram_gate/sram_gate_tb.sv
+SRAM_GATE_RTL    = $(filter %/xpic_clock_gate.sv %/xpic_sram_256x32.sv %/xpic_sram_512x32.sv,$(1))
+SRAM_GATE_CASES := sram_gate_enable_delayed:xpic_sram_512x32 sram_gate_enable_inverted:xpic_sram_256x32
+
+# $(call sram_gate,RTL,LOG)
+sram_gate       = $(call sim_run,sram_gate_tb,1,$(MODEL_DEFINES),$(CELL_MODELS) $(call SRAM_GATE_RTL,$(1)) $(SRAM_GATE_BENCH)) > $(2) 2>&1
+
+check-sram-gate: $(RTL)
+	@mkdir -p $(TESTS_BUILD)
+	@status=0; \
+	$(call sram_gate,$(RTL),$(TESTS_BUILD)/sram_gate.log) || status=1; \
+	grep "sram gate" $(TESTS_BUILD)/sram_gate.log | head -20; \
+	grep -q "^PASS sram gate$$" $(TESTS_BUILD)/sram_gate.log || status=1; \
+	test $$(grep -c "^sram gate: xpic_sram_[0-9x]* .* [1-9][0-9]* compared" $(TESTS_BUILD)/sram_gate.log) = 2 || status=1; \
+	if [ $$status = 0 ]; then echo "PASS gated SRAM read data"; else echo "FAIL gated SRAM read data, see $(TESTS_BUILD)/sram_gate.log"; fi; \
+	exit $$status
+
+# Each planted fault must fail the check on its own wrapper
+check-sram-gate-faults: $(RTL)
+	@for item in $(SRAM_GATE_CASES); do \
+	    name=$${item%%:*}; wrapper=$${item#*:}; folder=$(CASES_BUILD)/$$name; \
+	    $(call copy_case,$$name,$$folder) || exit 1; \
+	    if $(call sram_gate,$(call case_rtl,$$folder),$$folder/sram_gate.log); then \
+	        echo "$$name: not found"; exit 1; \
+	    fi; \
+	    grep -q "sram gate: $$wrapper edge [0-9]*, wrapper" $$folder/sram_gate.log || { \
+	        echo "$$name: the run failed for another reason, see $$folder/sram_gate.log"; exit 1; }; \
+	    echo "$$name: found, $$(grep -c "sram gate: $$wrapper edge" $$folder/sram_gate.log) edges differ"; \
+	done
