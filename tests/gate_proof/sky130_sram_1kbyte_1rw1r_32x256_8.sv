@@ -1,0 +1,46 @@
+// ============================================================================
+// sky130_sram_1kbyte_1rw1r_32x256_8.sv  Port 0 of the SRAM macro, for module proofs only
+// ============================================================================
+
+// Port 0 at the user's rising edges: a write and a read take their inputs
+// at the macro's rising clock edge, and the word read is on dout0 at the
+// next rising edge. Where the kit's model makes dout0 unknown after an edge
+// without a read, this model holds it, as it does with no edge at all.
+// Port 1 is not modelled.
+module sky130_sram_1kbyte_1rw1r_32x256_8 (
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [3:0]  wmask0,
+  input  logic [7:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [7:0]  addr1,
+  output logic [31:0] dout1
+);
+
+  logic [31:0] memory [256];
+
+  // Write: the word and its byte mask of a selected write
+  always_ff @(posedge clk0) begin
+    if (!csb0 && !web0) begin
+      for (int b = 0; b < 4; b++) begin
+        if (wmask0[b]) begin
+          memory[addr0][8*b +: 8] <= din0[8*b +: 8];
+        end
+      end
+    end
+  end
+
+  // Read port
+  always_ff @(posedge clk0) begin
+    if (!csb0 && web0) begin
+      dout0 <= memory[addr0];
+    end
+  end
+
+  assign dout1 = 'x;
+
+endmodule
