@@ -129,6 +129,7 @@ quarter_sweep_fault   7, ECO 2   own check    --         --       --        --  
 handoff_5             7, ECO 2   hand-off     --         --       --        --       --     --
 lp_spare_1            7 (final)  route        +0.537     0        +0.100    63       0      531,492
 activity_1            7 (final)  RTL workload --         --       --        --       --     --
+lp_gates_1            7 (final)  RTL checks   --         --       --        --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
