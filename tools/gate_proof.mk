@@ -47,21 +47,21 @@ gate_proof_files = $$(for file in $$(echo $(2) | tr , ' '); do \
 # status: 0 equivalent, 1 not, anything else no verdict.
 gate_proof = name=$$(echo $(1) | cut -d: -f1); top=$$(echo $(1) | cut -d: -f2); \
              clock=$$(echo $(1) | cut -d: -f3); files=$$(echo $(1) | cut -d: -f4); \
-             folder=$(3); rm -rf $$folder && mkdir -p $$folder/inputs || exit 1; \
-             $(SYNTH) ref --top $$top --lib $(GATE_PROOF_LIB) --findings $$folder/golden.findings \
-                 -o $$folder/inputs/golden.v $(call gate_proof_files,$(GATE_PROOF_GOLDEN),$$files) > $$folder/golden.out 2>&1 \
-                 || { tail -5 $$folder/golden.out; exit 1; }; \
+             run=$(3); rm -rf $$run && mkdir -p $$run/inputs || exit 1; \
+             $(SYNTH) ref --top $$top --lib $(GATE_PROOF_LIB) --findings $$run/golden.findings \
+                 -o $$run/inputs/golden.v $(call gate_proof_files,$(GATE_PROOF_GOLDEN),$$files) > $$run/golden.out 2>&1 \
+                 || { tail -5 $$run/golden.out; exit 1; }; \
              $(SYNTH) --top $$top -D GATED_SRAM --lib $(GATE_PROOF_LIB) --same-polarity --threads $(GATE_PROOF_THREADS) \
-                 --mem-max-bits $(GATE_PROOF_MEMORY) --stages "$$(readlink -f $$folder)/stages" \
-                 -o $$folder/inputs/candidate.v $(call gate_proof_files,$(2),$$files) > $$folder/candidate.out 2>&1 \
-                 || { tail -5 $$folder/candidate.out; exit 1; }; \
+                 --mem-max-bits $(GATE_PROOF_MEMORY) --stages "$$(readlink -f $$run)/stages" \
+                 -o $$run/inputs/candidate.v $(call gate_proof_files,$(2),$$files) > $$run/candidate.out 2>&1 \
+                 || { tail -5 $$run/candidate.out; exit 1; }; \
              sed -e "s|@TOP@|$$top|" -e "s|@CLOCK@|$$clock|" -e 's|@LIBERTY@|$(realpath $(GATE_PROOF_LIB))|' \
-                 -e "s|@HINTS@|$$(readlink -f $$folder)/stages|" -e 's|@THREADS@|$(GATE_PROOF_THREADS)|' \
-                 -e 's|@BUDGET@|$(GATE_PROOF_BUDGET)|' tools/gate_proof.yaml.in > $$folder/proof.yaml; \
+                 -e "s|@HINTS@|$$(readlink -f $$run)/stages|" -e 's|@THREADS@|$(GATE_PROOF_THREADS)|' \
+                 -e 's|@BUDGET@|$(GATE_PROOF_BUDGET)|' tools/gate_proof.yaml.in > $$run/proof.yaml; \
              start=$$(date +%s); status=0; \
-             ( cd "$$(readlink -f $$folder)" && eqcheck --config proof.yaml > proof.out 2>&1 ) || status=$$?; \
+             ( cd "$$(readlink -f $$run)" && eqcheck --config proof.yaml > proof.out 2>&1 ) || status=$$?; \
              echo "$$name: eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; \
-             grep -h 'Verdict' $$folder/proof.out | sed 's/^.*Verdict/  Verdict/' | cut -c1-160
+             grep -h 'Verdict' $$run/proof.out | sed 's/^.*Verdict/  Verdict/' | cut -c1-160
 
 $(GATE_PROOF_GOLDEN)/%.sv:
 	$(MAKE) --no-print-directory REVISION=final_eco2 sources
