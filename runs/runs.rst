@@ -130,6 +130,7 @@ handoff_5             7, ECO 2   hand-off     --         --       --        --  
 lp_spare_1            7 (final)  route        +0.537     0        +0.100    63       0      531,492
 activity_1            7 (final)  RTL workload --         --       --        --       --     --
 lp_gates_1            7 (final)  RTL checks   --         --       --        --       --     --
+gate_proof_1          7 (final)  module proof --         --       --        --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
