@@ -131,6 +131,7 @@ lp_spare_1            7 (final)  route        +0.537     0        +0.100    63  
 activity_1            7 (final)  RTL workload --         --       --        --       --     --
 lp_gates_1            7 (final)  RTL checks   --         --       --        --       --     --
 gate_proof_1          7 (final)  module proof --         --       --        --       --     --
+lp_bench_1            7 (final)  RTL bench    --         --       --        --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
