@@ -1,5 +1,5 @@
 # ============================================================================
-# tests.mk  Cycle bounds, four-state, scan shift and quarter-turn checks
+# tests.mk  Own checks of the function, scan chains and SRAM gates
 # ============================================================================
 
 include tools/sim.mk
