@@ -2,9 +2,9 @@
 .. activity_1.rst  Load rates of register groups on the workload
 .. ============================================================================
 
-=====================================================================
+===============================================================
 Run activity_1: register groups and clock gates on the workload
-=====================================================================
+===============================================================
 
 1 Design and method
 ===================
@@ -34,10 +34,10 @@ straight from a clock port takes its rate from the simulation, and the script
 stops on such a flop with no counted condition. A flop behind a gate takes
 the gate's duty. Flops behind a gate that also have a load enable of their
 own are marked, and their rate is at most the gate's duty. Flops with neither
-load in every cycle. The run was made with
-``ACTIVITY_SIGNOFF=/var/cache/xpic/s3build/signoff/xpic_final_eco2`` and
-``ACTIVITY_NETLIST`` set to that build's routed netlist. The tables below are
-the script's output as written. Power figures are the sign-off's at
+load in every cycle. The run was made with ``ACTIVITY_SIGNOFF`` naming the
+output folder of the final ECO 2 build's sign-off of run release_3 and
+``ACTIVITY_NETLIST`` that build's routed netlist. The tables below are the
+script's output as written. Power figures are the sign-off's at
 ss_100C_1v60 and rest on the SRAMs' typical-only model.
 
 The simulated rates agree with the sign-off's where both see the same
