@@ -8,6 +8,8 @@ include tools/sim.mk
         check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults check-quarter-steps \
         check-quarter-steps-faults
 
+        check-clock-leaves check-clock-leaves-faults report-clock-tree
+
 TESTS_BUILD   := $(BUILD)/tests
 CASES_BUILD   := $(BUILD)/cases
 
@@ -191,6 +193,55 @@ check-clocks-faults:
 	! python3 tests/clocks/check_clocks.py tests/cases/clock_arrivals_early_sram.rpt > $(LOGS)/check_clocks_faults.log
 	@grep -q "^FAIL slow  u_packer.u_half1_lo.u_macro" $(LOGS)/check_clocks_faults.log || { echo "early SRAM clock not found"; exit 1; }
 	@echo "planted early SRAM clock found"
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# Every clock pin's slew on the routed DEF at tt, at most 130 ps, so that a
+# leaf keeps room for spare flops and new wire beside it under sign-off's
+# 150 ps. The sign-off's typical parasitics are read where its run is newer
+# than the DEF; otherwise the DEF is extracted with the kit's nominal rules.
+LEAF_DEF       ?= $(BUILD)/final/$(DESIGN).def
+SIGNOFF_TT     := build/signoff/$(basename $(notdir $(CONFIG)))/parasitics/tt_025C_1v80.spef
+
+# $(call clock_leaves,LOG,EDIT)
+clock_leaves    = spef=$(SIGNOFF_TT); test -f $$spef -a $$spef -nt $(LEAF_DEF) || spef=; \
+                  LEAF_DEF=$(LEAF_DEF) LEAF_SPEF=$$spef $(if $(2),LEAF_EDIT=$(2)) \
+                  $(OPENROAD) -log $(1) tests/clocks/leaf_slew.tcl > /dev/null
+
+check-clock-leaves: $(LEAF_DEF)
+	@mkdir -p $(LOGS)
+	@status=0; $(call clock_leaves,$(LOGS)/clock_leaves.log) || status=1; \
+	sed -n '/^Clock pin slew/,$$p' $(LOGS)/clock_leaves.log; \
+	grep -q "^PASS leaf slew" $(LOGS)/clock_leaves.log || status=1; \
+	exit $$status
+
+check-clock-leaves-faults: $(LEAF_DEF)
+	@mkdir -p $(LOGS)
+	@if $(call clock_leaves,$(LOGS)/clock_leaves_faults.log,tests/cases/clock_leaf_slow.tcl); then \
+	    echo "planted slow leaf passed, see $(LOGS)/clock_leaves_faults.log"; exit 1; \
+	fi
+	@net=$$(sed -n 's/^planted slow leaf on \([^,]*\),.*/\1/p' $(LOGS)/clock_leaves_faults.log); \
+	test -n "$$net" || { echo "no leaf planted, see $(LOGS)/clock_leaves_faults.log"; exit 1; }; \
+	grep "^FAIL leaf slew" $(LOGS)/clock_leaves_faults.log | grep -qF " on $$net," || { \
+	    echo "planted slow leaf on $$net not found, see $(LOGS)/clock_leaves_faults.log"; exit 1; }; \
+	echo "planted slow leaf on $$net found"; grep "^FAIL leaf slew" $(LOGS)/clock_leaves_faults.log
+
+# Figures of the core_clk tree at both corners, after the tree stage on
+# placement estimates and on the routed layout extracted
+TREE_REPORTS   := $(BUILD)/cts/tree.rpt $(BUILD)/final/timing/tree.rpt
+
+report-clock-tree: $(TREE_REPORTS)
+	@paste $(TREE_REPORTS) | sed 1d
+
+$(BUILD)/cts/tree.rpt: $(BUILD)/cts/$(DESIGN).odb tests/clocks/tree_report.tcl
+	TREE_DB=$< TREE_REPORT=$@ $(PNR) -log $(LOGS)/tree_cts.log tests/clocks/tree_report.tcl > /dev/null
+
+$(BUILD)/final/timing/tree.rpt: $(BUILD)/final/$(DESIGN).def tests/clocks/tree_report.tcl
+	@mkdir -p $(@D)
+	TREE_DB=$(BUILD)/final/$(DESIGN).odb TREE_ROUTED=1 TREE_REPORT=$@ \
+	    $(PNR) -log $(LOGS)/tree_final.log tests/clocks/tree_report.tcl > /dev/null
 
 # ----------------------------------------------------------------------------
 # Quarter-turn steps inside the design
