@@ -6,9 +6,7 @@ include tools/sim.mk
 
 .PHONY: check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults \
         check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults check-quarter-steps \
-        check-quarter-steps-faults
-
-        check-clock-leaves check-clock-leaves-faults report-clock-tree
+        check-quarter-steps-faults check-clock-leaves check-clock-leaves-faults report-clock-tree
 
 TESTS_BUILD   := $(BUILD)/tests
 CASES_BUILD   := $(BUILD)/cases
