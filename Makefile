@@ -97,7 +97,7 @@ CONFIG         := signoff/$(DESIGN)_final_lp.toml
 CI_OUT         := build/signoff/final_lp_ci_function
 EARLY_OUT      := build/signoff/final_lp_early
 FINAL_PATCH    := final/base.patch
-ECO_PATCH      := eco/final_eco1.patch eco/final_eco2.patch eco/final_eco2_bench.patch $(wildcard lp/power.patch)
+ECO_PATCH      := eco/final_eco1.patch eco/final_eco2.patch eco/final_eco2_bench.patch lp/power.patch
 LP_SETTINGS    := lp/settings.tcl
 LP_VCD         := $(BUILD)/power/ports.vcd
 export PNR_LP_OPTIONS
@@ -366,9 +366,10 @@ CTS_START      := $(BUILD)/place/$(DESIGN).odb
 CTS_TARGET     := $(BUILD)/place/$(DESIGN).def
 CTS_ENV        :=
 endif
-CTS_SCRIPT     := $(if $(filter final_lp,$(REVISION)),flow/lp_cts.tcl,flow/cts.tcl)
-ROUTE_DIR      := $(if $(filter final_lp,$(REVISION)),routed,final)
-ROUTE_ENV      := $(if $(filter final_lp,$(REVISION)),XPIC_ROUTE_DIR=$(BUILD)/routed)
+LP_STAGES      := $(if $(filter final_lp,$(REVISION)),$(wildcard flow/lp_cts.tcl flow/lp_downsize.tcl))
+CTS_SCRIPT     := $(if $(filter flow/lp_cts.tcl,$(LP_STAGES)),flow/lp_cts.tcl,flow/cts.tcl)
+ROUTE_DIR      := $(if $(filter flow/lp_downsize.tcl,$(LP_STAGES)),routed,final)
+ROUTE_ENV      := $(if $(filter flow/lp_downsize.tcl,$(LP_STAGES)),XPIC_ROUTE_DIR=$(BUILD)/routed)
 
 ifeq ($(START_REVISION),)
 $(BUILD)/cts/inputs.stamp: FORCE $(CTS_TARGET)
@@ -704,6 +705,7 @@ function-checks: $(call revision_checks,$(REVISION))
 include tools/equiv.mk
 include tools/cone.mk
 include tests/tests.mk
+include tools/gate_proof.mk
 
 # The simulations read the revision's RTL, which a patched revision copies
 check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults: $(RTL)
