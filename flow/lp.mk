@@ -88,6 +88,24 @@ check-bench-list-faults:
 	@echo "planted bench list fault found"
 
 # ----------------------------------------------------------------------------
+# Clock gates enabled from ports
+# ----------------------------------------------------------------------------
+
+# Each gate whose enable comes from an input port, timed at both corners
+# against the port's window. The same check must fail with llr_ready late.
+.PHONY: check-port-enables check-port-enables-faults
+
+check-port-enables: $(BUILD)/final/timing/summary.rpt
+	$(PNR) -log $(LOGS)/port_enables.log tests/gates/port_enables.tcl > /dev/null || { grep -E '^(PASS|FAIL)' $(BUILD)/final/timing/port_enables.rpt; exit 1; }
+	@cat $(BUILD)/final/timing/port_enables.rpt
+
+check-port-enables-faults: $(BUILD)/final/timing/summary.rpt
+	! PORT_ENABLES_SDC=tests/cases/port_enable_late.sdc $(PNR) -log $(LOGS)/port_enables_faults.log tests/gates/port_enables.tcl > /dev/null
+	@grep -q "^FAIL u_llr_out.u_gate_skid.u_cell .* from llr_ready .* slow  setup -" $(LOGS)/port_enables_faults.log \
+	    || { grep -E '^(PASS|FAIL)' $(LOGS)/port_enables_faults.log; echo "late llr_ready not found"; exit 1; }
+	@echo "planted late port enable found"
+
+# ----------------------------------------------------------------------------
 # Reference build
 # ----------------------------------------------------------------------------
 
