@@ -26,6 +26,9 @@ PNR_LP_OPTIONS := tools/lp_pnr_options.tcl
 PNR            := PNR_OPTIONS=$(PNR_OPTIONS) laypnr -exit -no_init -no_splash -threads $(THREADS)
 PNR_VERSION    := $(shell laypnr --version 2>&1)
 
+# laypnr's own options for the low-power build's downsizing stage
+DOWNSIZE_OPTIONS := tools/downsize_options.tcl
+
 # Hand-off views: sessions that read the routed database and write views
 # only, each held to four threads
 VIEW_THREADS   := 4
