@@ -65,7 +65,7 @@ check-downsized:
 	@$(DOWNSIZE_REPORT_ENV) XPIC_DOWNSIZE_REPORT=$(DOWNSIZE_DIR)/downsized.rpt \
 	    $(OPENROAD) -log $(LOGS)/downsize_report.log flow/lp_downsize_report.tcl > /dev/null \
 	    || { grep -E "Error" $(LOGS)/downsize_report.log; echo "FAIL downsized drivers, see $(DOWNSIZE_DIR)/downsized.rpt"; exit 1; }
-	@tail -5 $(DOWNSIZE_DIR)/downsized.rpt
+	@sed -n "/^drivers/,/^area_saved/p" $(DOWNSIZE_DIR)/downsized.rpt
 	@echo "PASS downsized drivers"
 
 check-downsized-faults:

@@ -64,6 +64,8 @@ puts $report [format "%-44s %-26s %-26s %-5s %8s %8s %7s %7s %8s  %s" \
     cell from to pin "load_fF" "bound" "slew_ns" "bound" "slack_ns" verdict]
 
 set breaking 0
+set area_saved 0.0
+set pairs [dict create]
 set worst_share 0.0
 set worst_slew  0.0
 set worst_slack 1e30
@@ -76,6 +78,13 @@ dict for {name sizes} $downsized {
     if {[[$inst getMaster] getName] ne $new} {
         error "$name is [[$inst getMaster] getName] in $layout_def, not $new"
     }
+    set old_master [[ord::get_db] findMaster $old]
+    if {$old_master eq "NULL"} {
+        error "no master $old"
+    }
+    set area_saved [expr {$area_saved + ([$old_master getWidth] * [$old_master getHeight] \
+        - [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]) / 1e6}]
+    dict incr pairs [list $old $new]
     set figures [driver_figures [timer_cell $name]]
     if {![llength $figures]} {
         error "downsized cell $name drives no net"
@@ -112,6 +121,12 @@ puts $report [format "%-22s %.3f" worst_load_share $worst_share]
 puts $report [format "%-22s %.3f" worst_slew_ns $worst_slew]
 puts $report [format "%-22s %s" worst_slack_ns [expr {$worst_slack > 1e29 ? "none" : [format %.3f $worst_slack]}]]
 puts $report [format "%-22s %d" pins_breaking $breaking]
+puts $report [format "%-22s %.1f" area_saved_um2 $area_saved]
+puts $report ""
+puts $report [format "%-34s %-34s %6s" from to cells]
+foreach {pair count} [lsort -stride 2 -integer -decreasing -index 1 $pairs] {
+    puts $report [format "%-34s %-34s %6d" {*}$pair $count]
+}
 close $report
 
 puts "downsize report: [dict size $downsized] drivers, $breaking pins break a bound"
