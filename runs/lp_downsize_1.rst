@@ -46,9 +46,9 @@ Power recovery and the bounds are timed by OpenROAD on the start DEF with
 the sign-off's own SPEF of each corner. On the start layout its worst setup
 path equals the sign-off's to the picosecond (+0.683 ns at
 ``u_phase_v.error_negative_i``). The layout tool's timer, on the same SPEF,
-read +0.47 ns at ``u_phase_h.detect_pd[21]``, a path that the sign-off
-times at +0.70 ns, so a stop in the layout tool's timing would not say how
-much room is kept. The sizes are then made on the routed database by the
+read +0.47 ns at ``u_phase_h.detect_pd[21]``, a path that OpenROAD times
+at +0.70 ns on that SPEF, so a stop in the layout tool's timing would not
+say how much room is kept. The sizes are then made on the routed database by the
 layout tool, which routes them.
 
 1. ``repair_timing -recover_power 100 -setup_margin 0.35`` with the clock
@@ -76,7 +76,8 @@ layout tool, which routes them.
    folder.
 
 The guard on slew came from a first trial, in which the drivers were held
-to the bounds themselves on the start wires. Its sign-off failed the slew
+to the bounds themselves on the start wires and not timed again once
+routed. Its partial sign-off (``size_after_t1``) failed the slew
 limit on ``u_regs.core_rdata[21]``, whose flop went from ``sdfxtp_2`` to
 ``sdfxtp_1``: the net had 33.4 fF and 0.500 ns of slew on the start wires
 and 54.9 fF and 0.811 ns once routed again, over the 0.75 ns limit at
@@ -129,7 +130,7 @@ Power, bench workload            87.051 mW      87.045 mW
 ================================ ============== ==============
 
 The 468 cells give up 265.3 um2 of cell area and the 14 hold buffers take
-52.6 um2, so the layout loses 212.7 um2 (0.04 point of utilization). In
+52.6 um2, so the layout loses 212.7 um2 (0.02 point of utilization). In
 the sign-off's per-instance power of the two runs the downsized cells fell
 from 0.553 to 0.534 mW, the hold buffers take 0.3 uW and the other cells
 rose by 0.012 mW with their rerouted nets, which leaves 0.006 mW. The bound
