@@ -35,9 +35,10 @@ layout. Every command ran at three pinned threads:
 - ``make ... check-downsized`` with ``DOWNSIZE_CHECK_PARASITICS`` naming
   ``size_after``'s parasitics, and ``check-downsized-faults``.
 
-The final make was run on commit 4d889b3. The commit before it wrote a
-database with the hold repair's marks left on the kept cells; its DEF was
-the same byte for byte (sha256 5779b798), so ``size_after`` judges both.
+The final make ran the stage's scripts as committed in f7cd3c3.
+``size_after`` was run on the DEF of an earlier working copy of the stage,
+which left the hold repair's marks on the kept cells in the database; the
+final make's DEF is the same byte for byte (sha256 5779b798).
 
 2 Method
 ========
