@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # The resizer's database callbacks need the global router's incremental
-# mode: without it the first resize stops the session (signal 11 in
+# mode: without it the first resize ends the run (signal 11 in
 # GlobalRouter::addDirtyNet). Nothing is routed here.
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

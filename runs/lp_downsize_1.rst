@@ -140,7 +140,7 @@ start wires) was 0.026 mW. Sizing is therefore worth next to nothing on
 this layout: most of its logic is already at the smallest size, and the
 load and slew bounds, not the setup stop, took back 1,421 of the 1,425
 sizes. The setup stop is far from binding, with 0.103 ns left above it.
-In a scratch session outside the repository (OpenROAD, the start DEF and
+In a scratch script outside the repository (OpenROAD, the start DEF and
 SPEF and the workload's activity, as in the bound step), all 1,967
 recovered sizes together, with no load or slew bound, lowered
 ``report_power`` from 56.547 to 56.309 mW, so sizing can give at most about
