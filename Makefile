@@ -355,8 +355,7 @@ gds:    $(BUILD)/final/$(DESIGN).gds
 timing: $(BUILD)/final/timing/summary.rpt
 
 # The low-power builds place their spare cells between placement and the
-# tree (flow/lp.mk). final_lp builds its own tree, and its routed layout
-# goes to routed/ for the downsizing stage, which writes final/.
+# tree (flow/lp.mk), and final_lp builds its own tree.
 ifneq ($(LP_SETTINGS),)
 CTS_START      := $(BUILD)/spare/$(DESIGN).odb
 CTS_TARGET     := $(CTS_START)
@@ -366,10 +365,7 @@ CTS_START      := $(BUILD)/place/$(DESIGN).odb
 CTS_TARGET     := $(BUILD)/place/$(DESIGN).def
 CTS_ENV        :=
 endif
-LP_STAGES      := $(if $(filter final_lp,$(REVISION)),$(wildcard flow/lp_cts.tcl flow/lp_downsize.tcl))
-CTS_SCRIPT     := $(if $(filter flow/lp_cts.tcl,$(LP_STAGES)),flow/lp_cts.tcl,flow/cts.tcl)
-ROUTE_DIR      := $(if $(filter flow/lp_downsize.tcl,$(LP_STAGES)),routed,final)
-ROUTE_ENV      := $(if $(filter flow/lp_downsize.tcl,$(LP_STAGES)),XPIC_ROUTE_DIR=$(BUILD)/routed)
+CTS_SCRIPT     := $(if $(filter final_lp,$(REVISION)),flow/lp_cts.tcl,flow/cts.tcl)
 
 ifeq ($(START_REVISION),)
 $(BUILD)/cts/inputs.stamp: FORCE $(CTS_TARGET)
@@ -382,8 +378,8 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.stamp
 $(BUILD)/route/inputs.stamp: FORCE $(BUILD)/cts/$(DESIGN).odb
 	$(call stamp,flow/route.tcl flow/corners.tcl $(SETTINGS) $(PNR_OPTIONS) $(SDC) $(VIEWS) $(BUILD)/cts/$(DESIGN).odb)
 
-$(BUILD)/$(ROUTE_DIR)/$(DESIGN).def: $(BUILD)/route/inputs.stamp
-	$(ROUTE_ENV) $(PNR) -log $(LOGS)/route.log flow/route.tcl > /dev/null
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/route/inputs.stamp
+	$(PNR) -log $(LOGS)/route.log flow/route.tcl > /dev/null
 endif
 
 # The DEF streamed with the kit's cell layouts and the SRAM layouts

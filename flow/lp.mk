@@ -119,4 +119,10 @@ reference: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(BUILD)/fi
 	$(MAKE) --no-print-directory REVISION=final_lp sources
 	signoff run $(CONFIG) $(SIGNOFF_DEFS) --only timing,electrical,clocks,power -j $(THREADS) --out $(REFERENCE_OUT)
 
+# The downsizing stage, a trial on the routed layout that the build does not
+# take (run lp_downsize_1)
+ifeq ($(REVISION),final_lp)
+include flow/lp_downsize.mk
+endif
+
 endif

@@ -17,16 +17,3 @@ source final/settings.tcl
 if {[info exists ::env(XPIC_CTS_START)]} {
     set place_db $::env(XPIC_CTS_START)
 }
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# A build with a stage after routing has its routed layout written to a
-# folder of its own, and that stage writes final/.
-if {[info exists ::env(XPIC_ROUTE_DIR)]} {
-    set final_dir     $::env(XPIC_ROUTE_DIR)
-    set final_db      $final_dir/$design.odb
-    set final_def     $final_dir/$design.def
-    set final_netlist $final_dir/$design.v
-}
