@@ -126,6 +126,7 @@ set cloned_gates {
     u_delay_h.u_line_gate.u_cell
     u_demap_h.u_first_gate.u_cell
     u_lms_v.u_delta_gate.u_cell
+    u_phase_h.u_step1_gate.u_cell
     u_phase_h.u_step2_gate.u_cell
     u_phase_v.u_step0_gate.u_cell
     u_phase_v.u_step1_gate.u_cell
@@ -236,8 +237,11 @@ proc clock_buffer {name input x y} {
     return $buffer
 }
 
-# The root buffer drives the trunk, and the tap buffers hang on it, so that
-# every tap sits two stages from the pin.
+# The root buffer drives the trunk, and the tap buffers hang on it. The
+# east end's tap sits behind a repeater at the middle channel's tap, so that
+# the root drives half the trunk's length; the east end's tree, which is
+# shallower than the channel's, takes that stage in place of a delay cell.
+set trunk_repeated {east}
 lassign [[[$block findBTerm core_clk] getBBox] ll] pin_x pin_y
 set root [clock_buffer core_clk_trunk $core_net [expr {max([$core xMin], $pin_x) / double($dbu)}] $trunk_y]
 foreach load [net_loads $core_net] {
@@ -248,9 +252,19 @@ foreach load [net_loads $core_net] {
 set trunk_net [[$root findITerm X] getNet]
 set trunk_buffers [list $root]
 set tap_nets {}
+set tap_feeds {}
+set previous_x [expr {max([$core xMin], $pin_x) / double($dbu)}]
 foreach region $regions {
     if {![dict exists $tap_x $region]} continue
-    set tap [clock_buffer core_clk_tap_$region $trunk_net [dict get $tap_x $region] $trunk_y]
+    set feed $trunk_net
+    if {[lsearch -exact $trunk_repeated $region] >= 0} {
+        set repeater [clock_buffer core_clk_repeater_$region $trunk_net $previous_x $trunk_y]
+        lappend trunk_buffers $repeater
+        set feed [[$repeater findITerm X] getNet]
+    }
+    dict set tap_feeds $region $feed
+    set previous_x [dict get $tap_x $region]
+    set tap [clock_buffer core_clk_tap_$region $feed [dict get $tap_x $region] $trunk_y]
     lappend trunk_buffers $tap
     set net [[$tap findITerm X] getNet]
     foreach load [dict get $taps $region loads] {
@@ -293,10 +307,15 @@ foreach net $tap_nets {
     lappend root_nets [$net getName]
 }
 
+# Clock delay cells stand beside the clock buffers, so that a branch that
+# must wait for a slower one takes one delay cell in place of a chain of
+# buffers.
+set tree_cells [concat $clock_buffers sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2]
+
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+clock_tree_synthesis -buf_list $tree_cells -root_buf $clock_root_buffer \
     -clk_nets $gated_nets {*}$lp_cts_options
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+clock_tree_synthesis -buf_list $tree_cells -root_buf $clock_root_buffer \
     -clk_nets $root_nets {*}$lp_cts_options
 
 # ----------------------------------------------------------------------------
@@ -306,8 +325,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # Each tap's tree is balanced in itself but not against the other taps, and
 # the trees differ in depth. A region that arrives early gets a delay cell
 # ahead of its tap and a smaller tap, whichever pair brings its mean arrival
-# at the slow corner nearest to the latest region's. A second pass takes up
-# the change in the trunk's load.
+# nearest to the latest region's at both corners. A second pass takes up the
+# change in the trunk's load.
 set tap_masters {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set delay_masters {
     {}
@@ -368,14 +387,14 @@ proc set_tap_delay {region master} {
         [$tap findITerm A] disconnect
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $net
-        [$tap findITerm A] connect $::trunk_net
+        [$tap findITerm A] connect [dict get $::tap_feeds $region]
     }
     if {$master eq ""} return
     lassign [$tap getLocation] x y
     set delay [odb::dbInst_create $::block [[ord::get_db] findMaster $master] core_clk_delay_$region]
     set net   [odb::dbNet_create $::block core_clk_delay_${region}_net]
     $net setSigType CLOCK
-    [$delay findITerm A] connect $::trunk_net
+    [$delay findITerm A] connect [dict get $::tap_feeds $region]
     [$delay findITerm X] connect $net
     [$tap findITerm A] disconnect
     [$tap findITerm A] connect $net
@@ -383,36 +402,51 @@ proc set_tap_delay {region master} {
     $delay setPlacementStatus PLACED
 }
 
-set balance [open $cts_report_dir/regions.rpt w]
-puts $balance [format "%-5s %-8s %-16s %-16s %6s %8s %8s" pass region tap delay sinks before after]
-foreach pass {1 2} {
-    dict for {region pins} $region_sinks {
-        dict set region_mean $region [mean_arrival $pins slow]
+# Distance of a region from the latest region's mean arrival, summed over
+# both corners
+proc region_gap {pins targets} {
+    set gap 0.0
+    foreach corner {slow fast} {
+        set gap [expr {$gap + abs([dict get $targets $corner] - [mean_arrival $pins $corner])}]
     }
-    set target [tcl::mathfunc::max {*}[dict values $region_mean]]
-    dict for {region mean} $region_mean {
-        set pins  [dict get $region_sinks $region]
+    return $gap
+}
+
+set balance [open $cts_report_dir/regions.rpt w]
+puts $balance [format "%-5s %-8s %-11s %-16s %6s %11s %11s" pass region tap delay sinks "before ss" "after ss"]
+foreach pass {1 2} {
+    set targets {}
+    foreach corner {slow fast} {
+        set means {}
+        dict for {region pins} $region_sinks {
+            dict set means $region [mean_arrival $pins $corner]
+        }
+        dict set region_mean $corner $means
+        dict set targets $corner [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    dict for {region pins} $region_sinks {
         set tap   [$block findInst core_clk_tap_$region]
         set delay [$block findInst core_clk_delay_$region]
         set best  [list [[$tap getMaster] getName] [expr {$delay eq "NULL" ? "" : [[$delay getMaster] getName]}]]
-        set gap   [expr {abs($target - $mean)}]
+        set gap   [region_gap $pins $targets]
         foreach delay_master $delay_masters {
             set_tap_delay $region $delay_master
             foreach tap_master $tap_masters {
                 replace_cell [$tap getName] $tap_master
-                set trial [mean_arrival $pins slow]
-                if {abs($target - $trial) < $gap - 0.001} {
+                set trial [region_gap $pins $targets]
+                if {$trial < $gap - 0.001} {
                     set best [list $tap_master $delay_master]
-                    set gap  [expr {abs($target - $trial)}]
+                    set gap  $trial
                 }
             }
         }
         lassign $best tap_master delay_master
         set_tap_delay $region $delay_master
         replace_cell [$tap getName] $tap_master
-        puts $balance [format "%-5d %-8s %-16s %-16s %6d %8.3f %8.3f" $pass $region \
+        puts $balance [format "%-5d %-8s %-11s %-16s %6d %5.3f %5.3f %5.3f %5.3f" $pass $region \
             [string map {sky130_fd_sc_hd__ {}} $tap_master] [string map {sky130_fd_sc_hd__ {}} $delay_master] \
-            [llength $pins] $mean [mean_arrival $pins slow]]
+            [llength $pins] [dict get $region_mean slow $region] [dict get $targets slow] \
+            [mean_arrival $pins slow] [mean_arrival $pins fast]]
     }
 }
 close $balance
@@ -420,6 +454,46 @@ close $balance
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
+
+# The tree builder leaves each macro clock pin on a leaf of its own, but up to
+# 200 um from the pin, and that wire held the slowest clock edges of the
+# routed tree at tt. The cell that drives the pin moves to the first row past
+# the macro's halo, square to the pin's edge, and a leaf buffer takes the
+# largest clock buffer.
+set sram_leaf_gap 2.0
+foreach sram $srams {
+    set pin [$sram findITerm clk0]
+    set net [$pin getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} continue
+    if {![is_gate $driver]} {
+        replace_cell [$driver getName] $clock_root_buffer
+    }
+    lassign [pin_place $pin] x y
+    set box [$sram getBBox]
+    set edges [list \
+        west  [expr {$x - [$box xMin] / double($dbu)}] \
+        east  [expr {[$box xMax] / double($dbu) - $x}] \
+        south [expr {$y - [$box yMin] / double($dbu)}] \
+        north [expr {[$box yMax] / double($dbu) - $y}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $edges] 0]
+    set reach [expr {$macro_halo + $sram_leaf_gap}]
+    set width [expr {[[$driver getMaster] getWidth] / double($dbu)}]
+    set height [expr {[[$driver getMaster] getHeight] / double($dbu)}]
+    switch $edge {
+        west  { set x [expr {[$box xMin] / double($dbu) - $reach - $width}] }
+        east  { set x [expr {[$box xMax] / double($dbu) + $reach}] }
+        south { set y [expr {[$box yMin] / double($dbu) - $reach - $height}] }
+        north { set y [expr {[$box yMax] / double($dbu) + $reach}] }
+    }
+    $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    puts [format "[$sram getName]/clk0 driven by [$driver getName] from %.1f %.1f, %s of the macro" $x $y $edge]
+}
 
 # Driver of a net, or NULL for a port
 proc net_driver {net} {
