@@ -43,7 +43,8 @@ if {$routed} {
 
 # From the clock port down through buffers, inverters and clock gates. Sinks
 # are register clock pins and macro clock pins; depth counts the buffers,
-# inverters and gates between the port and a sink.
+# inverters and gates between the port and a sink. Cells without an output
+# on the tree, such as antenna diodes, are neither.
 set buffers {}
 set gates   {}
 set sinks   {}
@@ -61,15 +62,20 @@ while {[llength $pending]} {
             lappend depths $depth
             continue
         }
+        set outputs {}
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend outputs [$output getNet]
+            }
+        }
+        if {![llength $outputs]} continue
         if {[$inst findITerm GCLK] ne "NULL"} {
             lappend gates [$inst getName]
         } else {
             lappend buffers [$inst getName]
         }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend pending [list [$output getNet] [expr {$depth + 1}]]
-            }
+        foreach output $outputs {
+            lappend pending [list $output [expr {$depth + 1}]]
         }
     }
 }
@@ -101,6 +107,11 @@ puts $report "core_clk tree of $tree_db, [expr {$routed ? {extracted} : {placeme
 puts $report [format "%-22s %d" sinks [llength $sinks]]
 puts $report [format "%-22s %d" buffers [llength $buffers]]
 puts $report [format "%-22s %d" gates [llength [lsort -unique $gates]]]
+set kinds {}
+foreach buffer $buffers {
+    dict incr kinds [string map {sky130_fd_sc_hd__ {}} [[[$block findInst $buffer] getMaster] getName]]
+}
+puts $report [format "%-22s %s" buffer_cells [lsort -stride 2 $kinds]]
 puts $report [format "%-22s %d" depth_min [tcl::mathfunc::min {*}$depths]]
 puts $report [format "%-22s %d" depth_max [tcl::mathfunc::max {*}$depths]]
 
