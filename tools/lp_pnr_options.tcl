@@ -1,10 +1,12 @@
 # ============================================================================
-# lp_pnr_options.tcl  laypnr's own options for the low-power tree stage
+# lp_pnr_options.tcl  laypnr's own options for the low-power build
 # ============================================================================
 # Sourced by lp/settings.tcl when PNR_LP_OPTIONS names this file.
 
-# Tree: laypnr spends skew on timing unless -max_skew bounds it.
-set lp_cts_options [list -max_skew $clock_max_skew]
+# Tree: laypnr spends skew on timing unless -max_skew bounds it. -no_timing
+# builds it without regard to the data paths, which took the least clock
+# power on final_lp (run lp_power_1).
+set lp_cts_options [list -max_skew $clock_max_skew -no_timing]
 
 # Power test: placement and repair price the power of the workload, played
 # from a VCD of the design's ports. The setting ends with its session, so
