@@ -365,7 +365,7 @@ CTS_START      := $(BUILD)/place/$(DESIGN).odb
 CTS_TARGET     := $(BUILD)/place/$(DESIGN).def
 CTS_ENV        :=
 endif
-CTS_SCRIPT     := $(if $(filter final_lp,$(REVISION)),flow/lp_cts.tcl,flow/cts.tcl)
+CTS_SCRIPT     := $(if $(filter final_lp,$(REVISION)),flow/lp_tree.tcl,flow/cts.tcl)
 
 ifeq ($(START_REVISION),)
 $(BUILD)/cts/inputs.stamp: FORCE $(CTS_TARGET)

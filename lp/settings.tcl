@@ -11,3 +11,9 @@ source lp/reference.tcl
 if {[info exists ::env(PNR_LP_OPTIONS)]} {
     source $::env(PNR_LP_OPTIONS)
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set lp_clock_buffers  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

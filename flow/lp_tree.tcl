@@ -1,0 +1,179 @@
+# ============================================================================
+# lp_tree.tcl  Clock trees and timing repair of the low-power build
+# ============================================================================
+
+source flow/settings.tcl
+source flow/corners.tcl
+read_db $place_db
+read_sdc $sdc_func
+
+set block [ord::get_db_block]
+file mkdir $cts_report_dir
+
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock  -layers {met3 met4}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_layout
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# core_clk from the west edge and reg_clk from the north edge. The SRAM clock
+# pins are sinks of the register tree, each behind a leaf buffer of its own,
+# so they are balanced with the registers rather than clocked early on a
+# tree of their own.
+estimate_parasitics -placement
+# The tree is built from the two largest clock buffers and without regard to
+# the data paths, which the repair below takes care of. Of the trees tried on
+# final_lp this one took the least clock power (runs lp_power_1 and lp_cts_1).
+clock_tree_synthesis -buf_list $lp_clock_buffers -root_buf $clock_root_buffer {*}$lp_cts_options
+
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $inst
+    }
+}
+
+# Driver of a net, or NULL for a port
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Registers in the clock tree below a net, through buffers and clock gates
+proc registers_below {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm SCD] ne "NULL"} {
+            incr count
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                incr count [registers_below [$output getNet]]
+            }
+        }
+    }
+    return $count
+}
+
+# The net above each SRAM's leaf buffer must clock registers too, so that
+# the SRAM and those registers share the tree down to its last stage.
+# Each SRAM's clk0 comes through a clock gate of its own, which the check
+# looks through.
+foreach sram $srams {
+    set leaf      [net_driver [[$sram findITerm clk0] getNet]]
+    while {[$leaf findITerm A] eq "NULL"} {
+        set leaf [net_driver [[$leaf findITerm CLK] getNet]]
+    }
+    set parent    [[$leaf findITerm A] getNet]
+    set registers [registers_below $parent]
+    if {$registers == 0} {
+        error "[$sram getName]/clk0 hangs on [$parent getName], below which no register is clocked"
+    }
+    puts "[$sram getName]/clk0 behind [$leaf getName] on [$parent getName], beside $registers registers"
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival once the tree
+# is built, so the constraints are read again. scan_en and test_mode are left
+# free, so that the functional paths and the shift paths into the scan inputs
+# are timed and repaired together.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Logic cones keep the shape that synthesis gave them.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+
+# Cells whose poly cut breaks the kit's npc.2 rule beside some neighbours
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $cts_db
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set corners {slow fast}
+
+foreach corner $corners {
+    report_clock_skew -scenes $corner -digits 3 > $cts_report_dir/skew_$corner.rpt
+    report_clock_latency -scenes $corner -digits 3 > $cts_report_dir/latency_$corner.rpt
+}
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $cts_report_dir/setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+    -digits 3 > $cts_report_dir/hold_paths.rpt
+
+# Midpoint of the early and late rising core_clk arrival at a pin
+proc rise_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text whole early late]} {
+        error "no rising core_clk arrival at $pin at the $corner corner"
+    }
+    expr {($early + $late) / 2}
+}
+
+set summary [open $cts_report_dir/summary.rpt w]
+puts $summary "mode           func, scan_en and test_mode free"
+foreach corner $corners {
+    puts $summary [format "%-14s %.3f" setup_wns_$corner [sta::worst_slack -max -scene $corner]]
+    puts $summary [format "%-14s %.3f" hold_wns_$corner  [sta::worst_slack -min -scene $corner]]
+}
+puts $summary [format "%-14s %.3f" setup_tns [sta::total_negative_slack -max]]
+puts $summary [format "%-14s %.3f" hold_tns  [sta::total_negative_slack -min]]
+
+# SRAM clock pins against the registers' mean arrival
+set failures {}
+foreach corner $corners {
+    set mean [mean_clock_arrival core_clk $corner]
+    puts $summary [format "%-14s %.3f" register_mean_$corner $mean]
+    foreach sram $srams {
+        set pin    [$sram getName]/clk0
+        set offset [expr {[rise_arrival $pin $corner] - $mean}]
+        puts $summary [format "sram_offset    %-6s %+.3f  %s" $corner $offset $pin]
+        if {abs($offset) > $clock_max_skew} {
+            lappend failures "$pin at $corner"
+        }
+    }
+}
+close $summary
+
+if {[llength $failures]} {
+    error "SRAM clock pins more than $clock_max_skew ns from the registers' mean: $failures"
+}
+
+# ----------------------------------------------------------------------------
+# Shift mode hold
+# ----------------------------------------------------------------------------
+
+# The shift mode's own constraints replace the functional ones for a last
+# report; the database is already written.
+read_sdc -mode shift $sdc_shift
+set shift [open $cts_report_dir/shift_hold.rpt w]
+foreach corner $corners {
+    puts $shift [format "%-14s %.3f" setup_wns_$corner [sta::worst_slack -max -scene $corner]]
+    puts $shift [format "%-14s %.3f" hold_wns_$corner  [sta::worst_slack -min -scene $corner]]
+}
+close $shift
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    -digits 3 >> $cts_report_dir/shift_hold.rpt
