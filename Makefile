@@ -191,7 +191,13 @@ FUNCTION_CHECKS := check-cycle-bounds check-cycle-bounds-faults check-xcheck-fau
 # sign-off bench may not reach (run quarter_turn_bench_2), and their planted
 # faults (run quarter_sweep_fault)
 ECO2_CHECKS     := check-quarter-steps check-quarter-steps-faults
-revision_checks  = $(FUNCTION_CHECKS) $(if $(filter %_eco2 final_lp,$(1)),$(ECO2_CHECKS))
+
+# The low-power build's checks of its bench list, gated SRAM wrappers and
+# the power patch's module proofs
+LP_FUNCTION_CHECKS := check-bench-list check-bench-list-faults check-sram-gate check-sram-gate-faults \
+                      check-gate-proofs check-gate-proofs-faults
+
+revision_checks  = $(FUNCTION_CHECKS) $(if $(filter %_eco2 final_lp,$(1)),$(ECO2_CHECKS)) $(if $(filter final_lp,$(1)),$(LP_FUNCTION_CHECKS))
 
 .PHONY: $(CI_PARTS)
 
@@ -534,6 +540,7 @@ sram-figures: $(HANDOFF)/$(DESIGN)_nom.spef $(BUILD)/final/timing/summary.rpt
 # build's routed one, which flow/utilization_limits.tcl holds by revision
 ifneq ($(LP_SETTINGS),)
 CHECK_DEF   := $(BUILD)/spare/$(DESIGN).def
+export CHECK_DEF
 else ifeq ($(START_REVISION),)
 CHECK_DEF   := $(BUILD)/place/$(DESIGN).def
 else
@@ -661,6 +668,14 @@ OWN_CHECKS := check-floorplan check-floorplan-faults check-stage check-stage-fau
               check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults \
               $(if $(filter %_eco1 %_eco2,$(REVISION)),check-eco-registers-faults) \
               $(if $(filter %_eco2,$(REVISION)),$(ECO2_CHECKS))
+endif
+
+# The low-power build's own checks, each beside its planted fault: those of
+# its function, its spare list, port-fed gate enables and clock leaves, and
+# ECO 2's quarter-turn checks
+ifeq ($(REVISION),final_lp)
+OWN_CHECKS += $(ECO2_CHECKS) $(LP_FUNCTION_CHECKS) check-spare-list check-spare-list-faults \
+              check-port-enables check-port-enables-faults check-clock-leaves check-clock-leaves-faults
 endif
 
 # The own proof of the product cone that sign-off's equivalence item leaves

@@ -1114,3 +1114,74 @@ what the command does not: the bounds of section 4.2, the floorplan and scan
 targets, a scan shift through every chain and a four-state simulation in
 which no control output is unknown after reset. The design is flat, so the
 sign-off run's timing is the flat timing of the block.
+
+14 Release 2.0: low-power tapeout
+=================================
+
+14.1 Build
+----------
+
+The final revision's next all-layer tapeout is the build ``final_lp``. Its
+function is the final ECO 2 build's: the final revision's RTL with the
+released ECO 1 and ECO 2 patches, so that the level-range fix (section 11)
+and the quarter-turn step (section 12, as in release 1.3) are carried in RTL
+rather than in metal. One power patch (``lp/power.patch``) adds clock gates
+and changes no function. Its register reads and LLR words equal the final
+ECO 2 build's of release 1.3 in every cycle of every bench run, so software
+cannot tell the two apart, and the build keeps that build's revision 0x72
+(``ID`` 0x5850_7207). A new value is given only where the words or reads
+differ (section 12.6).
+
+The layout is made again from the RTL in the base revision's routed outline,
+pins and pin order, with the final revision's modes, macros, crossings and
+power sources. It carries the spare cells of the next base layers (Spare
+cells for the next base-layer freeze, section 1): 454 spares and 30 tie
+cells in 30 clusters, placed after placement and its clock gates and before
+the clock tree, with every anchor found in the placed database. The spares
+take 3,508 um2, 0.32 points of the core less the macros, so the build's
+utilization target is the final revision's 47.7% plus the spares, 48.0% on
+the routed layout. The placed layout with its spares is held to the final
+revision's placement limit of 48.0%.
+
+14.2 SRAM clock gating
+----------------------
+
+Each SRAM's ``clk0`` goes through a clock gate of its own, enabled by the
+macro's chip select (the access term that the RTL already forms) and by
+``scan_en`` as the test enable. The macro therefore sees a clock edge only
+in a cycle in which it is accessed. The macros' Liberty charges each clock
+edge the same energy whether or not the macro is selected, so an idle cycle
+costs nothing once its edge is gated.
+
+The read data are held exactly as with the select low. With the select low
+the macro's model makes ``dout0`` unknown after the edge, and with no edge
+it holds the last read. The design registers ``dout0`` only in the cycle
+after a read, which in both cases follows an edge with the select high, so
+every registered value is the same. The gate latches the chip select of the
+same cycle while the clock is low. The clock pins of the gated macros stay balanced with
+the registers (section 8).
+
+14.3 Register gating
+--------------------
+
+Eight register groups that load in fewer than one cycle in 300 on the
+workload get a clock gate on their load condition: the deskew's start index,
+late index and relative offset, the packer's half lengths, length and next
+length, the output skid register and the register port's read data. A gate
+on a register with a reset also opens while the reset is asserted, so that
+the register sees its clock during reset. No gate is removed, since no
+enable is constant in functional operation. The skid register's gate is
+enabled from ``llr_ready`` and meets the clock-gating check within the
+port's window at both corners. The bounds of section 4.2 are unchanged:
+phase loop 6 of 8 cycles, coefficient loop 13 of 14, first word -46 of 20.
+
+14.4 Power
+----------
+
+The goal is at most 78.0 mW on the bench workload at ss_100C_1v60, SRAMs
+included at their Liberty power plus the 5 mW each that the limits add for
+analysis. The reference build, the same RTL and spares laid out by the final
+revision's released flow, takes 88.167 mW. Every power figure rests on the
+SRAMs' typical-only model and is an estimate, and glitches are not counted.
+The figures of the build are given in the release record (Agapanthus-XPIC
+releases, section 5).
