@@ -420,7 +420,68 @@ that cover it.
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 
 
-7 Weaknesses found by probing
+7 Low-power tapeout
+===================
+
+The plan's section on the final revision's low-power tapeout (release 2.0)
+was read before any power change, with the reference build's figures. Five
+faults were shown, one of high severity. The rows are listed in the
+following table, each with the runs that cover it.
+
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
+| Row   | Failing case                        | Sev.   | Fix                            | Test or run                    | Status                         |
++=======+=====================================+========+================================+================================+================================+
+| P1    | Clock leaves sized to the limit.    | high   | Leaf slew at most 130 ps at tt | make check-clock-leaves on the | See run lp_signoff_1. The SRAM |
+|       | Sign-off holds clock pins to 150 ps |        | on routed parasitics, measured | routed final_lp with its       | clock gates first drove their  |
+|       | at tt and the final ECO 2 build     |        | by the project's clock script. | planted slow leaf (check-      | pins at up to 151 ps; each now |
+|       | reaches 148.58 ps; about 1 ps of    |        |                                | clock-leaves-faults); sign-off | sits beside its pin at the     |
+|       | slew per fF of new coupling leaves  |        |                                | clocks item.                   | largest size. The plan's tree  |
+|       | no room for a spare flop beside a   |        |                                |                                | aims (depth 7, 2.2 ns, 300     |
+|       | leaf at the limit.                  |        |                                |                                | buffers, the reference's skew) |
+|       |                                     |        |                                |                                | were missed by the three trees |
+|       |                                     |        |                                |                                | tried (runs lp_cts_1,          |
+|       |                                     |        |                                |                                | lp_power_1).                   |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
+| P2    | SRAM chip-select gating saves       | medium | Each macro's clk0 gated        | Power of the reference and of  | Met. Macro power 41.763 to     |
+|       | nothing. The macros' Liberty        |        | through xpic_clock_gate on its | final_lp by unit; make check-  | 35.575 mW at ss, duty 0.651    |
+|       | charges clk0 the same energy on     |        | access term, balanced with the | sram-gate beside the kit's     | (deskew) and 0.406 (codeword)  |
+|       | every edge, selected or not, and    |        | registers, the tree stage's    | macro model and its planted    | (runs activity_1, lp_power_1). |
+|       | the goal's first basis was the      |        | SRAM check looking through the | late and inverted enables; the | Read data equal wherever the   |
+|       | wrong build.                        |        | gate.                          | locked bench on the patched    | model's are defined; both      |
+|       |                                     |        |                                | RTL; make check-clocks.        | planted enables fail the check |
+|       |                                     |        |                                |                                | (run lp_gates_1). Bench equal  |
+|       |                                     |        |                                |                                | in every run (run lp_bench_1). |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
+| P3    | Removing an always-enabled gate     | medium | A gate is removed only where   | Module proofs of each changed  | Met. No gate removed (177      |
+|       | raises power. An LMS delta gate is  |        | its enable is constant in      | module (P5); the table of      | multiplexers for each LMS      |
+|       | open in 0.976 of the cycles, and    |        | functional operation; hold     | gates added and removed with   | delta gate, 117 for the        |
+|       | removing it needs a hold            |        | multiplexers are counted       | duty and power (run            | packer's accumulator gate);    |
+|       | multiplexer for each of its 177     |        | whenever a removal is judged.  | lp_gates_1).                   | eight gates added on 169 flops |
+|       | registers.                          |        |                                |                                | that load in at most 0.003 of  |
+|       |                                     |        |                                |                                | the cycles (run lp_gates_1).   |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
+| P4    | Downsizing stop on the wrong timer  | medium | Stop at +0.30 ns of setup at   | make check-downsized with its  | Stage made and judged on the   |
+|       | and no electrical room. The flow's  |        | ss in sign-off's timing; a     | planted overloaded driver;     | final revision: 468 cells,     |
+|       | timing differs from sign-off's by   |        | downsized driver keeps its     | sign-off timing of the         | 0.006 mW, setup +0.683 to      |
+|       | 0.33 to 0.43 ns, and the last metal |        | load at most 70% of its limit  | downsized layout.              | +0.403 ns, every bound met but |
+|       | ECO failed on the slew and load of  |        | and its slew at most 0.5 ns at |                                | hold 2 ps short of the flow's  |
+|       | released nets.                      |        | ss.                            |                                | margin (run lp_downsize_1).    |
+|       |                                     |        |                                |                                | Not taken into final_lp, whose |
+|       |                                     |        |                                |                                | setup keeps its margin.        |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
+| P5    | Gating proof on two syntheses.      | medium | Each changed module proved on  | make check-gate-proofs and     | Met for the six changed        |
+|       | Comparing a synthesis of the power  |        | its own, with gates modelled   | check-gate-proofs-faults;      | modules, each planted wrong    |
+|       | patch with the final ECO 2 RTL      |        | as load enables, against the   | sign-off equivalence of        | enable rejected (run           |
+|       | pairs differently built             |        | same module of the final ECO 2 | final_lp.                      | gate_proof_1). The SRAM        |
+|       | multipliers, which the prover left  |        | RTL.                           |                                | wrappers' unknown read data    |
+|       | undecided before.                   |        |                                |                                | after an idle edge rest on     |
+|       |                                     |        |                                |                                | check-sram-gate, not on the    |
+|       |                                     |        |                                |                                | proof. Sign-off equivalence:   |
+|       |                                     |        |                                |                                | run lp_signoff_1.              |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
+
+
+8 Weaknesses found by probing
 =============================
 
 The following weaknesses were found by probe simulations of the final

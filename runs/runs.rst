@@ -133,6 +133,7 @@ lp_gates_1            7 (final)  RTL checks   --         --       --        --  
 gate_proof_1          7 (final)  module proof --         --       --        --       --     --
 lp_bench_1            7 (final)  RTL bench    --         --       --        --       --     --
 lp_downsize_1         7 (final)  downsizing   +0.403     0        +0.098    --       0      see record
+equiv_retry_1         7 (final)  equivalence  --         --       --        --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
