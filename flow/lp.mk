@@ -106,6 +106,44 @@ check-port-enables-faults: $(BUILD)/final/timing/summary.rpt
 	@echo "planted late port enable found"
 
 # ----------------------------------------------------------------------------
+# Clock tree picture
+# ----------------------------------------------------------------------------
+
+# The routed clock trees with their gates and buffers, each net drawn as
+# flylines from its driver and coloured by its level from the clock pin
+.PHONY: clock-picture check-clock-picture-faults
+
+CLOCK_PICTURE := $(IMAGES)clock.png
+CLOCK_LEFS    := $(TECH_LEF) $(CELL_LEF) $(filter %.lef,$(VIEWS))
+CLOCK_CASES   := $(BUILD)/cases/clock_picture
+
+clock-picture: $(CLOCK_PICTURE)
+
+$(BUILD)/picture/clock.stamp: FORCE $(BUILD)/final/$(DESIGN).def $(filter %.lef,$(VIEWS))
+	$(call stamp,flow/clock_picture.py $(BUILD)/final/$(DESIGN).def $(CLOCK_LEFS))
+
+$(CLOCK_PICTURE): $(BUILD)/picture/clock.stamp
+	@mkdir -p $(@D) $(LOGS)
+	$(PYTHON) flow/clock_picture.py --def $(BUILD)/final/$(DESIGN).def --lef $(CLOCK_LEFS) \
+	    --out $@ > $(LOGS)/clock_picture.log 2>&1 || { tail -20 $(LOGS)/clock_picture.log; exit 1; }
+	convert $@ -colors 64 PNG8:$@
+
+# The picture must stop on a clock net that reaches a gate's enable and on
+# a DEF cut short before the end of its nets.
+check-clock-picture-faults: $(BUILD)/final/$(DESIGN).def
+	@mkdir -p $(CLOCK_CASES) $(LOGS)
+	sed 's/^\( *- reg_clk ( PIN reg_clk )\)/\1 ( u_branch_h.u_output_gate.u_cell GATE )/' $< > $(CLOCK_CASES)/enable.def
+	sed '/^END NETS/,$$d' $< > $(CLOCK_CASES)/short.def
+	! $(PYTHON) flow/clock_picture.py --def $(CLOCK_CASES)/enable.def --lef $(CLOCK_LEFS) \
+	    --out $(CLOCK_CASES)/enable.png > $(LOGS)/clock_picture_faults.log 2>&1
+	! $(PYTHON) flow/clock_picture.py --def $(CLOCK_CASES)/short.def --lef $(CLOCK_LEFS) \
+	    --out $(CLOCK_CASES)/short.png >> $(LOGS)/clock_picture_faults.log 2>&1
+	@grep -q "^error: clock net reg_clk of reg_clk reaches u_branch_h.u_output_gate.u_cell/GATE" $(LOGS)/clock_picture_faults.log \
+	    && grep -q "^error: $(CLOCK_CASES)/short.def lacks" $(LOGS)/clock_picture_faults.log \
+	    || { cat $(LOGS)/clock_picture_faults.log; echo "planted clock picture faults not found"; exit 1; }
+	@echo "planted clock picture faults found"
+
+# ----------------------------------------------------------------------------
 # Reference build
 # ----------------------------------------------------------------------------
 
