@@ -20,14 +20,12 @@ set_dont_use $dont_use_layout
 # SRAM clock gates
 # ----------------------------------------------------------------------------
 
-# Each SRAM's clk0 comes straight from a clock gate of its own. Left where
-# placement put it, a size-1 gate drove the pin over up to 200 um of wire and
-# gave the slowest clock edges of the routed tree at tt (151 ps at
-# u_deskew.u_buf_h.u_macro/clk0 against 130). The gate takes the largest
-# size and moves to the first row past the macro's halo, square to the pin's
-# edge, before the tree is built to it.
-set dbu          [$block getDbUnitsPerMicron]
-set sram_gap     2.0
+# Each SRAM's clk0 comes straight from a clock gate of its own. A size-1
+# gate drove the pin over up to 200 um of wire and gave the slowest clock
+# edges of the routed tree at tt (151 ps at u_deskew.u_buf_h.u_macro/clk0
+# against 130), so the gate takes the largest size in its place. Moved
+# beside the pins, the gates cost the tree 240 buffers and 1.0 mW more
+# (run lp_power_1).
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin    [$inst findITerm clk0]
@@ -41,20 +39,6 @@ foreach inst [$block getInsts] {
         error "[$inst getName]/clk0 is not driven by a clock gate of its own"
     }
     replace_cell [$gate getName] $lp_sram_gate
-    lassign [$pin getAvgXY] found x y
-    set box    [$inst getBBox]
-    set width  [[$gate getMaster] getWidth]
-    set height [[$gate getMaster] getHeight]
-    set reach  [expr {round(($macro_halo + $sram_gap) * $dbu)}]
-    set edges  [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
-                     south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
-    switch [lindex [lsort -integer -stride 2 -index 1 $edges] 0] {
-        west  { set x [expr {[$box xMin] - $reach - $width}] }
-        east  { set x [expr {[$box xMax] + $reach}] }
-        south { set y [expr {[$box yMin] - $reach - $height}] }
-        north { set y [expr {[$box yMax] + $reach}] }
-    }
-    $gate setLocation $x $y
 }
 set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 detailed_placement
