@@ -312,21 +312,54 @@ foreach net $tap_nets {
 # buffers.
 set tree_cells [concat $clock_buffers sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2]
 
+# The tree builder otherwise takes plain buffers for the gated trees, which
+# the workload's power showed to cost more than clock buffers.
+set_dont_use {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__bufbuf_*}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $tree_cells -root_buf $clock_root_buffer \
     -clk_nets $gated_nets {*}$lp_cts_options
 clock_tree_synthesis -buf_list $tree_cells -root_buf $clock_root_buffer \
     -clk_nets $root_nets {*}$lp_cts_options
 
+# Gate sizes
+# The tree builder sizes nearly every gate up to sdlclkp_4, where most drive
+# only the first buffer of their tree, and a gate switches at the full clock
+# rate. Each gate takes the smallest size whose output edge stays within the
+# leaf aim at ss, and the trees below the taps are then built again against
+# the gates' new delays, with the gates held at their size.
+set gate_masters {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set leaf_slew    0.16
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {![is_gate $inst]} continue
+    set output [get_pins [$inst getName]/GCLK]
+    set kept   [[$inst getMaster] getName]
+    foreach master [lrange $gate_masters 0 [lsearch -exact $gate_masters $kept]] {
+        replace_cell [$inst getName] $master
+        if {[get_property $output slew_max] <= $leaf_slew} {
+            set kept $master
+            break
+        }
+    }
+    replace_cell [$inst getName] $kept
+    lappend sized_gates [$inst getName]
+}
+set_dont_touch [get_cells $sized_gates]
+clock_tree_synthesis -buf_list $tree_cells -root_buf $clock_root_buffer \
+    -clk_nets $root_nets {*}$lp_cts_options
+unset_dont_touch [get_cells $sized_gates]
+unset_dont_use {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__bufbuf_*}
+set_dont_use $dont_use_layout
+
 # ----------------------------------------------------------------------------
 # Balance of the regions
 # ----------------------------------------------------------------------------
 
 # Each tap's tree is balanced in itself but not against the other taps, and
-# the trees differ in depth. A region that arrives early gets a delay cell
-# ahead of its tap and a smaller tap, whichever pair brings its mean arrival
-# nearest to the latest region's at both corners. A second pass takes up the
-# change in the trunk's load.
+# the trees differ in depth. Region by region, the tap takes the size and the
+# delay cell ahead of it (or none) that give the least spread of the regions'
+# mean arrivals at both corners. A second pass takes up the change in the
+# trunk's load.
 set tap_masters {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set delay_masters {
     {}
@@ -402,51 +435,48 @@ proc set_tap_delay {region master} {
     $delay setPlacementStatus PLACED
 }
 
-# Distance of a region from the latest region's mean arrival, summed over
-# both corners
-proc region_gap {pins targets} {
-    set gap 0.0
+# Spread of the regions' mean arrivals: each region's distance from the
+# latest, summed over the regions and both corners
+proc region_spread {} {
+    set spread 0.0
     foreach corner {slow fast} {
-        set gap [expr {$gap + abs([dict get $targets $corner] - [mean_arrival $pins $corner])}]
+        set means {}
+        dict for {region pins} $::region_sinks {
+            lappend means [mean_arrival $pins $corner]
+        }
+        set latest [tcl::mathfunc::max {*}$means]
+        foreach mean $means {
+            set spread [expr {$spread + $latest - $mean}]
+        }
     }
-    return $gap
+    return $spread
 }
 
 set balance [open $cts_report_dir/regions.rpt w]
-puts $balance [format "%-5s %-8s %-11s %-16s %6s %11s %11s" pass region tap delay sinks "before ss" "after ss"]
+puts $balance [format "%-5s %-8s %-11s %-16s %6s %8s %8s %8s" pass region tap delay sinks spread "mean ss" "mean ff"]
 foreach pass {1 2} {
-    set targets {}
-    foreach corner {slow fast} {
-        set means {}
-        dict for {region pins} $region_sinks {
-            dict set means $region [mean_arrival $pins $corner]
-        }
-        dict set region_mean $corner $means
-        dict set targets $corner [tcl::mathfunc::max {*}[dict values $means]]
-    }
     dict for {region pins} $region_sinks {
-        set tap   [$block findInst core_clk_tap_$region]
-        set delay [$block findInst core_clk_delay_$region]
-        set best  [list [[$tap getMaster] getName] [expr {$delay eq "NULL" ? "" : [[$delay getMaster] getName]}]]
-        set gap   [region_gap $pins $targets]
+        set tap    [$block findInst core_clk_tap_$region]
+        set delay  [$block findInst core_clk_delay_$region]
+        set best   [list [[$tap getMaster] getName] [expr {$delay eq "NULL" ? "" : [[$delay getMaster] getName]}]]
+        set spread [region_spread]
         foreach delay_master $delay_masters {
             set_tap_delay $region $delay_master
             foreach tap_master $tap_masters {
                 replace_cell [$tap getName] $tap_master
-                set trial [region_gap $pins $targets]
-                if {$trial < $gap - 0.001} {
-                    set best [list $tap_master $delay_master]
-                    set gap  $trial
+                set trial [region_spread]
+                if {$trial < $spread - 0.001} {
+                    set best   [list $tap_master $delay_master]
+                    set spread $trial
                 }
             }
         }
         lassign $best tap_master delay_master
         set_tap_delay $region $delay_master
         replace_cell [$tap getName] $tap_master
-        puts $balance [format "%-5d %-8s %-11s %-16s %6d %5.3f %5.3f %5.3f %5.3f" $pass $region \
+        puts $balance [format "%-5d %-8s %-11s %-16s %6d %8.3f %8.3f %8.3f" $pass $region \
             [string map {sky130_fd_sc_hd__ {}} $tap_master] [string map {sky130_fd_sc_hd__ {}} $delay_master] \
-            [llength $pins] [dict get $region_mean slow $region] [dict get $targets slow] \
-            [mean_arrival $pins slow] [mean_arrival $pins fast]]
+            [llength $pins] $spread [mean_arrival $pins slow] [mean_arrival $pins fast]]
     }
 }
 close $balance
@@ -455,11 +485,11 @@ close $balance
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# The tree builder leaves each macro clock pin on a leaf of its own, but up to
-# 200 um from the pin, and that wire held the slowest clock edges of the
-# routed tree at tt. The cell that drives the pin moves to the first row past
-# the macro's halo, square to the pin's edge, and a leaf buffer takes the
-# largest clock buffer.
+# The tree builder leaves a macro clock pin up to 200 um from its leaf
+# buffer, or on a leaf with registers, and that wire held the slowest clock
+# edges of the routed tree at tt. Each pin gets a leaf buffer of its own,
+# beside the shared leaf's buffer on the same parent net, and that buffer
+# moves to the first row past the macro's halo, square to the pin's edge.
 set sram_leaf_gap 2.0
 foreach sram $srams {
     set pin [$sram findITerm clk0]
@@ -470,7 +500,19 @@ foreach sram $srams {
             set driver [$iterm getInst]
         }
     }
-    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} continue
+    if {$driver eq "NULL"} continue
+    if {[llength [$net getITerms]] != 2 && ![is_gate $driver]} {
+        set name   [string map {. _} [$sram getName]]
+        set parent [[$driver findITerm A] getNet]
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_$name]
+        set leaf   [odb::dbNet_create $block clknet_$name]
+        $leaf setSigType CLOCK
+        [$driver findITerm A] connect $parent
+        [$driver findITerm X] connect $leaf
+        $pin disconnect
+        $pin connect $leaf
+        $driver setPlacementStatus PLACED
+    }
     if {![is_gate $driver]} {
         replace_cell [$driver getName] $clock_root_buffer
     }
@@ -493,6 +535,50 @@ foreach sram $srams {
     }
     $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     puts [format "[$sram getName]/clk0 driven by [$driver getName] from %.1f %.1f, %s of the macro" $x $y $edge]
+}
+
+# A macro's leaf buffer then takes the clock buffer or delay cell that brings
+# its pin nearest to the registers' mean arrival at both corners, among those
+# that keep its edge within the leaf aim at ss, because the tree builder
+# left one deskew macro 0.41 ns early.
+set sram_leaf_masters [concat $clock_root_buffer [lrange $delay_masters 1 end]]
+set register_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {[llength [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/SCD]]} {
+        lappend register_pins $pin
+    }
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    dict set register_mean $corner [mean_arrival $register_pins $corner]
+}
+foreach sram $srams {
+    set net    [[$sram findITerm clk0] getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || [is_gate $driver] || [llength [$net getITerms]] != 2} continue
+    set pin  [get_pins [$sram getName]/clk0]
+    set best [[$driver getMaster] getName]
+    set gap  Inf
+    foreach master $sram_leaf_masters {
+        replace_cell [$driver getName] $master
+        if {[get_property $pin slew_max] > $leaf_slew} continue
+        set trial 0.0
+        foreach corner {slow fast} {
+            set trial [expr {$trial + abs([rise_arrival $pin $corner] - [dict get $register_mean $corner])}]
+        }
+        if {$trial < $gap} {
+            set best $master
+            set gap  $trial
+        }
+    }
+    replace_cell [$driver getName] $best
+    puts [format "[$sram getName]/clk0 leaf %s, %+.3f ns at ss from the registers' mean" \
+        [string map {sky130_fd_sc_hd__ {}} $best] [expr {[rise_arrival $pin slow] - [dict get $register_mean slow]}]]
 }
 
 # Driver of a net, or NULL for a port
