@@ -38,10 +38,8 @@ foreach inst [$block getInsts] {
         lappend srams $inst
     }
 }
-set core [$block getCoreArea]
-set core_west [expr {[$core xMin] / double($dbu)}]
-set core_east [expr {[$core xMax] / double($dbu)}]
-set core_mid  [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set core     [$block getCoreArea]
+set core_mid [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 
 set macro_lefts {}
 set macro_rights {}
@@ -135,7 +133,6 @@ set cloned_gates {
 set clone_minimum 8
 
 set core_net [[$block findBTerm core_clk] getNet]
-set gate_nets {}
 foreach iterm [net_loads $core_net] {
     set inst [$iterm getInst]
     if {![is_gate $inst]} continue
@@ -239,8 +236,8 @@ proc clock_buffer {name input x y} {
 
 # The root buffer drives the trunk, and the tap buffers hang on it. The
 # east end's tap sits behind a repeater at the middle channel's tap, so that
-# the root drives half the trunk's length; the east end's tree, which is
-# shallower than the channel's, takes that stage in place of a delay cell.
+# the root drives about half the trunk's length: alone it drove 0.40 pF with
+# a 0.59 ns edge at ss, which slowed every tap.
 set trunk_repeated {east}
 lassign [[[$block findBTerm core_clk] getBBox] ll] pin_x pin_y
 set root [clock_buffer core_clk_trunk $core_net [expr {max([$core xMin], $pin_x) / double($dbu)}] $trunk_y]
@@ -406,11 +403,11 @@ proc mean_arrival {pins corner} {
 
 estimate_parasitics -placement
 set region_sinks {}
-set region_mean  {}
 foreach net $tap_nets {
     set region [string map {core_clk_tap_ {} _net {}} [$net getName]]
     dict set region_sinks $region [get_pins [sinks_below $net]]
 }
+
 # Delay cell ahead of a region's tap, or none
 proc set_tap_delay {region master} {
     set tap   [$::block findInst core_clk_tap_$region]
@@ -539,8 +536,9 @@ foreach sram $srams {
 
 # A macro's leaf buffer then takes the clock buffer or delay cell that brings
 # its pin nearest to the registers' mean arrival at both corners, among those
-# that keep its edge within the leaf aim at ss, because the tree builder
-# left one deskew macro 0.41 ns early.
+# that keep its edge within the leaf aim at ss, because the tree builder can
+# leave a macro pin well off that mean (one deskew macro 0.41 ns early in a
+# trial of run lp_cts_1).
 set sram_leaf_masters [concat $clock_root_buffer [lrange $delay_masters 1 end]]
 set register_pins {}
 foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
