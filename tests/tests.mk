@@ -233,11 +233,18 @@ TREE_REPORTS   := $(BUILD)/cts/tree.rpt $(BUILD)/final/timing/tree.rpt
 report-clock-tree: $(TREE_REPORTS)
 	@paste $(TREE_REPORTS) | sed 1d
 
-$(BUILD)/cts/tree.rpt: $(BUILD)/cts/$(DESIGN).odb tests/clocks/tree_report.tcl
-	TREE_DB=$< TREE_REPORT=$@ $(PNR) -log $(LOGS)/tree_cts.log tests/clocks/tree_report.tcl > /dev/null
+TREE_INPUTS    := tests/clocks/tree_report.tcl flow/corners.tcl $(SETTINGS) $(SDC) $(VIEWS)
 
-$(BUILD)/final/timing/tree.rpt: $(BUILD)/final/$(DESIGN).def tests/clocks/tree_report.tcl
-	@mkdir -p $(@D)
+$(BUILD)/cts/tree.stamp: FORCE $(BUILD)/cts/$(DESIGN).odb
+	$(call stamp,$(TREE_INPUTS) $(BUILD)/cts/$(DESIGN).odb)
+
+$(BUILD)/cts/tree.rpt: $(BUILD)/cts/tree.stamp
+	TREE_DB=$(BUILD)/cts/$(DESIGN).odb TREE_REPORT=$@ $(PNR) -log $(LOGS)/tree_cts.log tests/clocks/tree_report.tcl > /dev/null
+
+$(BUILD)/final/timing/tree.stamp: FORCE $(BUILD)/final/$(DESIGN).def
+	$(call stamp,$(TREE_INPUTS) $(BUILD)/final/$(DESIGN).odb)
+
+$(BUILD)/final/timing/tree.rpt: $(BUILD)/final/timing/tree.stamp
 	TREE_DB=$(BUILD)/final/$(DESIGN).odb TREE_ROUTED=1 TREE_REPORT=$@ \
 	    $(PNR) -log $(LOGS)/tree_final.log tests/clocks/tree_report.tcl > /dev/null
 
