@@ -134,6 +134,7 @@ gate_proof_1          7 (final)  module proof --         --       --        --  
 lp_bench_1            7 (final)  RTL bench    --         --       --        --       --     --
 lp_downsize_1         7 (final)  downsizing   +0.403     0        +0.098    --       0      see record
 equiv_retry_1         7 (final)  equivalence  --         --       --        --       --     --
+lp_cts_1              7 (final)  route        +0.386     0        +0.067    66       0      529,196
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
