@@ -25,24 +25,25 @@ follow as in the released stage. The released builds keep ``flow/cts.tcl``.
 
 The tree did not meet its aims of depth, insertion delay, buffer count and
 skew, and it takes more clock power than the released tree (section 5). The
-leaf slew bound of 130 ps at tt is met with 27 ps to spare.
+leaf slew bound of 130 ps at tt is met with 27 ps to spare, and sign-off's
+clocks item passes on the routed layout.
 
 1 Runs
 ======
 
 The final revision's released build folder (release 1.x, placed, tree and
-routed databases) was copied whole into the build folder, so that its
-stamps held up to placement. For every run the Makefile's ``cts`` rule was changed in the
-working copy only, to run ``flow/lp_cts.tcl`` with ``PNR_LP_OPTIONS`` and to
-hash it, and that change is not committed. The figures below come from
-``make REVISION=final THREADS=4 cts route timing report-clock-tree
+routed databases) was copied whole into the build folder, so that its stamps
+held up to placement. For every run the Makefile's ``cts`` rule was changed
+in the working copy only, to run ``flow/lp_cts.tcl`` with ``PNR_LP_OPTIONS``
+and to hash it, and that change is not committed. The figures below come
+from ``make REVISION=final THREADS=4 cts route timing report-clock-tree
 check-clock-leaves check-clock-leaves-faults`` at commit f4b0374, pinned to
 four cores (about 5 minutes). The "before" column comes from the same
 scripts on copies of the released ``cts/xpic.odb`` and ``final/xpic.odb``,
 with ``flow/timing.tcl`` run on the released routed database for its routed
-timing. The low-power netlist (SRAM gates, register gates, spares) is not built
-yet, so the stage ran on the final revision's netlist. One
-trial planted a gate on ``u_half0_lo``'s clock pin (section 6).
+timing. The low-power netlist (SRAM gates, register gates, spares) is not
+built yet, so the stage ran on the final revision's netlist. One trial
+planted a gate on ``u_half0_lo``'s clock pin (section 6).
 
 Clock power is that of the clock network (buffers, gates and the nets they
 drive, not the register clock pins) at ss_100C_1v60 on placement parasitics
@@ -77,13 +78,12 @@ from the pin. A trunk with a repeater for each pair of regions was slower
 3 Gate clones
 =============
 
-Candidates are the 20 gates with at least 8 registers in a second region
-(22 clones).
-A run with every candidate cloned against one with none gave each gate
-family's power and the extra ungated load of a clone (about 0.01 mW), and
-seven gates gained. Each other candidate was then added alone, and of those
-only ``u_phase_h.u_step1_gate`` lowered the whole tree's power by more than
-0.05 mW. The whole tree's clock power of these trials is given in the
+Candidates are the 20 gates with at least 8 registers in a second region (22
+clones). A run with every candidate cloned against one with none gave each
+gate family's power and the extra ungated load of a clone (about 0.01 mW),
+and seven gates gained. Each other candidate was then added alone, and of
+those only ``u_phase_h.u_step1_gate`` lowered the whole tree's power by more
+than 0.05 mW. The whole tree's clock power of these trials is given in the
 following table, in a trial setting (leaf aim 0.19 ns, plain buffers
 allowed) that came before the final one.
 
@@ -168,16 +168,16 @@ leaf slew at most 130 ps at tt  102.9 ps           met
 The trunk and taps take about 1.35 ns of the insertion delay at ss on the
 routed layout: a clkbuf_16 at the pin drives 1 mm of trunk (0.47 ns), and
 the taps of the three western regions wait for the east end's, which sits
-behind the repeater, in a delay cell each.
-Below the taps the tree builder pads every branch to the slowest gated
-tree of its region, which is three levels below its gate for the large
-groups whose registers spread over 500 to 800 um and interleave with other
-groups (in a trial before the last changes, ``u_phase_h.u_step0_gate``,
-232 registers, 1.39 ns below the gate, and ``u_delay_v.u_line_gate``, 403
-registers, 1.33 ns). The gated trees also take many small leaves: each
-``u_llr_out`` entry gate (33 registers) took 10 buffers, 9 of them leaves
-of 3 to 4 registers, where the released tree has 2. Building each gated net in a call
-of its own changed neither (8.26 mW, 11 minutes).
+behind the repeater, in a delay cell each. Below the taps the tree builder
+pads every branch to the slowest gated tree of its region, which is three
+levels below its gate for the large groups whose registers spread over 500
+to 800 um and interleave with other groups (in a trial before the last
+changes, ``u_phase_h.u_step0_gate``, 232 registers, 1.39 ns below the gate,
+and ``u_delay_v.u_line_gate``, 403 registers, 1.33 ns). The gated trees also
+take many small leaves: each ``u_llr_out`` entry gate (33 registers) took 10
+buffers, 9 of them leaves of 3 to 4 registers, where the released tree has
+2. Building each gated net in a call of its own changed neither (8.26 mW, 11
+minutes).
 
 5 Clock power
 =============
@@ -195,14 +195,13 @@ were sized down to 23 sdlclkp_1 and 46 sdlclkp_2 (8.12 mW).
 A variant that holds the trunk (``set_dont_touch`` on the root, repeater and
 their nets) and lets the builder build the whole clock below the taps in one
 call, instead of ``-clk_nets`` net by net, reached depth 6 to 8, 2.75 ns
-mean insertion delay at ss and 7.56 mW before repair. With the builder's
-own leaf aim its routed leaves reached 130.1 ps at tt (one clone), and with
-a leaf aim of 0.15 ns at ss 97.8 ps,
-with 836 buffers, depth 6 to 9, 0.300 / 0.136 ns skew and 8.05 mW, and in
-that variant the cloning trials favoured ``u_delay_h`` alone (7.08 mW
-against 7.25 mW with none). It is not the stage's method here, since it
-left the skew and buffer count worse and its power gain at the 130 ps bound
-was 0.07 mW.
+mean insertion delay at ss and 7.56 mW before repair. With the builder's own
+leaf aim its routed leaves reached 130.1 ps at tt (one clone), and with a
+leaf aim of 0.15 ns at ss 97.8 ps, with 836 buffers, depth 6 to 9, 0.300 /
+0.136 ns skew and 8.05 mW, and in that variant the cloning trials favoured
+``u_delay_h`` alone (7.08 mW against 7.25 mW with none). It is not the
+stage's method here, since it left the skew and buffer count worse and its
+power gain at the 130 ps bound was 0.07 mW.
 
 6 SRAM clock pins
 =================
@@ -245,10 +244,21 @@ clock net without parasitics. The routed low-power layout passed::
 
     PASS leaf slew: 6272 clock pins, worst 0.1029 ns at u_delay_h.line_i[5][4]$_DFF_PP0_/CLK
 
-The released layout read 125.3 ps on the same script. Sign-off's tt
-figure for the final ECO 2 build is 148.58 ps (run release_3), which this
-extraction does not reproduce: sign-off sets its own via resistances and
-was not run here, so the margin between the two is unknown.
+The released layout read 125.3 ps on the same script. Sign-off's clocks
+item, run alone on both layouts (``--only clocks -j 4``, each with its own
+output folder, the released DEF put in the build's place for its run and
+the low-power DEF restored after), agreed within 0.6 ps, as listed in the
+following table. Both layouts passed all 16 items of that check.
+
+============================== ============ ============
+Sign-off clocks figure         Released     Low-power
+============================== ============ ============
+clock pin slew at tt (ps)      125.28       103.45
+clock latency at ss (ns)       4.292        3.160
+clock skew (ns)                0.176        0.300
+port register skew at ss (ns)  0.069        0.127
+============================== ============ ============
+
 ``make check-clock-leaves-faults`` swaps the driver of the busiest core_clk
 leaf for clkbuf_1 and must see that leaf fail::
 
@@ -287,10 +297,11 @@ loop's gates into another region creates such paths.
 ======
 
 Not met: depth, insertion delay, buffer count, skew and clock power against
-the released tree, as above. Not run: sign-off (its clocks item included),
-the scan shift and equivalence checks on this layout, and the stage on the
-final low-power netlist with its SRAM gates and spares. The clone choice
-rests on placement parasitics before repair in a trial setting, and its
-differences are within the tree's changes between trials. No clock-only
+the released tree, as above. Not run: sign-off beyond its clocks item, the
+scan shift and equivalence checks on this layout, and the stage on the
+low-power netlist with its SRAM gates and spares. The clone choice
+rests on placement parasitics before repair, and the single additions that
+decided the eighth clone differ by amounts within the tree's changes
+between trials. No clock-only
 picture was made. The whole-layout picture shows the cross of logic that
 the regions follow.
