@@ -132,6 +132,14 @@ set cloned_gates {
 }
 set clone_minimum 8
 
+# A listed gate that the netlist lacks stops the stage, since its clones
+# were chosen by name.
+foreach name $cloned_gates {
+    if {[$block findInst $name] eq "NULL"} {
+        error "clock gate $name, listed for cloning, is not in the netlist"
+    }
+}
+
 set core_net [[$block findBTerm core_clk] getNet]
 foreach iterm [net_loads $core_net] {
     set inst [$iterm getInst]
