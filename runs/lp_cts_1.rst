@@ -37,13 +37,14 @@ held up to placement. For every run the Makefile's ``cts`` rule was changed
 in the working copy only, to run ``flow/lp_cts.tcl`` with ``PNR_LP_OPTIONS``
 and to hash it, and that change is not committed. The figures below come
 from ``make REVISION=final THREADS=4 cts route timing report-clock-tree
-check-clock-leaves check-clock-leaves-faults`` at commit f4b0374, pinned to
-four cores (about 5 minutes). The "before" column comes from the same
-scripts on copies of the released ``cts/xpic.odb`` and ``final/xpic.odb``,
-with ``flow/timing.tcl`` run on the released routed database for its routed
-timing. The low-power netlist (SRAM gates, register gates, spares) is not
-built yet, so the stage ran on the final revision's netlist. One trial
-planted a gate on ``u_half0_lo``'s clock pin (section 6).
+check-clock-leaves check-clock-leaves-faults`` at commit f4b0374 (repeated
+at 4112356 with the same tree and timing), pinned to four cores (about 5
+minutes). The "before" column comes from the same scripts on copies of the
+released ``cts/xpic.odb`` and ``final/xpic.odb``, with ``flow/timing.tcl``
+run on the released routed database for its routed timing. The low-power
+netlist (SRAM gates, register gates, spares) is not built yet, so the stage
+ran on the final revision's netlist. One trial planted a gate on
+``u_half0_lo``'s clock pin (section 6).
 
 Clock power is that of the clock network (buffers, gates and the nets they
 drive, not the register clock pins) at ss_100C_1v60 on placement parasitics
