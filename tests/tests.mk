@@ -8,6 +8,8 @@ include tools/sim.mk
         check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults check-quarter-steps \
         check-quarter-steps-faults check-clock-leaves check-clock-leaves-faults report-clock-tree
 
+        check-clock-leaves check-clock-leaves-faults report-clock-tree report-clock-power
+
 TESTS_BUILD   := $(BUILD)/tests
 CASES_BUILD   := $(BUILD)/cases
 
@@ -247,6 +249,16 @@ $(BUILD)/final/timing/tree.stamp: FORCE $(BUILD)/final/$(DESIGN).def
 $(BUILD)/final/timing/tree.rpt: $(BUILD)/final/timing/tree.stamp
 	TREE_DB=$(BUILD)/final/$(DESIGN).odb TREE_ROUTED=1 TREE_REPORT=$@ \
 	    $(PNR) -log $(LOGS)/tree_final.log tests/clocks/tree_report.tcl > /dev/null
+
+# Clock network power of the tree stage's database on the pin activity of a
+# sign-off run: make report-clock-power CLOCK_ACTIVITY=FOLDER/activity.tcl
+CLOCK_ACTIVITY ?=
+
+report-clock-power: $(BUILD)/cts/$(DESIGN).odb
+	@test -f "$(CLOCK_ACTIVITY)" || { echo "FAIL clock power: CLOCK_ACTIVITY names no activity file"; exit 1; }
+	TREE_DB=$< TREE_ACTIVITY=$(CLOCK_ACTIVITY) TREE_POWER=$(BUILD)/cts/power.rpt \
+	    $(PNR) -log $(LOGS)/tree_power.log tests/clocks/tree_power.tcl > /dev/null
+	@tail -3 $(BUILD)/cts/power.rpt
 
 # ----------------------------------------------------------------------------
 # Quarter-turn steps inside the design
