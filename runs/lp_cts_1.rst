@@ -50,8 +50,10 @@ Clock power is that of the clock network (buffers, gates and the nets they
 drive, not the register clock pins) at ss_100C_1v60 on placement parasitics
 after the stage, with the activity of the final ECO 2 build's sign-off run
 (``activity/activity.tcl``). Each gate's output rate and duty are set on
-every pin of its subtree, and clones take their gate's figures. The script
-was a scratch script outside the repository.
+every pin of its subtree, and clones take their gate's figures. ``make
+report-clock-power CLOCK_ACTIVITY=FILE`` gives these figures (7.90 and 8.12
+mW below); the clone trials of section 3 ran an earlier form of the same
+script outside the repository.
 
 2 Regions and trunk
 ===================
