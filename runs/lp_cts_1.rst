@@ -271,6 +271,11 @@ leaf for clkbuf_1 and must see that leaf fail::
 The planted run also reports one clock net without parasitics, the net whose
 driver was swapped before extraction; the cause was not followed up.
 
+On the final ECO 2 build's routed DEF of release 1.3 with its sign-off's tt
+SPEF (``LEAF_SPEF``), the check read 148.6 ps at
+``u_regs.start_gain_h_live[6]`` on leaf ``eco1_0002``, where sign-off gave
+148.58 ps (run release_3), and failed with 13 pins over 130 ps.
+
 8 Timing
 ========
 
