@@ -6,9 +6,8 @@ include tools/sim.mk
 
 .PHONY: check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults \
         check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults check-quarter-steps \
-        check-quarter-steps-faults check-clock-leaves check-clock-leaves-faults report-clock-tree
-
-        check-clock-leaves check-clock-leaves-faults report-clock-tree report-clock-power
+        check-quarter-steps-faults check-clock-leaves check-clock-leaves-faults report-clock-tree \
+        report-clock-power
 
 TESTS_BUILD   := $(BUILD)/tests
 CASES_BUILD   := $(BUILD)/cases
