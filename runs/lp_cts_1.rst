@@ -28,6 +28,13 @@ skew, and it takes more clock power than the released tree (section 5). The
 leaf slew bound of 130 ps at tt is met with 27 ps to spare, and sign-off's
 clocks item passes on the routed layout.
 
+The build does not take this stage. On final_lp a single tree built without
+regard to the data paths took 7.47 mW of clock power against 8.97 and 9.10
+mW for two versions of the trunk tree (run lp_power_1), and it is the build's
+tree stage (``flow/lp_tree.tcl``). ``flow/lp_cts.tcl`` stands at commit
+2c3c13f and was then removed. Its options in the tools' file now also carry
+``-no_timing``, so a rerun of this record needs that commit's copy of it.
+
 1 Runs
 ======
 
