@@ -20,8 +20,9 @@ SYNTH_VERSION  := $(shell gatesyn --version 2>&1)
 # pnr_options.tcl; the stages read the file that PNR_OPTIONS names.
 PNR_OPTIONS    := tools/pnr_options.tcl
 
-# laypnr's own options for the low-power build's tree stage (flow/lp_cts.tcl),
-# which reads the file that PNR_LP_OPTIONS names
+# laypnr's own options for the low-power build (its tree and the workload's
+# power test), which lp/settings.tcl reads from the file that PNR_LP_OPTIONS
+# names
 PNR_LP_OPTIONS := tools/lp_pnr_options.tcl
 PNR            := PNR_OPTIONS=$(PNR_OPTIONS) laypnr -exit -no_init -no_splash -threads $(THREADS)
 PNR_VERSION    := $(shell laypnr --version 2>&1)
