@@ -111,6 +111,7 @@ FINAL_PATCH    := final/base.patch
 ECO_PATCH      := eco/final_eco1.patch eco/final_eco2.patch eco/final_eco2_bench.patch
 LP_SETTINGS    := lp/reference.tcl
 SIGNOFF_DEFS   := -D build=$(BUILD)
+LEAF_SIGNOFF   := build/signoff/final_lp_reference
 else
 $(error REVISION is base, final, base_eco1, final_eco1, base_spare, final_spare, base_eco2, final_eco2, final_lp or final_lp_ref, not $(REVISION))
 endif

@@ -199,13 +199,15 @@ check-clocks-faults:
 
 # Every clock pin's slew on the routed DEF at tt, at most 130 ps, so that a
 # leaf keeps room for spare flops and new wire beside it under sign-off's
-# 150 ps. The sign-off's typical parasitics are read where its run is newer
-# than the DEF; otherwise the DEF is extracted with the kit's nominal rules.
+# 150 ps. The sign-off's typical parasitics are read where its run read this
+# very DEF, by the DEF's hash in its report; otherwise the DEF is extracted
+# with the kit's nominal rules.
 LEAF_DEF       ?= $(BUILD)/final/$(DESIGN).def
-SIGNOFF_TT     := build/signoff/$(basename $(notdir $(CONFIG)))/parasitics/tt_025C_1v80.spef
+LEAF_SIGNOFF   ?= build/signoff/$(basename $(notdir $(CONFIG)))
+SIGNOFF_TT     := $(LEAF_SIGNOFF)/parasitics/tt_025C_1v80.spef
 
 # $(call clock_leaves,LOG,EDIT)
-clock_leaves    = spef=$(SIGNOFF_TT); test -f $$spef -a $$spef -nt $(LEAF_DEF) || spef=; \
+clock_leaves    = spef=$(SIGNOFF_TT); test -f $$spef && python3 tests/clocks/same_def.py $(LEAF_SIGNOFF)/report.json $(LEAF_DEF) || spef=; \
                   LEAF_DEF=$(LEAF_DEF) LEAF_SPEF=$$spef $(if $(2),LEAF_EDIT=$(2)) \
                   $(OPENROAD) -log $(1) tests/clocks/leaf_slew.tcl > /dev/null
 
