@@ -398,3 +398,33 @@ and register-file clusters is taken (``make eco-drivers``). The spare
 lists stay as frozen. A mix for the next base layers is proposed in Spare
 cells for the next base-layer freeze, section 1, and is not applied. Under the release bars both builds fail
 on these items (run release_3).
+
+5 Release 2.0, low-power tapeout (in progress)
+==============================================
+
+5.1 Change
+----------
+
+Release 2.0 adds one build, ``final_lp``: the final revision's next
+all-layer tapeout with both ECOs in RTL, the spare mix of the next base
+layers and less power, in the frozen outline and pins (specification,
+section 14). The bench, model and ECO patches are locked as they stand in
+release 1.3, and the build's design description gives the final ECO 2
+build's twelve runs with the same seeds (``make check-bench-list``). One
+power patch gates each SRAM's clock on its chip select and eight idle
+register groups on their load conditions. Its modules are proved against
+the final ECO 2 modules (``make check-gate-proofs``, run gate_proof_1), and
+the gated SRAM wrappers are checked beside the kit's macro model (``make
+check-sram-gate``, run lp_gates_1). Placement and repair price the
+workload's power, and the tree is built without regard to the data paths
+(run lp_power_1). The eight released builds are unchanged.
+
+5.2 Status
+----------
+
+The whole sign-off of ``final_lp`` (run lp_signoff_1) ends SIGNOFF OPEN on
+the power goal alone: 80.053 mW against 78.0 mW, from 88.167 mW for the
+reference build of the same function (run lp_power_1). The goal stays a
+pending row after three attempts at the tree, with its cause. ``make
+signoff`` of all nine builds from a clean checkout, the release bars, the
+hand-off views of ``final_lp`` and the tag ``v2.0`` have not been made.

@@ -134,6 +134,8 @@ gate_proof_1          7 (final)  module proof --         --       --        --  
 lp_bench_1            7 (final)  RTL bench    --         --       --        --       --     --
 lp_downsize_1         7 (final)  downsizing   +0.403     0        +0.098    --       0      see record
 equiv_retry_1         7 (final)  equivalence  --         --       --        --       --     --
+lp_power_1            7 (final)  sign-off     +0.740     0        +0.093    --       0      539,798
+lp_signoff_1          7 (final)  sign-off     +0.740     0        +0.093    --       0      539,798
 lp_cts_1              7 (final)  route        +0.386     0        +0.067    66       0      529,196
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
