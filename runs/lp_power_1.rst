@@ -91,6 +91,8 @@ Worst clock pin slew at tt              104.5 ps         127.2 ps
 Hold buffers (power)                    1,398 (0.103 mW) 602 (0.032 mW)
 Downsized cells                         --               0
 Cells at synthesis                      42,982           43,740
+Utilization, placed with spares         --               47.55%
+Utilization, routed                     48.88%           48.95%
 Cell area, sign-off                     538,999 um2      539,798 um2
 Static IR drop, worst rail              0.969%           0.866%
 ======================================= ================ ================
