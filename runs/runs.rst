@@ -136,6 +136,7 @@ lp_downsize_1         7 (final)  downsizing   +0.403     0        +0.098    --  
 equiv_retry_1         7 (final)  equivalence  --         --       --        --       --     --
 lp_power_1            7 (final)  sign-off     +0.740     0        +0.093    --       0      539,798
 lp_signoff_1          7 (final)  sign-off     +0.740     0        +0.093    --       0      539,798
+handoff_6             7 (final)  hand-off     --         --       --        --       --     --
 lp_cts_1              7 (final)  route        +0.386     0        +0.067    66       0      529,196
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
