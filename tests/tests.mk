@@ -7,7 +7,7 @@ include tools/sim.mk
 .PHONY: check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults \
         check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults check-quarter-steps \
         check-quarter-steps-faults check-clock-leaves check-clock-leaves-faults report-clock-tree \
-        report-clock-power
+        report-clock-power check-packer-length check-packer-length-faults
 
 TESTS_BUILD   := $(BUILD)/tests
 CASES_BUILD   := $(BUILD)/cases
@@ -405,3 +405,45 @@ check-sram-gate-faults: $(RTL)
 	        echo "$$name: the run failed for another reason, see $$folder/sram_gate.log"; exit 1; }; \
 	    echo "$$name: found, $$(grep -c "sram gate: $$wrapper edge" $$folder/sram_gate.log) edges differ"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Codeword length of the packer
+# ----------------------------------------------------------------------------
+
+# The packer's length register holds its value except at a frame boundary.
+# The proof shows that in every held cycle the next length already equals
+# the length, with the valid outputs and flushes spaced as the deskew and
+# demapper space them, so a load there would change nothing. A cover shows a
+# pending cut with a new length reached. Depth is in solver steps, two to a
+# core_clk cycle. The planted fault lets valid outputs come one cycle apart,
+# where the held length must be seen to differ.
+
+PACKER_LENGTH_DIR   := tests/packer_length
+PACKER_LENGTH_DEPTH := 24
+
+# $(call packer_length,RTL_DIR,SPACING,FOLDER) leaves the exit code in the
+# shell variable status
+packer_length = rm -rf $(3) && mkdir -p $(3) && \
+                sed -e 's|@DEPTH@|$(PACKER_LENGTH_DEPTH)|' -e 's|@SPACING@|$(2)|' \
+                    -e "s|@PACKER@|$$(readlink -f $(1))/xpic_packer.sv|" -e "s|@FOLDER@|$$(readlink -f $(PACKER_LENGTH_DIR))|" \
+                    $(PACKER_LENGTH_DIR)/packer_length.sby.in > $(3)/packer_length.sby && \
+                status=0; ( cd $(3) && sby -f packer_length.sby > packer_length.log 2>&1 ) || status=$$?
+
+check-packer-length: $(RTL)
+	@folder=$(TESTS_BUILD)/packer_length; \
+	$(call packer_length,$(RTL_DIR),3,$$folder); \
+	grep -E "summary: .*(successful|failed|reached|did not)|DONE" $$folder/packer_length.log; \
+	grep -q "\[packer_length_prove\] DONE (PASS" $$folder/packer_length.log || status=1; \
+	grep -q "\[packer_length_cover\] summary: *reached cover statement .*length_change" $$folder/packer_length.log || status=1; \
+	if [ $$status = 0 ]; then echo "PASS packer length"; else echo "FAIL packer length, see $$folder/packer_length.log"; fi; \
+	exit $$status
+
+check-packer-length-faults: $(RTL)
+	@folder=$(CASES_BUILD)/packer_length_outputs_one_apart; \
+	$(call packer_length,$(RTL_DIR),1,$$folder); \
+	if grep -q "\[packer_length_prove\] DONE (PASS" $$folder/packer_length.log; then \
+	    echo "outputs one cycle apart: not found"; exit 1; \
+	fi; \
+	grep -q "\[packer_length_prove\] summary: *failed assertion .*length_held .* step [0-9]*" $$folder/packer_length.log || { \
+	    echo "outputs one cycle apart: the proof failed for another reason, see $$folder/packer_length.log"; exit 1; }; \
+	echo "outputs one cycle apart: found, $$(grep -o "length_held .* step [0-9]*" $$folder/packer_length.log | head -1)"
