@@ -193,10 +193,11 @@ FUNCTION_CHECKS := check-cycle-bounds check-cycle-bounds-faults check-xcheck-fau
 # faults (run quarter_sweep_fault)
 ECO2_CHECKS     := check-quarter-steps check-quarter-steps-faults
 
-# The low-power build's checks of its bench list, gated SRAM wrappers and
-# the power patch's module proofs
+# The low-power build's checks of its bench list, gated SRAM wrappers, the
+# power patch's module proofs and the proof that its surviving length-load
+# mutant is redundant (run packer_length_mutant)
 LP_FUNCTION_CHECKS := check-bench-list check-bench-list-faults check-sram-gate check-sram-gate-faults \
-                      check-gate-proofs check-gate-proofs-faults
+                      check-gate-proofs check-gate-proofs-faults check-packer-length check-packer-length-faults
 
 revision_checks  = $(FUNCTION_CHECKS) $(if $(filter %_eco2 final_lp,$(1)),$(ECO2_CHECKS)) $(if $(filter final_lp,$(1)),$(LP_FUNCTION_CHECKS))
 
