@@ -68,5 +68,5 @@ guidance, both notes. Four mutants survive: three reasoned redundant on the
 released builds (never-reset ``u_delay_h.line_q`` and
 ``u_deskew.issue_d1``, and ``u_packer.acc_count[1]`` in ``acc_count >=
 8``), and control mutant 94, the term ``resolve_old && cut_frame`` of the
-packer's length gate stuck at 1, which the locked bench does not see (run
-packer_length_mutant).
+packer's length gate stuck at 1, which no input sequence that the deskew
+can produce tells apart, by the proof of run packer_length_mutant.
