@@ -17,33 +17,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_layout
 
 # ----------------------------------------------------------------------------
-# SRAM clock gates
-# ----------------------------------------------------------------------------
-
-# Each SRAM's clk0 comes straight from a clock gate of its own. A size-1
-# gate drove the pin over up to 200 um of wire and gave the slowest clock
-# edges of the routed tree at tt (151 ps at u_deskew.u_buf_h.u_macro/clk0
-# against 130), so the gate takes the largest size in its place. Moved
-# beside the pins, the gates cost the tree 240 buffers and 1.0 mW more
-# (run lp_power_1).
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin    [$inst findITerm clk0]
-    set gate   NULL
-    foreach iterm [[$pin getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set gate [$iterm getInst]
-        }
-    }
-    if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
-        error "[$inst getName]/clk0 is not driven by a clock gate of its own"
-    }
-    replace_cell [$gate getName] $lp_sram_gate
-}
-set_placement_padding -masters $npc_padded_masters -left 1 -right 1
-detailed_placement
-
-# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
@@ -126,6 +99,47 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------------
+# SRAM clock gates
+# ----------------------------------------------------------------------------
+
+# Each SRAM's clk0 comes straight from a clock gate of its own. A size-1
+# gate drove the pin over up to 200 um of wire and gave the slowest clock
+# edges of the routed tree at tt (151 ps at u_deskew.u_buf_h.u_macro/clk0
+# against 130), so the gate takes the largest size in its place once the
+# tree and repair, which size gates by their load, are done. Moved beside
+# the pins, the gates cost the tree 240 buffers and 1.0 mW more (run
+# lp_power_1).
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin    [$inst findITerm clk0]
+    set gate   NULL
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
+        error "[$inst getName]/clk0 is not driven by a clock gate of its own"
+    }
+    replace_cell [$gate getName] $lp_sram_gate
+}
+
+# A size-1 gate that clocks registers itself, over their spread, came within
+# 4 ps of the 130 ps bound at tt (u_regs.u_gate_lms_step), so every gate that
+# drives register clock pins takes at least size 2.
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] eq "NULL" || [[$inst getMaster] getName] ne $lp_small_gate} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+            replace_cell [$inst getName] $lp_leaf_gate
+            break
+        }
+    }
+}
 
 # Cells whose poly cut breaks the kit's npc.2 rule beside some neighbours
 set_placement_padding -masters $npc_padded_masters -left 1 -right 1

@@ -18,3 +18,5 @@ if {[info exists ::env(PNR_LP_OPTIONS)]} {
 
 set lp_clock_buffers  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set lp_sram_gate      sky130_fd_sc_hd__sdlclkp_4
+set lp_small_gate     sky130_fd_sc_hd__sdlclkp_1
+set lp_leaf_gate      sky130_fd_sc_hd__sdlclkp_2
