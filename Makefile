@@ -183,7 +183,7 @@ CI_THREADS  := 4
 # patched revisions' benches take about twice as long to build as the
 # base's, so those runs get three cores and the base's two.
 CI_JOBS     := $(if $(filter base,$(REVISION)),2,3)
-CI_PARTS    := $(addprefix ci-function-,$(FUNCTION_REVISIONS)) $(addprefix ci-layout-,$(LAID_OUT))
+CI_PARTS    := $(addprefix ci-function-,$(FUNCTION_REVISIONS)) $(addprefix ci-layout-,$(LAID_OUT)) ci-proofs-final_lp
 
 # The project's own checks of the function, which need no layout
 FUNCTION_CHECKS := check-cycle-bounds check-cycle-bounds-faults check-xcheck-faults
@@ -196,10 +196,12 @@ ECO2_CHECKS     := check-quarter-steps check-quarter-steps-faults
 # The low-power build's checks of its bench list, gated SRAM wrappers, the
 # power patch's module proofs and the proof that its surviving length-load
 # mutant is redundant (run packer_length_mutant)
+LP_PROOF_CHECKS    := check-gate-proofs check-gate-proofs-faults check-packer-length check-packer-length-faults
 LP_FUNCTION_CHECKS := check-bench-list check-bench-list-faults check-sram-gate check-sram-gate-faults \
-                      check-gate-proofs check-gate-proofs-faults check-packer-length check-packer-length-faults
+                      $(LP_PROOF_CHECKS)
 
-revision_checks  = $(FUNCTION_CHECKS) $(if $(filter %_eco2 final_lp,$(1)),$(ECO2_CHECKS)) $(if $(filter final_lp,$(1)),$(LP_FUNCTION_CHECKS))
+revision_checks  = $(FUNCTION_CHECKS) $(if $(filter %_eco2 final_lp,$(1)),$(ECO2_CHECKS)) \
+                   $(if $(filter final_lp,$(1)),$(filter-out $(LP_PROOF_CHECKS),$(LP_FUNCTION_CHECKS)))
 
 .PHONY: $(CI_PARTS)
 
@@ -221,6 +223,11 @@ ci_part = start=$$(date +%s); status=PASS; \
           $(1) || status=FAIL; \
           echo "$@ $$(( $$(date +%s) - start )) s $$status" | tee $(CI_RESULTS)/$@.txt; \
           test $$status = PASS
+
+# The low-power build's proofs run in a part of their own, two at a time,
+# beside its function checks.
+ci-proofs-final_lp:
+	@$(call ci_part,$(MAKE) --no-print-directory -k -j 2 REVISION=final_lp $(LP_PROOF_CHECKS))
 
 $(addprefix ci-function-,$(FUNCTION_REVISIONS)): ci-function-%:
 	@$(call ci_part,$(MAKE) --no-print-directory -k -j 1 REVISION=$* ci-function $(call revision_checks,$*))
