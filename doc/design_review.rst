@@ -431,16 +431,18 @@ following table, each with the runs that cover it.
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
 | Row   | Failing case                        | Sev.   | Fix                            | Test or run                    | Status                         |
 +=======+=====================================+========+================================+================================+================================+
-| P1    | Clock leaves sized to the limit.    | high   | Leaf slew at most 130 ps at tt | make check-clock-leaves on the | See run lp_signoff_1. The SRAM |
-|       | Sign-off holds clock pins to 150 ps |        | on routed parasitics, measured | routed final_lp with its       | clock gates first drove their  |
-|       | at tt and the final ECO 2 build     |        | by the project's clock script. | planted slow leaf (check-      | pins at up to 151 ps; each now |
-|       | reaches 148.58 ps; about 1 ps of    |        |                                | clock-leaves-faults); sign-off | sits beside its pin at the     |
-|       | slew per fF of new coupling leaves  |        |                                | clocks item.                   | largest size. The plan's tree  |
-|       | no room for a spare flop beside a   |        |                                |                                | aims (depth 7, 2.2 ns, 300     |
-|       | leaf at the limit.                  |        |                                |                                | buffers, the reference's skew) |
-|       |                                     |        |                                |                                | were missed by the three trees |
-|       |                                     |        |                                |                                | tried (runs lp_cts_1,          |
-|       |                                     |        |                                |                                | lp_power_1).                   |
+| P1    | Clock leaves sized to the limit.    | high   | Leaf slew at most 130 ps at tt | make check-clock-leaves on the | Met: worst clock pin 124.6 ps  |
+|       | Sign-off holds clock pins to 150 ps |        | on routed parasitics, measured | routed final_lp with its       | at tt on the sign-off's        |
+|       | at tt and the final ECO 2 build     |        | by the project's clock script. | planted slow leaf (check-      | parasitics (run lp_signoff_1). |
+|       | already reaches 148.58 ps; about 1  |        |                                | clock-leaves-faults); sign-off | The SRAM clock gates first     |
+|       | ps of slew per fF of new coupling   |        |                                | clocks item.                   | drove their pins at up to 151  |
+|       | leaves no room for a spare flop     |        |                                |                                | ps and are sized up after the  |
+|       | beside a leaf at the limit.         |        |                                |                                | tree (run lp_power_1). The     |
+|       |                                     |        |                                |                                | plan's tree aims (depth 7, 2.2 |
+|       |                                     |        |                                |                                | ns, 300 buffers, the           |
+|       |                                     |        |                                |                                | reference's skew) were missed  |
+|       |                                     |        |                                |                                | by the three trees tried (runs |
+|       |                                     |        |                                |                                | lp_cts_1, lp_power_1).         |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
 | P2    | SRAM chip-select gating saves       | medium | Each macro's clk0 gated        | Power of the reference and of  | Met. Macro power 41.763 to     |
 |       | nothing. The macros' Liberty        |        | through xpic_clock_gate on its | final_lp by unit; make check-  | 35.575 mW at ss, duty 0.651    |
@@ -476,8 +478,9 @@ following table, each with the runs that cover it.
 |       | multipliers, which the prover left  |        | RTL.                           |                                | wrappers' unknown read data    |
 |       | undecided before.                   |        |                                |                                | after an idle edge rest on     |
 |       |                                     |        |                                |                                | check-sram-gate, not on the    |
-|       |                                     |        |                                |                                | proof. Sign-off equivalence:   |
-|       |                                     |        |                                |                                | run lp_signoff_1.              |
+|       |                                     |        |                                |                                | proof. Sign-off equivalence of |
+|       |                                     |        |                                |                                | final_lp decides every         |
+|       |                                     |        |                                |                                | register (run lp_signoff_1).   |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
 
 

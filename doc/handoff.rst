@@ -402,18 +402,19 @@ following table in mW (estimates on the macros' typical-only model).
 =============================== ================= ==================
 Macro                           Liberty, workload Added for analysis
 =============================== ================= ==================
-``u_deskew.u_buf_h.u_macro``    0.989             5.000
-``u_deskew.u_buf_v.u_macro``    0.990             5.000
+``u_deskew.u_buf_h.u_macro``    0.987             5.000
+``u_deskew.u_buf_v.u_macro``    0.987             5.000
 ``u_packer.u_half0_hi.u_macro`` 0.898             5.000
-``u_packer.u_half0_lo.u_macro`` 0.899             5.000
+``u_packer.u_half0_lo.u_macro`` 0.903             5.000
 ``u_packer.u_half1_hi.u_macro`` 0.897             5.000
 ``u_packer.u_half1_lo.u_macro`` 0.903             5.000
-all six                         5.576             30.000
+all six                         5.575             30.000
 =============================== ================= ==================
 
-The macros take 35.6 mW of the build's 80.1 mW, against 41.8 mW of the
+The macros take 35.6 mW of the build's 79.9 mW, against 41.8 mW of the
 reference build's 88.2 mW (run lp_power_1). Its worst static IR drop is
-0.866% (run lp_signoff_1). Its hand-off views have not been written yet.
+0.864% (run lp_signoff_1). Its views compare equal to the base's (run
+handoff_6).
 
 7.4 With characterized views
 ----------------------------

@@ -423,7 +423,7 @@ workload's power, and the tree is built without regard to the data paths
 ----------
 
 The whole sign-off of ``final_lp`` (run lp_signoff_1) ends SIGNOFF OPEN on
-the power goal alone: 80.053 mW against 78.0 mW, from 88.167 mW for the
+the power goal alone: 79.855 mW against 78.0 mW, from 88.167 mW for the
 reference build of the same function (run lp_power_1). The goal stays a
 pending row after three attempts at the tree, with its cause. ``make
 signoff`` of all nine builds from a clean checkout, the release bars, the

@@ -1142,9 +1142,9 @@ take 3,508 um2, 0.32 points of the core less the macros, so the build's
 utilization target is the final revision's 47.7% plus the spares, 48.0% on
 the routed layout. The placed layout with its spares is held to the final
 revision's placement limit of 48.0% and takes 47.55%. The routed layout
-takes 48.95%, and the reference build of section 14.4 48.88%, because the
+takes 48.76%, and the reference build of section 14.4 48.88%, because the
 ECO logic that this build carries in RTL and the tree and repair that it
-needs come on top, so the routed target is missed by 0.95 points.
+needs come on top, so the routed target is missed by 0.76 points.
 
 14.2 SRAM clock gating
 ----------------------

@@ -39,14 +39,19 @@ t3    lp_try3          one tree without regard to the data paths, clkbuf_8/16   
 t4    lp_try4          t3 with slack given to area and power in every stage        80.360    8.260    +0.673
 t5    (whole run)      t3 with the SRAM gates at size 4 beside their pins          81.086    8.565    +0.811
 t6    lp_try5          t3 with the SRAM gates at size 4 where placement put them   80.053    7.505    +0.740
+t7    lp_signoff_1     t3 with the SRAM gates sized after the tree and repair,    79.855    7.482    +0.759
+                       and every gate that clocks registers at size 2 or more
 ===== ================ ========================================================== ========= ======== ========
 
 Trial t3's SRAM gates, at size 1, drove their macros' clock pins at up to
 151 ps at tt (``make check-clock-leaves``), over the 130 ps bound. Moved
 beside the pins (t5) they met it at 109 ps on the kit's nominal extraction,
 but the tree builder then built 776 buffers in place of 535 and the clock
-took 1.06 mW more. Sized up in place (t6) they meet it at 127.2 ps on
-sign-off's typical parasitics, and t6 is the kept layout. The trial of t4
+took 1.06 mW more. Sized up in place before the tree (t6), they were sized
+back to 1 by the tree builder, and sign-off's typical parasitics gave their
+pins 148.9 ps. Sized up once the tree and repair are done, with every gate
+that clocks registers itself at size 2 or more (t7), the worst clock pin is
+124.6 ps at tt, and t7 is the kept layout. The trial of t4
 took 0.2 mW from the logic but gave the tree 0.8 mW more, which is the
 run-to-run spread of the tree builder on a changed placement.
 
@@ -61,49 +66,49 @@ the data paths took the least clock power, 7.3 to 7.5 mW.
 3 Figures
 =========
 
-The figures of the reference and of the kept layout are listed in the
-following table.
+The figures of the reference and of the kept layout (t7, whose whole
+sign-off is run lp_signoff_1) are listed in the following table.
 
 ======================================= ================ ================
 Figure                                  Reference        final_lp
 ======================================= ================ ================
-Power, workload at ss                   88.167 mW        80.053 mW
-Internal / switching / leakage          33.970 / 23.786  26.190 / 23.454
-                                        / 0.411 mW       / 0.410 mW
-Clock / sequential / combinational      8.888 / 12.822   7.505 / 12.516
-                                        / 24.693 mW      / 24.457 mW
-Macro (Liberty plus 30 mW)              41.763 mW        35.576 mW
-Setup func, ss / tt / ff                +0.696 / +3.949  +0.740 / +3.801
-                                        / +4.605 ns      / +4.516 ns
-Hold func, ss / tt / ff                 +0.369 / +0.165  +0.491 / +0.206
+Power, workload at ss                   88.167 mW        79.855 mW
+Internal / switching / leakage          33.970 / 23.786  26.209 / 23.237
+                                        / 0.411 mW       / 0.409 mW
+Clock / sequential / combinational      8.888 / 12.822   7.482 / 12.481
+                                        / 24.693 mW      / 24.317 mW
+Macro (Liberty plus 30 mW)              41.763 mW        35.575 mW
+Setup func, ss / tt / ff                +0.696 / +3.949  +0.759 / +3.882
+                                        / +4.605 ns      / +4.552 ns
+Hold func, ss / tt / ff                 +0.369 / +0.165  +0.476 / +0.199
                                         / +0.072 ns      / +0.093 ns
-Setup shift, ss                         +21.218 ns       +20.890 ns
+Setup shift, ss                         +21.218 ns       +21.059 ns
 Hold shift, ff                          +0.072 ns        +0.093 ns
 Setup and hold TNS                      0                0
 Slew and load pins over their limits    0                0
 Clock buffers (core_clk)                815              535
 Clock gates (core_clk)                  62               75
 Depth, buffers and gates                12 to 15         8 to 11
-Insertion at ss, routed, mean / max     3.743 / 3.809 ns 3.231 / 3.333 ns
-Insertion at ff, routed, mean           1.367 ns         1.190 ns
-Skew, routed, ss / ff                   0.135 / 0.067 ns 0.230 / 0.074 ns
-Worst clock pin slew at tt              104.5 ps         127.2 ps
-Hold buffers (power)                    1,398 (0.103 mW) 602 (0.032 mW)
+Insertion at ss, routed, mean / max     3.743 / 3.809 ns 3.229 / 3.336 ns
+Insertion at ff, routed, mean           1.367 ns         1.188 ns
+Skew, routed, ss / ff                   0.135 / 0.067 ns 0.203 / 0.081 ns
+Worst clock pin slew at tt              104.5 ps         124.6 ps
+Hold buffers (power)                    1,398 (0.103 mW) 610 (0.030 mW)
 Downsized cells                         --               0
 Cells at synthesis                      42,982           43,740
 Utilization, placed with spares         --               47.55%
-Utilization, routed                     48.88%           48.95%
-Cell area, sign-off                     538,999 um2      539,798 um2
-Static IR drop, worst rail              0.969%           0.866%
+Utilization, routed                     48.88%           48.76%
+Cell area, sign-off                     538,999 um2      537,689 um2
+Static IR drop, worst rail              0.969%           0.864%
 ======================================= ================ ================
 
 The tree figures come from ``make report-clock-tree`` (tests/clocks) on each
 routed database, the clock pin slew at tt from ``make check-clock-leaves``
-for the reference and from sign-off's clocks item for final_lp, and hold
+on each build's sign-off parasitics, and hold
 buffers are the instances named by hold repair. The plan's aims for the
 tree (depth at most 7, insertion at most 2.2 ns at ss, fewer than 300
 buffers, skew no worse than the reference's) are missed by every tree
-tried here and in run lp_cts_1. Setup at ss is +0.740 ns against the
+tried here and in run lp_cts_1. Setup at ss is +0.759 ns against the
 reference's +0.696 ns, and the tree's share of that was not separated.
 
 4 Power by unit
@@ -119,25 +124,25 @@ registers, its named cells and its macros.
 ======================= ===================== =====================
 Unit                                reference              final_lp
 ======================= ===================== =====================
-top level and synthesis   36,633   15.208 mW   37,550   15.150 mW
-``u_packer``                 274    9.474 mW      282    4.234 mW
-repair buffers             8,935    9.405 mW    8,966    9.314 mW
-clock tree                   834    8.706 mW      553    7.289 mW
-``u_deskew``                 515    3.759 mW      520    2.569 mW
-``u_lms_v``                  887    2.255 mW      887    2.282 mW
-``u_lms_h``                  887    2.255 mW      887    2.276 mW
-``u_branch_v``               446    1.750 mW      446    1.765 mW
-``u_branch_h``               446    1.753 mW      446    1.739 mW
-``u_delay_h``                426    0.549 mW      426    0.564 mW
-``u_phase_h``                514    0.538 mW      514    0.550 mW
+top level and synthesis   36,633   15.208 mW   37,401   14.935 mW
+``u_packer``                 274    9.474 mW      282    4.239 mW
+repair buffers             8,935    9.405 mW    9,075    9.391 mW
+clock tree                   834    8.706 mW      553    7.259 mW
+``u_deskew``                 515    3.759 mW      520    2.568 mW
+``u_lms_v``                  887    2.255 mW      887    2.278 mW
+``u_lms_h``                  887    2.255 mW      887    2.269 mW
+``u_branch_h``               446    1.753 mW      446    1.738 mW
+``u_branch_v``               446    1.750 mW      446    1.747 mW
+``u_delay_h``                426    0.549 mW      426    0.563 mW
+``u_phase_h``                514    0.538 mW      514    0.548 mW
 ``u_delay_v``                404    0.528 mW      404    0.544 mW
-``u_phase_v``                478    0.497 mW      478    0.509 mW
+``u_phase_v``                478    0.497 mW      478    0.508 mW
 ``u_llr_out``                154    0.401 mW      155    0.318 mW
 ``u_demap_h``                192    0.252 mW      192    0.250 mW
-``u_demap_v``                149    0.215 mW      149    0.221 mW
-``u_joint``                   96    0.131 mW       96    0.129 mW
+``u_demap_v``                149    0.215 mW      149    0.220 mW
+``u_joint``                   96    0.131 mW       96    0.130 mW
 port buffers                 164    0.105 mW      140    0.088 mW
-hold buffers               1,398    0.103 mW      602    0.032 mW
+hold buffers               1,398    0.103 mW      610    0.030 mW
 ``u_reg_port``               100    0.097 mW      101    0.049 mW
 ``u_regs``                   262    0.073 mW      262    0.073 mW
 ``u_pilot_v``                111    0.050 mW      111    0.050 mW
@@ -145,13 +150,13 @@ hold buffers               1,398    0.103 mW      602    0.032 mW
 ``u_core_reset_sync``          3    0.006 mW        3    0.006 mW
 ``u_reg_reset_sync``           3    0.003 mW        2    0.003 mW
 spare cells                  484    0.002 mW      484    0.002 mW
-taps and fill            103,924    0.000 mW  105,619    0.000 mW
-antenna diodes               404   -0.000 mW      459   -0.000 mW
-Total                    159,234   58.167 mW  160,845   50.053 mW
+taps and fill            103,924    0.000 mW  104,343    0.000 mW
+antenna diodes               404   -0.000 mW      425   -0.000 mW
+Total                    159,234   58.167 mW  159,503   49.855 mW
 ======================= ===================== =====================
 
 By this table the SRAM gates took 5.24 mW from the codeword store
-(``u_packer``) and 1.19 mW from the deskew, the tree 1.42 mW and the hold
+(``u_packer``) and 1.19 mW from the deskew, the tree 1.45 mW and the hold
 buffers 0.07 mW. The combinational logic and the repair buffers changed by
 less than 0.2 mW, and so did each unit's registers.
 
@@ -167,7 +172,7 @@ activity_1).
 6 What misses
 =============
 
-The power goal of 78.0 mW is missed by 2.05 mW after the three tree
+The power goal of 78.0 mW is missed by 1.86 mW after the three tree
 attempts of section 2 (t1, t2, t3 and their variants), and stays a pending
 row with this figure. The rest is mostly the folded equalizer and LMS
 datapath, whose 1,952 flops load in at least 0.9 of the cycles (7.47 of the

@@ -98,19 +98,19 @@ xpic_final_eco2,wire_length_um,2.47676e+06
 xpic_final_lp,bench_steady_from_ns,17799.7
 xpic_final_lp,bench_steady_to_ns,222267
 xpic_final_lp,bench_symbol_rate_mbaud,26.042
-xpic_final_lp,cell_area_um2,539798
+xpic_final_lp,cell_area_um2,537689
 xpic_final_lp,core_area_um2,2.62232e+06
 xpic_final_lp,die_area_um2,2.71612e+06
 xpic_final_lp,excepted_endpoints,5988
 xpic_final_lp,exceptions,12
-xpic_final_lp,hold_slack_ns,0.093119
+xpic_final_lp,hold_slack_ns,0.092808
 xpic_final_lp,max_delays_ns,87.8
 xpic_final_lp,period_ns,12.8
-xpic_final_lp,power_mw,80.0534
-xpic_final_lp,setup_slack_ns,0.740359
+xpic_final_lp,power_mw,79.8546
+xpic_final_lp,setup_slack_ns,0.758571
 xpic_final_lp,synth_cells,43740
 xpic_final_lp,timed_endpoints,31607
-xpic_final_lp,wire_length_um,2.48951e+06
+xpic_final_lp,wire_length_um,2.42532e+06
 xpic_final_spare,bench_steady_from_ns,17799.7
 xpic_final_spare,bench_steady_to_ns,222267
 xpic_final_spare,bench_symbol_rate_mbaud,26.042
