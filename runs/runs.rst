@@ -138,6 +138,7 @@ lp_power_1            7 (final)  sign-off     +0.740     0        +0.093    --  
 lp_signoff_1          7 (final)  sign-off     +0.740     0        +0.093    --       0      539,798
 handoff_6             7 (final)  hand-off     --         --       --        --       --     --
 ci_10                 7, all     placement    --         --       --        --       --     --
+ci_11                 7, all     placement    --         --       --        --       --     --
 lp_cts_1              7 (final)  route        +0.386     0        +0.067    66       0      529,196
 packer_length_mutant  7 (final)  RTL proof    --         --       --        --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
