@@ -73,3 +73,8 @@ released builds (never-reset ``u_delay_h.line_q`` and
 8``), and control mutant 94, the term ``resolve_old && cut_frame`` of the
 packer's length gate stuck at 1, which no input sequence that the deskew
 can produce tells apart, by the proof of run packer_length_mutant.
+
+Under the release bars (``signoff run signoff/xpic_final_lp.toml --release
+-j 14``, 15 min 8 s) the same layout gives SIGNOFF FAIL on the goals check
+alone (``power_mw`` 79.855 against 78.0), with 30 checks passed, the record
+check among them, since its figures now stand in ``runs/signoff.csv``.
