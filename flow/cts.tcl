@@ -27,12 +27,6 @@ set_dont_use $dont_use_layout
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_options
 
-set srams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend srams $inst
-    }
-}
 
 # Driver of a net, or NULL for a port
 proc net_driver {net} {
@@ -65,14 +59,14 @@ proc registers_below {net} {
 
 # The net above each SRAM's leaf buffer must clock registers too, so that
 # the SRAM and those registers share the tree down to its last stage.
-foreach sram $srams {
-    set leaf      [net_driver [[$sram findITerm clk0] getNet]]
+foreach sram_pin [sram_clock_pins $block] {
+    set leaf      [net_driver [$sram_pin getNet]]
     set parent    [[$leaf findITerm A] getNet]
     set registers [registers_below $parent]
     if {$registers == 0} {
-        error "[$sram getName]/clk0 hangs on [$parent getName], below which no register is clocked"
+        error "[iterm_name $sram_pin] hangs on [$parent getName], below which no register is clocked"
     }
-    puts "[$sram getName]/clk0 behind [$leaf getName] on [$parent getName], beside $registers registers"
+    puts "[iterm_name $sram_pin] behind [$leaf getName] on [$parent getName], beside $registers registers"
 }
 
 # ----------------------------------------------------------------------------
@@ -139,8 +133,8 @@ set failures {}
 foreach corner $corners {
     set mean [mean_clock_arrival core_clk $corner]
     puts $summary [format "%-14s %.3f" register_mean_$corner $mean]
-    foreach sram $srams {
-        set pin    [$sram getName]/clk0
+    foreach sram_pin [sram_clock_pins $block] {
+        set pin    [iterm_name $sram_pin]
         set offset [expr {[rise_arrival $pin $corner] - $mean}]
         puts $summary [format "sram_offset    %-6s %+.3f  %s" $corner $offset $pin]
         if {abs($offset) > $clock_max_skew} {

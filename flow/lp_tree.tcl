@@ -30,12 +30,6 @@ estimate_parasitics -placement
 # final_lp this one took the least clock power (runs lp_power_1 and lp_cts_1).
 clock_tree_synthesis -buf_list $lp_clock_buffers -root_buf $clock_root_buffer {*}$lp_cts_options
 
-set srams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend srams $inst
-    }
-}
 
 # Driver of a net, or NULL for a port
 proc net_driver {net} {
@@ -68,19 +62,19 @@ proc registers_below {net} {
 
 # The net above each SRAM's leaf buffer must clock registers too, so that
 # the SRAM and those registers share the tree down to its last stage.
-# Each SRAM's clk0 comes through a clock gate of its own, which the check
+# Each SRAM clock pin comes through a clock gate of its own, which the check
 # looks through.
-foreach sram $srams {
-    set leaf      [net_driver [[$sram findITerm clk0] getNet]]
+foreach sram_pin [sram_clock_pins $block] {
+    set leaf      [net_driver [$sram_pin getNet]]
     while {[$leaf findITerm A] eq "NULL"} {
         set leaf [net_driver [[$leaf findITerm CLK] getNet]]
     }
     set parent    [[$leaf findITerm A] getNet]
     set registers [registers_below $parent]
     if {$registers == 0} {
-        error "[$sram getName]/clk0 hangs on [$parent getName], below which no register is clocked"
+        error "[iterm_name $sram_pin] hangs on [$parent getName], below which no register is clocked"
     }
-    puts "[$sram getName]/clk0 behind [$leaf getName] on [$parent getName], beside $registers registers"
+    puts "[iterm_name $sram_pin] behind [$leaf getName] on [$parent getName], beside $registers registers"
 }
 
 # ----------------------------------------------------------------------------
@@ -104,16 +98,14 @@ repair_timing -hold -hold_margin $hold_margin
 # SRAM clock gates
 # ----------------------------------------------------------------------------
 
-# Each SRAM's clk0 comes straight from a clock gate of its own. A size-1
+# Each SRAM clock pin comes straight from a clock gate of its own. A size-1
 # gate drove the pin over up to 200 um of wire and gave the slowest clock
 # edges of the routed tree at tt (151 ps at u_deskew.u_buf_h.u_macro/clk0
 # against 130), so the gate takes the largest size in its place once the
 # tree and repair, which size gates by their load, are done. Moved beside
 # the pins, the gates cost the tree 240 buffers and 1.0 mW more (run
 # lp_power_1).
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin    [$inst findITerm clk0]
+foreach pin [sram_clock_pins $block] {
     set gate   NULL
     foreach iterm [[$pin getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -121,7 +113,7 @@ foreach inst [$block getInsts] {
         }
     }
     if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
-        error "[$inst getName]/clk0 is not driven by a clock gate of its own"
+        error "[iterm_name $pin] is not driven by a clock gate of its own"
     }
     replace_cell [$gate getName] $lp_sram_gate
 }
@@ -188,8 +180,8 @@ set failures {}
 foreach corner $corners {
     set mean [mean_clock_arrival core_clk $corner]
     puts $summary [format "%-14s %.3f" register_mean_$corner $mean]
-    foreach sram $srams {
-        set pin    [$sram getName]/clk0
+    foreach sram_pin [sram_clock_pins $block] {
+        set pin    [iterm_name $sram_pin]
         set offset [expr {[rise_arrival $pin $corner] - $mean}]
         puts $summary [format "sram_offset    %-6s %+.3f  %s" $corner $offset $pin]
         if {abs($offset) > $clock_max_skew} {

@@ -251,6 +251,39 @@ if {[info exists ::env(PNR_OPTIONS)]} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The clock pins of the SRAMs that core_clk reaches: clk0 of every macro and
+# clk1 of the codeword store's macros, whose port 1 reads. A port that is
+# tied off has a tie cell on its clock pin.
+proc sram_clock_pins {block} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach name {clk0 clk1} {
+            set iterm [$inst findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set driven 0
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal] && ![string match *__conb_* [[[$other getInst] getMaster] getName]]} {
+                    set driven 1
+                }
+            }
+            if {$driven || [llength [[$iterm getNet] getBTerms]]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+# Instance and pin name of an instance terminal
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# ----------------------------------------------------------------------------
 # Revision
 # ----------------------------------------------------------------------------
 

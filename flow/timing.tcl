@@ -71,11 +71,9 @@ proc clock_registers {clock} {
     return $pins
 }
 
-set srams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend srams [$inst getName]
-    }
+set sram_pins {}
+foreach sram_pin [sram_clock_pins $block] {
+    lappend sram_pins [iterm_name $sram_pin]
 }
 
 # Port budgets count from the tree's mean arrival.
@@ -131,9 +129,9 @@ foreach {mode sdc} $modes {
             }
         }
         set mean [mean_clock_arrival core_clk $corner]
-        foreach sram $srams {
-            puts $clocks [format "%-5s %-8s sram %-34s offset %+.3f" $corner core_clk $sram \
-                [expr {[rise_arrival core_clk $sram/clk0 $corner] - $mean}]]
+        foreach pin $sram_pins {
+            puts $clocks [format "%-5s %-8s sram %-39s offset %+.3f" $corner core_clk $pin \
+                [expr {[rise_arrival core_clk $pin $corner] - $mean}]]
         }
     }
     close $clocks

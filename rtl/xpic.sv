@@ -618,7 +618,6 @@ module xpic #(
   logic             read_request;
   logic             read_half;
   logic [9:0]       read_word;
-  logic             read_grant;
   logic [31:0]      read_data;
   logic             release_valid;
   logic             release_half;
@@ -641,7 +640,6 @@ module xpic #(
     .read_request  (read_request),
     .read_half     (read_half),
     .read_word     (read_word),
-    .read_grant    (read_grant),
     .read_data     (read_data),
     .release_valid (release_valid),
     .release_half  (release_half),
@@ -660,7 +658,6 @@ module xpic #(
     .read_request  (read_request),
     .read_half     (read_half),
     .read_word     (read_word),
-    .read_grant    (read_grant),
     .read_data     (read_data),
     .release_valid (release_valid),
     .release_half  (release_half),

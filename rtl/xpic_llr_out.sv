@@ -15,7 +15,6 @@ module xpic_llr_out (
   output logic             read_request,
   output logic             read_half,
   output logic [9:0]       read_word,
-  input  logic             read_grant,
   input  logic [31:0]      read_data,
   output logic             release_valid,
   output logic             release_half,
@@ -53,8 +52,9 @@ module xpic_llr_out (
   assign zero_word = half_busy[read_half] && half_done[read_half] && !in_memory;
   assign last_word = ({1'b0, read_word} + 11'd1 == length);
 
+  // The packer serves every read request in its cycle
   assign read_request  = credit && in_memory;
-  assign issue         = (read_request && read_grant) || (credit && zero_word);
+  assign issue         = read_request || (credit && zero_word);
   assign release_valid = issue && last_word;
   assign release_half  = read_half;
 

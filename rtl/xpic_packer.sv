@@ -23,7 +23,6 @@ module xpic_packer (
   input  logic            read_request,
   input  logic            read_half,
   input  logic [9:0]      read_word,
-  output logic            read_grant,
   output logic [31:0]     read_data,
   input  logic            release_valid,
   input  logic            release_half,
@@ -261,31 +260,26 @@ module xpic_packer (
   // Macro ports
   // ==========================================================================
 
-  // The writer has port 0 first; the reader is granted a cycle in which the
-  // writer leaves its macro alone
+  // The writer has port 0 of each macro and the reader port 1, so the reader
+  // takes a word in every cycle in which it asks, whatever the writer does.
+  // The reader asks only for words written in earlier cycles, so the two
+  // ports never meet at one address.
   logic [3:0]       write_sel;
   logic [3:0]       read_sel;
-  logic [3:0]       macro_cs;
-  logic [3:0][8:0]  macro_addr;
   logic [3:0][31:0] macro_rdata;
   logic [1:0]       read_select;
 
-  assign read_grant = read_request
-                      && !(write_en && (target == read_half) && (cw_word[0] == read_word[0]));
-
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      write_sel[m]  = write_en && ({target, cw_word[0]} == 2'(m));
-      read_sel[m]   = read_grant && ({read_half, read_word[0]} == 2'(m));
-      macro_cs[m]   = write_sel[m] || read_sel[m];
-      macro_addr[m] = write_sel[m] ? cw_word[9:1] : read_word[9:1];
+      write_sel[m] = write_en && ({target, cw_word[0]} == 2'(m));
+      read_sel[m]  = read_request && ({read_half, read_word[0]} == 2'(m));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_select <= 2'd0;
-    end else if (read_grant) begin
+    end else if (read_request) begin
       read_select <= {read_half, read_word[0]};
     end
   end
@@ -294,37 +288,41 @@ module xpic_packer (
 
   xpic_sram_512x32 u_half0_lo (
     .clk   (clk),
-    .cs    (macro_cs[0]),
     .we    (write_sel[0]),
-    .addr  (macro_addr[0]),
+    .waddr (cw_word[9:1]),
     .wdata (acc[31:0]),
+    .re    (read_sel[0]),
+    .raddr (read_word[9:1]),
     .rdata (macro_rdata[0])
   );
 
   xpic_sram_512x32 u_half0_hi (
     .clk   (clk),
-    .cs    (macro_cs[1]),
     .we    (write_sel[1]),
-    .addr  (macro_addr[1]),
+    .waddr (cw_word[9:1]),
     .wdata (acc[31:0]),
+    .re    (read_sel[1]),
+    .raddr (read_word[9:1]),
     .rdata (macro_rdata[1])
   );
 
   xpic_sram_512x32 u_half1_lo (
     .clk   (clk),
-    .cs    (macro_cs[2]),
     .we    (write_sel[2]),
-    .addr  (macro_addr[2]),
+    .waddr (cw_word[9:1]),
     .wdata (acc[31:0]),
+    .re    (read_sel[2]),
+    .raddr (read_word[9:1]),
     .rdata (macro_rdata[2])
   );
 
   xpic_sram_512x32 u_half1_hi (
     .clk   (clk),
-    .cs    (macro_cs[3]),
     .we    (write_sel[3]),
-    .addr  (macro_addr[3]),
+    .waddr (cw_word[9:1]),
     .wdata (acc[31:0]),
+    .re    (read_sel[3]),
+    .raddr (read_word[9:1]),
     .rdata (macro_rdata[3])
   );
 

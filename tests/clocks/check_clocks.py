@@ -8,9 +8,10 @@ import sys
 # Bound
 # The SRAMs take their clock from the register tree, not from a macro tree of
 # their own, so each clock pin must arrive within the tree's skew bound of the
-# registers' mean arrival at both corners.
+# registers' mean arrival at both corners: clk0 of the six macros and clk1
+# of the codeword store's four, whose port 1 reads.
 SRAM_BOUND_NS = 0.15
-SRAM_COUNT    = 6
+SRAM_COUNT    = 10
 CORNERS       = ("slow", "fast")
 
 MEAN_LINE = re.compile(r"^(slow|fast)\s+(core_clk|reg_clk)\s+mean\s+([-+.\d]+)\s+(all|port)\s+registers\s+(\d+)\s+offset\s+([-+.\d]+)\s+to\s+([-+.\d]+)$")
@@ -55,7 +56,7 @@ for corner in CORNERS:
         failures.append(f"{len(srams[corner])} SRAM clock pins at {corner}, expected {SRAM_COUNT}")
     for name, offset in sorted(srams[corner].items()):
         verdict = "PASS" if abs(offset) <= SRAM_BOUND_NS else "FAIL"
-        print(f"{verdict} {corner:5s} {name:36s} offset {offset:+.3f} ns (bound {SRAM_BOUND_NS})")
+        print(f"{verdict} {corner:5s} {name:41s} offset {offset:+.3f} ns (bound {SRAM_BOUND_NS})")
         if verdict == "FAIL":
             failures.append(f"{name} at {corner} is {offset:+.3f} ns from the register mean")
 
