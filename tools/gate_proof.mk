@@ -5,13 +5,13 @@
 .PHONY: check-gate-proofs check-gate-proofs-faults
 
 # Every module that the power patch changes is proved on its own against
-# the same module of the final ECO 2 RTL. Both sides read the clock gate and
+# the same module of the final revision's RTL. Both sides read the clock gate and
 # SRAM models of tests/gate_proof in place of the files of the same name, so
 # each gate is a load enable and each macro a model of its port 0 in
 # registers. The SRAM wrappers are proved through tops with the same ports
 # on both sides, and only the candidate connects scan_en (GATED_SRAM).
 GATE_PROOF_DIR     := $(BUILD)/gate_proof
-GATE_PROOF_GOLDEN  := build/$(DESIGN)_final_eco2/src/rtl
+GATE_PROOF_GOLDEN  := build/$(DESIGN)_final/src/rtl
 GATE_PROOF_MODELS  := tests/gate_proof
 GATE_PROOF_LIB     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 GATE_PROOF_THREADS := 3
@@ -64,7 +64,7 @@ gate_proof = name=$$(echo $(1) | cut -d: -f1); top=$$(echo $(1) | cut -d: -f2); 
              grep -h 'Verdict' $$run/proof.out | sed 's/^.*Verdict/  Verdict/' | cut -c1-160
 
 $(GATE_PROOF_GOLDEN)/%.sv:
-	$(MAKE) --no-print-directory REVISION=final_eco2 sources
+	$(MAKE) --no-print-directory REVISION=final sources
 
 check-gate-proofs: $(RTL) $(GATE_PROOF_GOLDEN)/xpic.sv
 	@failed=0; \
