@@ -14,83 +14,32 @@ SETTINGS    := flow/settings.tcl flow/libraries.tcl
 # Revisions
 # ----------------------------------------------------------------------------
 
-# REVISION=base (the default) builds from rtl/ in build/xpic. The other
-# revisions build in their own folder from a copy of rtl/, model/ and tb/:
-# the final revision applies final/base.patch and adds the files of final/rtl
-# and final/tb, and each functional ECO applies its patch in eco/ on top of
-# the revision that it changes. ECO 2's bench runs come in a patch of their
-# own after its RTL patch. The flow takes such a revision's folders and
-# settings file from the environment, which the base revision leaves unset.
-# An ECO's layout starts from the routed database of the revision in
-# START_REVISION, and flow/eco.mk makes it, so the flow's own layout stages
-# are not defined for it. A spare build starts from an ECO 1 build in the
-# same way, and flow/spare.mk makes it.
+# Every revision builds in its own folder from a copy of rtl/, model/ and tb/
+# with its patches applied. REVISION=base (the default) applies ECO 1 and
+# ECO 2 of the base revision, eco/base_eco1.patch and eco/base_eco2.patch
+# with ECO 2's bench runs in eco/base_eco2_bench.patch. The final revision
+# applies final/base.patch, adds the files of final/rtl and final/tb, and
+# applies its own ECO 1 and ECO 2 patches in the same way. The low-power
+# build final_lp adds lp/power.patch to the final revision's, and its
+# reference build final_lp_ref is the final revision laid out with the
+# low-power build's spare cells. The flow takes a revision's folders and
+# settings file from the environment.
 REVISION    ?= base
 
 ifeq ($(REVISION),base)
 BUILD          := build/$(DESIGN)
-RTL_DIR        := rtl
-RTL            := $(sort $(wildcard rtl/*.sv))
-SOURCES        := $(RTL)
 CONFIG         := signoff/$(DESIGN).toml
 CI_OUT         := build/signoff/ci_function
 EARLY_OUT      := build/signoff/early
-unexport XPIC_BUILD XPIC_RTL XPIC_SETTINGS
+FINAL_PATCH    :=
+ECO_PATCH      := eco/base_eco1.patch eco/base_eco2.patch eco/base_eco2_bench.patch
 else ifeq ($(REVISION),final)
 BUILD          := build/$(DESIGN)_final
 CONFIG         := signoff/$(DESIGN)_final.toml
 CI_OUT         := build/signoff/final_ci_function
 EARLY_OUT      := build/signoff/final_early
 FINAL_PATCH    := final/base.patch
-ECO_PATCH      :=
-else ifeq ($(REVISION),base_eco1)
-BUILD          := build/$(DESIGN)_eco1
-CONFIG         := signoff/$(DESIGN)_eco1.toml
-CI_OUT         := build/signoff/eco1_ci_function
-EARLY_OUT      := build/signoff/eco1_early
-FINAL_PATCH    :=
-ECO_PATCH      := eco/base_eco1.patch
-START_REVISION := base
-else ifeq ($(REVISION),final_eco1)
-BUILD          := build/$(DESIGN)_final_eco1
-CONFIG         := signoff/$(DESIGN)_final_eco1.toml
-CI_OUT         := build/signoff/final_eco1_ci_function
-EARLY_OUT      := build/signoff/final_eco1_early
-FINAL_PATCH    := final/base.patch
-ECO_PATCH      := eco/final_eco1.patch
-START_REVISION := final
-else ifeq ($(REVISION),base_spare)
-BUILD          := build/$(DESIGN)_spare
-CONFIG         := signoff/$(DESIGN)_spare.toml
-CI_OUT         := build/signoff/spare_ci_function
-EARLY_OUT      := build/signoff/spare_early
-FINAL_PATCH    :=
-ECO_PATCH      := eco/base_eco1.patch
-START_REVISION := base_eco1
-else ifeq ($(REVISION),final_spare)
-BUILD          := build/$(DESIGN)_final_spare
-CONFIG         := signoff/$(DESIGN)_final_spare.toml
-CI_OUT         := build/signoff/final_spare_ci_function
-EARLY_OUT      := build/signoff/final_spare_early
-FINAL_PATCH    := final/base.patch
-ECO_PATCH      := eco/final_eco1.patch
-START_REVISION := final_eco1
-else ifeq ($(REVISION),base_eco2)
-BUILD          := build/$(DESIGN)_eco2
-CONFIG         := signoff/$(DESIGN)_eco2.toml
-CI_OUT         := build/signoff/eco2_ci_function
-EARLY_OUT      := build/signoff/eco2_early
-FINAL_PATCH    :=
-ECO_PATCH      := eco/base_eco1.patch eco/base_eco2.patch eco/base_eco2_bench.patch
-START_REVISION := base_spare
-else ifeq ($(REVISION),final_eco2)
-BUILD          := build/$(DESIGN)_final_eco2
-CONFIG         := signoff/$(DESIGN)_final_eco2.toml
-CI_OUT         := build/signoff/final_eco2_ci_function
-EARLY_OUT      := build/signoff/final_eco2_early
-FINAL_PATCH    := final/base.patch
 ECO_PATCH      := eco/final_eco1.patch eco/final_eco2.patch eco/final_eco2_bench.patch
-START_REVISION := final_spare
 else ifeq ($(REVISION),final_lp)
 BUILD          := build/$(DESIGN)_final_lp
 CONFIG         := signoff/$(DESIGN)_final_lp.toml
@@ -113,12 +62,11 @@ LP_SETTINGS    := lp/reference.tcl
 SIGNOFF_DEFS   := -D build=$(BUILD)
 LEAF_SIGNOFF   := build/signoff/final_lp_reference
 else
-$(error REVISION is base, final, base_eco1, final_eco1, base_spare, final_spare, base_eco2, final_eco2, final_lp or final_lp_ref, not $(REVISION))
+$(error REVISION is base, final, final_lp or final_lp_ref, not $(REVISION))
 endif
 
 # Patched copies
 # SOURCES also names the files that a patch adds.
-ifneq ($(REVISION),base)
 SOURCE         := $(BUILD)/src
 RTL_DIR        := $(SOURCE)/rtl
 BASE_FILES     := $(sort $(shell find rtl model tb -type f -not -path '*/__pycache__/*'))
@@ -137,7 +85,6 @@ SETTINGS       += final/settings.tcl
 export XPIC_SETTINGS := final/settings.tcl
 else
 unexport XPIC_SETTINGS
-endif
 endif
 
 LOGS        := $(BUILD)/logs
@@ -160,17 +107,12 @@ all: place check-floorplan
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Revisions in the order of sign-off. The flow lays out the first two, each
-# later build changes the routed layout of the one before it: ECO 1, the
-# spare cells, then ECO 2 on the spares. The low-power build final_lp is laid
-# out again from its RTL, in the base's outline and pins. Its reference
-# build, final_lp_ref, is made only by make REVISION=final_lp_ref reference.
-REVISIONS   := base final base_eco1 final_eco1 base_spare final_spare base_eco2 final_eco2 final_lp
-LAID_OUT    := base final final_lp
-
-# A spare build has the RTL and bench of its ECO 1 build, so CI runs their
-# function checks once, for the ECO 1 build.
-FUNCTION_REVISIONS := base final base_eco1 final_eco1 base_eco2 final_eco2 final_lp
+# Revisions in the order of sign-off, each laid out from its RTL in the
+# base's outline and pins. The reference build final_lp_ref is made only by
+# make REVISION=final_lp_ref reference.
+REVISIONS   := base final final_lp
+LAID_OUT    := $(REVISIONS)
+FUNCTION_REVISIONS := $(REVISIONS)
 
 # CI runs the function checks of every revision and the flow of each laid-out
 # revision side by side, each part in a make of its own with its own output
@@ -179,10 +121,9 @@ FUNCTION_REVISIONS := base final base_eco1 final_eco1 base_eco2 final_eco2 final
 # runs, its wall time is printed, and the target fails if any part does.
 CI_THREADS  := 4
 
-# The six function runs share the cores with the two layout runs. The
-# patched revisions' benches take about twice as long to build as the
-# base's, so those runs get three cores and the base's two.
-CI_JOBS     := $(if $(filter base,$(REVISION)),2,3)
+# The three function runs and the low-power proofs share the cores with the
+# three layout runs.
+CI_JOBS     := 3
 CI_PARTS    := $(addprefix ci-function-,$(FUNCTION_REVISIONS)) $(addprefix ci-layout-,$(LAID_OUT)) ci-proofs-final_lp
 
 # The project's own checks of the function, which need no layout
@@ -200,7 +141,7 @@ LP_PROOF_CHECKS    := check-gate-proofs check-gate-proofs-faults check-packer-le
 LP_FUNCTION_CHECKS := check-bench-list check-bench-list-faults check-sram-gate check-sram-gate-faults \
                       $(LP_PROOF_CHECKS)
 
-revision_checks  = $(FUNCTION_CHECKS) $(if $(filter %_eco2 final_lp,$(1)),$(ECO2_CHECKS)) \
+revision_checks  = $(FUNCTION_CHECKS) $(ECO2_CHECKS) \
                    $(if $(filter final_lp,$(1)),$(filter-out $(LP_PROOF_CHECKS),$(LP_FUNCTION_CHECKS)))
 
 .PHONY: $(CI_PARTS)
@@ -209,7 +150,7 @@ CI_RESULTS  := build/ci
 
 ci:
 	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
-	@for revision in $(filter-out base,$(FUNCTION_REVISIONS)); do \
+	@for revision in $(FUNCTION_REVISIONS); do \
 	    $(MAKE) --no-print-directory REVISION=$$revision sources || exit 1; \
 	done
 	@$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) --output-sync=recurse $(CI_PARTS) || true
@@ -236,7 +177,7 @@ $(addprefix ci-layout-,$(LAID_OUT)): ci-layout-%:
 	@$(call ci_part,$(MAKE) --no-print-directory -j 1 REVISION=$* THREADS=$(CI_THREADS) ci-layout)
 
 # One revision alone
-ci-revision: ci-function $(call revision_checks,$(REVISION)) $(if $(START_REVISION),,ci-layout)
+ci-revision: ci-function $(call revision_checks,$(REVISION)) ci-layout
 
 # Function checks of the sign-off command, on the sources alone
 ci-function: $(SOURCES)
@@ -273,7 +214,6 @@ endef
 # The copy is assembled in a scratch folder and moved into place whole. Every
 # patch must apply without fuzz, and a new file must not replace a base file.
 # The ECO patches apply last, in order, to the revision that they change.
-ifneq ($(REVISION),base)
 $(SOURCE)/inputs.stamp: FORCE
 	$(call stamp,$(BASE_FILES) $(NEW_FILES) $(PATCHES))
 
@@ -291,7 +231,6 @@ $(SOURCES) &: $(SOURCE)/inputs.stamp
 	rm -rf $(SOURCE)/rtl $(SOURCE)/model $(SOURCE)/tb
 	mv $(SOURCE)/next/rtl $(SOURCE)/next/model $(SOURCE)/next/tb $(SOURCE)/
 	rmdir $(SOURCE)/next
-endif
 
 # ----------------------------------------------------------------------------
 # SRAM views
@@ -333,8 +272,6 @@ pdn:       $(BUILD)/pdn/$(DESIGN).odb
 scan:      $(BUILD)/scan/$(DESIGN).odb
 place:     $(BUILD)/place/$(DESIGN).def
 
-# An ECO revision takes its layout from flow/eco.mk.
-ifeq ($(START_REVISION),)
 $(BUILD)/floorplan/inputs.stamp: FORCE $(BUILD)/synth/$(DESIGN).v
 	$(call stamp,flow/floorplan.tcl flow/pin_order.tcl $(SETTINGS) $(VIEWS) $(BUILD)/synth/$(DESIGN).v)
 
@@ -358,7 +295,6 @@ $(BUILD)/place/inputs.stamp: FORCE $(BUILD)/scan/$(DESIGN).odb
 
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.stamp
 	$(PNR) -log $(LOGS)/place.log flow/place.tcl > /dev/null
-endif
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final views
@@ -382,7 +318,6 @@ CTS_ENV        :=
 endif
 CTS_SCRIPT     := $(if $(filter final_lp,$(REVISION)),flow/lp_tree.tcl,flow/cts.tcl)
 
-ifeq ($(START_REVISION),)
 $(BUILD)/cts/inputs.stamp: FORCE $(CTS_TARGET)
 	$(call stamp,$(CTS_SCRIPT) flow/corners.tcl $(SETTINGS) $(PNR_OPTIONS) $(SDC) $(VIEWS) $(CTS_START))
 
@@ -395,7 +330,6 @@ $(BUILD)/route/inputs.stamp: FORCE $(BUILD)/cts/$(DESIGN).odb
 
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/route/inputs.stamp
 	$(PNR) -log $(LOGS)/route.log flow/route.tcl > /dev/null
-endif
 
 # The DEF streamed with the kit's cell layouts and the SRAM layouts
 CELL_GDS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -545,18 +479,13 @@ sram-figures: $(HANDOFF)/$(DESIGN)_nom.spef $(BUILD)/final/timing/summary.rpt
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
-# Floorplan and scan targets on the placed design, or on an ECO's or spare
-# build's routed one, which flow/utilization_limits.tcl holds by revision
+# Floorplan and scan targets on the placed design, with its spare cells
+# where a build has them
 ifneq ($(LP_SETTINGS),)
 CHECK_DEF   := $(BUILD)/spare/$(DESIGN).def
 export CHECK_DEF
-else ifeq ($(START_REVISION),)
-CHECK_DEF   := $(BUILD)/place/$(DESIGN).def
 else
-CHECK_DEF   := $(BUILD)/final/$(DESIGN).def
-CHECK_ROUTED := 1
-CHECK_REVISION := $(REVISION)
-export CHECK_DEF CHECK_ROUTED CHECK_REVISION
+CHECK_DEF   := $(BUILD)/place/$(DESIGN).def
 endif
 
 check-floorplan: $(CHECK_DEF)
@@ -569,13 +498,9 @@ check-floorplan-faults: $(CHECK_DEF)
 	@for check in macro_slots macro_halo channel_blockage pin_sides scan_chains; do \
 	    grep -q "^FAIL $$check " $(LOGS)/check_floorplan_faults.log || { echo "fault in $$check not found"; exit 1; }; \
 	done
-	# The case's clusters stand for the spare build that starts on this one,
-	# so the unlisted cell fails the utilization item on every routed build
-	# but an ECO 2 build, on which no spare build starts.
 	! CHECK_EDIT=tests/cases/floorplan_spare_faults.tcl $(OPENROAD) -log $(LOGS)/check_floorplan_spare_faults.log flow/check_floorplan.tcl > /dev/null
 	@for line in "scan_chains +2 of [0-9]+ design scan flops off the chains \([^,]+, spare_c902_4\)" \
-	             "spare_flops +[0-9]+ unused spare flops; spare_c903_2 D is off the spare tie nets" \
-	             $(if $(and $(CHECK_ROUTED),$(filter-out %_eco2,$(REVISION))),"utilization .* in 56 cells of "); do \
+	             "spare_flops +[0-9]+ unused spare flops; spare_c903_2 D is off the spare tie nets"; do \
 	    grep -Eq "^FAIL $$line" $(LOGS)/check_floorplan_spare_faults.log || { echo "fault not found: $$line"; exit 1; }; \
 	done
 	@echo "all planted floorplan faults found"
@@ -664,39 +589,21 @@ $(addprefix signoff-,$(REVISIONS)): signoff-%:
 
 # The whole sign-off run on the routed layout, then the project's own checks
 # of what the command does not measure, each beside its planted fault. Every
-# check runs; the target fails if the command or any check failed. An ECO
-# has no placement stage of its own, so its floorplan and stage checks read
-# its routed layout.
-ifeq ($(START_REVISION),)
-OWN_CHECKS := check-floorplan check-floorplan-faults check-stage check-stage-faults \
-              check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults \
-              check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults
-else
+# check runs; the target fails if the command or any check failed.
 OWN_CHECKS := check-floorplan check-floorplan-faults check-stage check-stage-faults \
               check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults \
               check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults \
-              $(if $(filter %_eco1 %_eco2,$(REVISION)),check-eco-registers-faults) \
-              $(if $(filter %_eco2,$(REVISION)),$(ECO2_CHECKS))
-endif
+              $(ECO2_CHECKS)
 
 # The low-power build's own checks, each beside its planted fault: those of
-# its function, its spare list, port-fed gate enables and clock leaves, and
-# ECO 2's quarter-turn checks
+# its function, its spare list, port-fed gate enables and clock leaves
 ifeq ($(REVISION),final_lp)
-OWN_CHECKS += $(ECO2_CHECKS) $(LP_FUNCTION_CHECKS) check-spare-list check-spare-list-faults \
+OWN_CHECKS += $(LP_FUNCTION_CHECKS) check-spare-list check-spare-list-faults \
               check-port-enables check-port-enables-faults check-clock-leaves check-clock-leaves-faults
 endif
 
-# The own proof of the product cone that sign-off's equivalence item leaves
-# undecided on the final revision's builds that keep release 1.0's
-# multiplier (run cone_proof_1)
-ifneq ($(filter $(REVISION),final_eco1 final_spare final_eco2),)
-OWN_CHECKS += check-cone check-cone-faults
-endif
-
 # The final revision's pins and outline are compared with the base's routed
-# layout, which is brought up to date first. An ECO's layout and its start
-# come from flow/eco.mk, which gives signoff-revision its prerequisites.
+# layout, which is brought up to date first.
 ifneq ($(filter $(REVISION),final final_lp final_lp_ref),)
 FROZEN_START := build/$(DESIGN)/final/$(DESIGN).def
 
@@ -704,9 +611,7 @@ $(FROZEN_START): FORCE
 	$(MAKE) REVISION=base route
 endif
 
-ifeq ($(START_REVISION),)
 signoff-revision: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/timing/summary.rpt $(FROZEN_START)
-endif
 
 signoff-revision:
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.rc
@@ -723,21 +628,20 @@ function-checks: $(call revision_checks,$(REVISION))
 # ----------------------------------------------------------------------------
 
 include tools/equiv.mk
-include tools/cone.mk
 include tests/tests.mk
 include tools/gate_proof.mk
 
-# The simulations read the revision's RTL, which a patched revision copies
+# The simulations read the revision's patched RTL
 check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults: $(RTL)
 check-quarter-steps check-quarter-steps-faults: $(SOURCES)
 
 # ----------------------------------------------------------------------------
-# Functional ECOs
+# Low-power build
 # ----------------------------------------------------------------------------
 
--include flow/eco.mk
--include flow/spare.mk
--include flow/eco2.mk
+# The stages and checks of the earlier ECO, spare and metal-only builds
+# (flow/eco.mk, flow/spare.mk, flow/eco2.mk, tools/cone.mk) run at release
+# 1.3 (tag v1.3) and are not part of this build.
 -include flow/lp.mk
 
 clean:

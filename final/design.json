@@ -60,17 +60,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stalls,pilot_events +seed=1",
-      "+test=modulation,pilot_packing +seed=2",
-      "+test=deskew,pilot_turns,pilot_quadrant +seed=3",
-      "+test=radio,pilot_shared_joint +seed=4 +decisions_report",
-      "+test=overflow,pilot_sizes +seed=5",
-      "+test=registers,pilot_zero_seed,pilot_open +seed=6",
-      "+test=core_reset,pilot_false_lock +seed=7",
-      "+test=handshake,pilot_switch +seed=8 +decisions_report",
-      "+test=stalls,pilot_shared_apart +seed=11 +decisions_report",
-      "+test=overflow,pilot_two_offsets +seed=12 +decisions_report",
-      "+test=overrun,pilot_rate +seed=13"
+      "+test=stalls,pilot_events,level_range +seed=1",
+      "+test=modulation,pilot_packing,level_split +seed=2",
+      "+test=deskew,pilot_turns,pilot_quadrant,id_read,quarter_turn,quarter_turn_pilots +seed=3",
+      "+test=radio,pilot_shared_joint,level_turn +seed=4 +decisions_report",
+      "+test=overflow,pilot_sizes,pilot_long_period,frequency_limit +seed=5",
+      "+test=registers,pilot_zero_seed,pilot_open,gain_writes,quarter_turn_back_to_back,quarter_turn_resets +seed=6",
+      "+test=core_reset,pilot_false_lock,pilot_level,frequency_joint +seed=7",
+      "+test=handshake,pilot_switch,gain_edges +seed=8 +decisions_report",
+      "+test=stalls,pilot_shared_apart,level_phase +seed=11 +decisions_report",
+      "+test=overflow,pilot_two_offsets,drift_hold +seed=12 +decisions_report",
+      "+test=overrun,pilot_rate,pilot_write_order,quarter_turn_steps,quarter_turn_events +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -276,7 +276,7 @@ QUARTER_BENCH   := tests/quarter_steps/quarter_steps_tb.sv
 QUARTER_RUNS    := quarter_turn_sweep:14 quarter_turn_back_to_back:14 quarter_turn_resets:14 \
                    quarter_turn_steps:13 quarter_turn_events:13
 QUARTER_TOTALS  := quarter_turn_sweep quarter_turn_back_to_back quarter_turn_resets
-QUARTER_DEFINES := $(MODEL_DEFINES) $(if $(filter final_eco2,$(REVISION)),PILOT_GATED)
+QUARTER_DEFINES := $(MODEL_DEFINES) $(if $(FINAL_PATCH),PILOT_GATED)
 
 # core_clk period of the design description
 QUARTER_PERIOD  := 12.8
@@ -295,7 +295,6 @@ quarter_steps   = $(call sim_run,quarter_steps_tb,$(2),$(QUARTER_DEFINES),$(call
                     $(call sim_include,$(SOURCE) $(SOURCE)/tb),+test=$(1) +seed=$(2) +period_ns=$(QUARTER_PERIOD)) > $(3) 2>&1
 
 check-quarter-steps:
-	@test -n "$(filter base_eco2 final_eco2 final_lp,$(REVISION))" || { echo "FAIL quarter-turn steps: no ECO 2 bench in revision $(REVISION)"; exit 1; }
 	@mkdir -p $(TESTS_BUILD)
 	@status=0; \
 	for item in $(QUARTER_RUNS); do \
@@ -317,7 +316,6 @@ check-quarter-steps:
 	exit $$status
 
 check-quarter-steps-faults:
-	@test -n "$(filter base_eco2 final_eco2 final_lp,$(REVISION))" || { echo "FAIL quarter-turn faults: no ECO 2 bench in revision $(REVISION)"; exit 1; }
 	@for entry in $(QUARTER_CASES); do \
 	    name=$${entry%%:*}; rest=$${entry#*:}; target=$${rest%%:*}; check=$${rest#*:}; folder=$(CASES_BUILD)/$$name; \
 	    case $$check in \
