@@ -445,3 +445,31 @@ check-packer-length-faults: $(RTL)
 	grep -q "\[packer_length_prove\] summary: *failed assertion .*length_held .* step [0-9]*" $$folder/packer_length.log || { \
 	    echo "outputs one cycle apart: the proof failed for another reason, see $$folder/packer_length.log"; exit 1; }; \
 	echo "outputs one cycle apart: found, $$(grep -o "length_held .* step [0-9]*" $$folder/packer_length.log | head -1)"
+
+# ----------------------------------------------------------------------------
+# Codeword store reader
+# ----------------------------------------------------------------------------
+
+# Early frame starts with the decoder ready must bring every codeword the
+# specification gives, without a drop, and the backlog of a decoder stall
+# must drain as one word per cycle allows. The bench reports each miss with
+# its case and kind.
+.PHONY: check-reader-backlog
+
+BACKLOG_BENCH       := tests/reader_backlog/reader_backlog_tb.sv
+
+# Cycles that the stall case waits for the drain
+BACKLOG_LIMIT       := 4000
+
+# $(call reader_backlog,RTL,LOG,LIMIT)
+reader_backlog = $(call sim_run,reader_backlog_tb,1,$(MODEL_DEFINES),$(CELL_MODELS) $(1) $(BACKLOG_BENCH),,+drain_limit=$(3)) > $(2) 2>&1
+
+check-reader-backlog: $(RTL)
+	@mkdir -p $(TESTS_BUILD)
+	@log=$(TESTS_BUILD)/reader_backlog.log; status=0; \
+	$(call reader_backlog,$(RTL),$$log,$(BACKLOG_LIMIT)) || status=1; \
+	grep -E "^(reader backlog:|PASS |FAIL )" $$log; \
+	grep -q "^reader backlog: both cases complete$$" $$log || status=1; \
+	test $$(grep -cE "^PASS (early_frames|decoder_stall): " $$log) = 2 || status=1; \
+	if [ $$status = 0 ]; then echo "PASS reader backlog"; else echo "FAIL reader backlog, see $$log"; fi; \
+	exit $$status
