@@ -452,14 +452,20 @@ check-packer-length-faults: $(RTL)
 
 # Early frame starts with the decoder ready must bring every codeword the
 # specification gives, without a drop, and the backlog of a decoder stall
-# must drain as one word per cycle allows. The bench reports each miss with
-# its case and kind.
-.PHONY: check-reader-backlog
+# must drain as one word per cycle allows. The planted fault makes the
+# reader wait for the writer on the macro that holds its next word, as on a
+# shared port. The bench reports each miss with its case and kind, and the
+# fault must fail the early frames on a drop and the stall on its drain,
+# with no other kind of miss.
+.PHONY: check-reader-backlog check-reader-backlog-faults
 
 BACKLOG_BENCH       := tests/reader_backlog/reader_backlog_tb.sv
+BACKLOG_CASE        := reader_shared_port
 
-# Cycles that the stall case waits for the drain
+# Cycles that the stall case waits for the drain. The faults run waits long
+# enough to see the slow drain end.
 BACKLOG_LIMIT       := 4000
+BACKLOG_FAULT_LIMIT := 36000
 
 # $(call reader_backlog,RTL,LOG,LIMIT)
 reader_backlog = $(call sim_run,reader_backlog_tb,1,$(MODEL_DEFINES),$(CELL_MODELS) $(1) $(BACKLOG_BENCH),,+drain_limit=$(3)) > $(2) 2>&1
@@ -473,3 +479,19 @@ check-reader-backlog: $(RTL)
 	test $$(grep -cE "^PASS (early_frames|decoder_stall): " $$log) = 2 || status=1; \
 	if [ $$status = 0 ]; then echo "PASS reader backlog"; else echo "FAIL reader backlog, see $$log"; fi; \
 	exit $$status
+
+check-reader-backlog-faults: $(RTL)
+	@folder=$(CASES_BUILD)/$(BACKLOG_CASE); log=$$folder/reader_backlog.log; \
+	rm -rf $$folder && mkdir -p $$folder && cp -r $(RTL_DIR) $$folder/rtl && \
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$folder < tests/cases/$(BACKLOG_CASE).patch || exit 1; \
+	if $(call reader_backlog,$(call case_rtl,$$folder),$$log,$(BACKLOG_FAULT_LIMIT)); then \
+	    echo "$(BACKLOG_CASE): not found"; exit 1; \
+	fi; \
+	grep -E "^(reader backlog:|PASS |FAIL )" $$log; \
+	grep -q "^FAIL early_frames: " $$log && grep -q "^reader backlog: early_frames drop: " $$log || { \
+	    echo "$(BACKLOG_CASE): no drop in the early frames, see $$log"; exit 1; }; \
+	grep -q "^FAIL decoder_stall: " $$log && grep -q "^reader backlog: decoder_stall drain: " $$log || { \
+	    echo "$(BACKLOG_CASE): no slow drain after the stall, see $$log"; exit 1; }; \
+	! grep -E "^reader backlog: [a-z_]+ [a-z]+: " $$log | grep -vqE "^reader backlog: (early_frames drop|decoder_stall drain): " || { \
+	    echo "$(BACKLOG_CASE): the run failed for another reason too, see $$log"; exit 1; }; \
+	echo "$(BACKLOG_CASE): found, a drop in the early frames and a slow drain after the stall"
