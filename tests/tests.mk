@@ -371,12 +371,14 @@ activity-groups: $(SOURCES)
 
 # Each SRAM wrapper beside the kit's macro model on an ungated clock, on
 # random accesses with idle runs; the wrapper's read data must equal the
-# model's at every rising edge where the model's are defined
+# model's at every rising edge where the model's are defined. The codeword
+# wrapper's write and read gates each have a planted fault.
 .PHONY: check-sram-gate check-sram-gate-faults
 
 SRAM_GATE_BENCH := tests/sram_gate/sram_gate_tb.sv
 SRAM_GATE_RTL    = $(filter %/xpic_clock_gate.sv %/xpic_sram_256x32.sv %/xpic_sram_512x32.sv,$(1))
-SRAM_GATE_CASES := sram_gate_enable_delayed:xpic_sram_512x32 sram_gate_enable_inverted:xpic_sram_256x32
+SRAM_GATE_CASES := sram_gate_enable_delayed:xpic_sram_512x32 sram_gate_read_enable_delayed:xpic_sram_512x32 \
+                   sram_gate_enable_inverted:xpic_sram_256x32
 
 # $(call sram_gate,RTL,LOG)
 sram_gate       = $(call sim_run,sram_gate_tb,1,$(MODEL_DEFINES),$(CELL_MODELS) $(call SRAM_GATE_RTL,$(1)) $(SRAM_GATE_BENCH)) > $(2) 2>&1

@@ -7,7 +7,9 @@
 // One wrapper beside the kit's macro model clocked in every cycle, both on
 // the same random accesses. At every rising edge the wrapper's read data
 // must equal the model's wherever the model's are defined, and after every
-// read they must be defined.
+// read they must be defined. The deskew wrapper has one port for reads and
+// writes. The codeword wrapper writes on port 0 and reads on port 1, each
+// port with its own gate, so its reads and writes are drawn apart.
 module sram_gate_pair #(
   parameter string NAME       = "",
   parameter int    ADDR_WIDTH = 8,
@@ -22,11 +24,21 @@ module sram_gate_pair #(
   logic                  we = 1'b0;
   logic [ADDR_WIDTH-1:0] addr = '0;
   logic [31:0]           wdata = '0;
+  logic                  re = 1'b0;
+  logic [ADDR_WIDTH-1:0] raddr = '0;
+  logic                  write;
+  logic                  read;
   logic [31:0]           gated_rdata;
   logic [31:0]           model_rdata;
   logic                  read_last = 1'b0;
   logic                  scan_last = 1'b0;
   int unsigned           state = SEED;
+
+  // A read of the codeword wrapper never takes the address that port 0
+  // writes in the same cycle, as in the design, where the kit's model would
+  // race the write against the read
+  assign write = cs && we;
+  assign read  = re && !(write && (raddr == addr));
 
   if (ADDR_WIDTH == 8) begin : g_small
     xpic_sram_256x32 u_wrapper (
@@ -56,25 +68,26 @@ module sram_gate_pair #(
     xpic_sram_512x32 u_wrapper (
       .clk     (clk),
       .scan_en (scan_en),
-      .cs      (cs),
-      .we      (we),
-      .addr    (addr),
+      .we      (write),
+      .waddr   (addr),
       .wdata   (wdata),
+      .re      (read),
+      .raddr   (raddr),
       .rdata   (gated_rdata)
     );
 
     sky130_sram_2kbyte_1rw1r_32x512_8 #(.VERBOSE(0)) u_model (
       .clk0   (clk),
-      .csb0   (~cs),
-      .web0   (~we),
+      .csb0   (~write),
+      .web0   (~write),
       .wmask0 (4'hF),
       .addr0  (addr),
       .din0   (wdata),
-      .dout0  (model_rdata),
-      .clk1   (1'b0),
-      .csb1   (1'b1),
-      .addr1  ('0),
-      .dout1  ()
+      .dout0  (),
+      .clk1   (clk),
+      .csb1   (~read),
+      .addr1  (raddr),
+      .dout1  (model_rdata)
     );
   end
 
@@ -84,13 +97,14 @@ module sram_gate_pair #(
   endfunction
 
   // Counts
-  longint edges    = 0;
-  longint compared = 0;
-  longint reads    = 0;
-  longint held     = 0;
-  longint scanned  = 0;
-  int     idle_run = 0;
-  int     preload  = 0;
+  longint edges     = 0;
+  longint compared  = 0;
+  longint reads     = 0;
+  longint held      = 0;
+  longint scanned   = 0;
+  int     idle_run  = 0;
+  int     read_idle = 0;
+  int     preload   = 0;
 
   // Accesses in bursts with idle runs of 1 to 12 cycles between them, on a
   // window of 32 addresses so that reads find earlier writes
@@ -117,7 +131,7 @@ module sram_gate_pair #(
     end
     reads += read_last;
 
-    read_last <= cs && !we;
+    read_last <= (ADDR_WIDTH == 8) ? cs && !we : read;
     scan_last <= scan_en;
 
     // Every address of the window is written once first, so that a read
@@ -125,13 +139,18 @@ module sram_gate_pair #(
     if (preload < 32) begin
       cs    <= 1'b1;
       we    <= 1'b1;
-      addr  <= ADDR_WIDTH'(preload % 16) | (ADDR_WIDTH'(preload / 16) << (ADDR_WIDTH - 1));
+      addr  <= window(preload % 16, preload / 16);
       wdata <= {draw(65536), draw(65536)};
       preload++;
     end else begin
       random_access();
+      if (ADDR_WIDTH != 8) random_read();
     end
   end
+
+  function automatic logic [ADDR_WIDTH-1:0] window(int unsigned low, int unsigned high);
+    return ADDR_WIDTH'(low) | (ADDR_WIDTH'(high) << (ADDR_WIDTH - 1));
+  endfunction
 
   task automatic random_access();
     if (idle_run > 0) begin
@@ -144,8 +163,22 @@ module sram_gate_pair #(
       cs <= (draw(3) != 0);
     end
     we    <= (draw(2) == 0);
-    addr  <= ADDR_WIDTH'(draw(16)) | (ADDR_WIDTH'(draw(2)) << (ADDR_WIDTH - 1));
+    addr  <= window(draw(16), draw(2));
     wdata <= {draw(65536), draw(65536)};
+  endtask
+
+  // The codeword wrapper's port 1, in bursts of its own
+  task automatic random_read();
+    if (read_idle > 0) begin
+      read_idle--;
+      re <= 1'b0;
+    end else if (draw(8) == 0) begin
+      read_idle = 1 + draw(12);
+      re <= 1'b0;
+    end else begin
+      re <= (draw(3) != 0);
+    end
+    raddr <= window(draw(16), draw(2));
   endtask
 
   final $display("sram gate: %s %0d edges, %0d compared, %0d after a read, %0d with the model undefined, %0d in scan mode",
