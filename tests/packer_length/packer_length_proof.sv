@@ -115,7 +115,6 @@ module packer_length_proof #(
     .read_request  (read_request),
     .read_half     (read_half),
     .read_word     (read_word),
-    .read_grant    (),
     .read_data     (),
     .release_valid (release_valid),
     .release_half  (release_half),

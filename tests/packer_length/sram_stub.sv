@@ -6,10 +6,11 @@
 module xpic_sram_512x32 (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic        cs,
   input  logic        we,
-  input  logic [8:0]  addr,
+  input  logic [8:0]  waddr,
   input  logic [31:0] wdata,
+  input  logic        re,
+  input  logic [8:0]  raddr,
   output logic [31:0] rdata
 );
 
