@@ -179,7 +179,7 @@ def read_power(path):
 # ----------------------------------------------------------------------------
 
 LOAD = re.compile(r"^activity: load (?P<clock>\w+) (?P<instance>\S+) (?P<signals>\S+) (?P<loads>\d+) (?P<cycles>\d+)$")
-SRAM = re.compile(r"^activity: sram (?P<macro>\S+) (?P<accesses>\d+) (?P<writes>\d+) (?P<cycles>\d+)$")
+SRAM = re.compile(r"^activity: sram (?P<macro>\S+) (?P<port0>\d+) (?P<port1>\d+) (?P<writes>\d+) (?P<cycles>\d+)$")
 SPEC = re.compile(r"^(?P<signal>[A-Za-z_]\w*)(\[(?P<high>\d+):(?P<low>\d+)\])?$")
 
 
@@ -210,8 +210,11 @@ def read_loads(path):
             continue
         match = SRAM.match(line)
         if match:
-            macros.append(dict(macro=match["macro"], accesses=int(match["accesses"]),
-                               writes=int(match["writes"]), cycles=int(match["cycles"])))
+            cycles = int(match["cycles"])
+            if cycles == 0:
+                raise Unreadable(f"{path}:{number}: no cycles counted")
+            macros.append(dict(macro=match["macro"], ports=(int(match["port0"]), int(match["port1"])),
+                               writes=int(match["writes"]), cycles=cycles))
             continue
         raise Unreadable(f"{path}:{number}: line not understood: {line[:80]}")
     if not passed:
@@ -339,6 +342,25 @@ def short_gate(name):
     return re.sub(r"\.u_cell$", "", name)
 
 
+def port_select(macro, port, activity, cells, driver, aliases):
+    """Share of the sign-off's cycles with the port's select low, or "tied"
+    for a port whose select a tie cell holds and that the simulation never
+    selects."""
+    name = f"{macro['macro']}.u_macro"
+    pin = activity.get(f"{name}.csb{port}")
+    if pin is not None:
+        return f"{1.0 - pin[1]:.4f}"
+    if name not in cells or f"csb{port}" not in cells[name][1]:
+        raise Unreadable(f"no activity on {name}.csb{port}, and the netlist does not connect it")
+    net = aliases.get(cells[name][1][f"csb{port}"], cells[name][1][f"csb{port}"])
+    tied = net in ("1'b0", "1'b1") or (net in driver and TIE_CELL.match(cells[driver[net][0]][0]))
+    if not tied:
+        raise Unreadable(f"no activity on {name}.csb{port}, which no tie cell holds")
+    if macro["ports"][port]:
+        raise Unreadable(f"{name}.csb{port} is tied off, but the simulation selects port {port}")
+    return "tied"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Load rates of register groups and clock gates on the workload")
     parser.add_argument("--netlist", type=pathlib.Path, required=True, help="routed netlist")
@@ -406,18 +428,21 @@ def main():
     print(f"\nTotal of these groups: {microwatts(total)} uW")
 
     # SRAM accesses
-    print("\nSRAM chip selects on the workload\n")
+    print("\nSRAM chip selects on the workload (access duty counts the accesses of both ports)\n")
     rows = []
     for macro in macros:
-        pin = activity.get(f"{macro['macro']}.u_macro.csb0")
-        if pin is None:
-            print(f"FAIL no activity on {macro['macro']}.u_macro.csb0", file=sys.stderr)
+        try:
+            selects = [port_select(macro, port, activity, cells, driver, aliases) for port in (0, 1)]
+        except Unreadable as error:
+            print(f"FAIL {error}", file=sys.stderr)
             return 1
-        rows.append([f"``{macro['macro']}``", f"{macro['accesses'] / macro['cycles']:.4f}",
-                     f"{macro['writes'] / macro['cycles']:.4f}", f"{1.0 - pin[1]:.4f}",
+        cycles = macro["cycles"]
+        rows.append([f"``{macro['macro']}``", *(f"{count / cycles:.4f}" for count in macro["ports"]),
+                     f"{sum(macro['ports']) / cycles:.4f}", f"{macro['writes'] / cycles:.4f}", *selects,
                      microwatts(power.get(f"{macro['macro']}.u_macro", (None, 0.0, 0.0))[2])])
-    print(table(["Macro", "Access duty", "Write duty", "csb0 low (sign-off)", "Power (uW)"], rows,
-                ["l", "r", "r", "r", "r"]))
+    print(table(["Macro", "Port 0 duty", "Port 1 duty", "Access duty", "Write duty",
+                 "csb0 low (sign-off)", "csb1 low (sign-off)", "Power (uW)"], rows,
+                ["l", "r", "r", "r", "r", "r", "r", "r"]))
     return 0
 
 

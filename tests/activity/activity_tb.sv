@@ -65,7 +65,7 @@ module activity_tb;
                          || bench.dut.u_packer.write_en || bench.dut.u_packer.cut_now;
   assign core_load[30] = bench.dut.u_packer.claim;
   assign core_load[31] = bench.dut.u_packer.release_valid || bench.dut.u_packer.write_en;
-  assign core_load[32] = bench.dut.u_packer.read_grant;
+  assign core_load[32] = bench.dut.u_packer.read_request;
 
   // Register file access sequence
   assign core_load[33] = bench.dut.u_regs.start || bench.dut.u_regs.finish || bench.dut.u_regs.busy;
@@ -145,14 +145,18 @@ module activity_tb;
   // SRAM chip selects
   // ==========================================================================
 
+  // The deskew macros read and write on port 0 and tie off port 1. The
+  // codeword macros write on port 0 and read on port 1.
   localparam int MACROS = 6;
 
-  logic [MACROS-1:0] macro_access;
+  logic [MACROS-1:0] macro_port0;
+  logic [MACROS-1:0] macro_port1;
   logic [MACROS-1:0] macro_write;
   string             macro_name [MACROS];
 
-  assign macro_access = {bench.dut.u_packer.macro_cs[3:0], bench.dut.u_deskew.buffer_cs[1:0]};
-  assign macro_write  = {bench.dut.u_packer.write_sel[3:0], bench.dut.u_deskew.do_write[1:0]};
+  assign macro_port0 = {bench.dut.u_packer.write_sel[3:0], bench.dut.u_deskew.buffer_cs[1:0]};
+  assign macro_port1 = {bench.dut.u_packer.read_sel[3:0], 2'b00};
+  assign macro_write = {bench.dut.u_packer.write_sel[3:0], bench.dut.u_deskew.do_write[1:0]};
 
   initial begin
     macro_name[0] = "u_deskew.u_buf_h";
@@ -172,13 +176,15 @@ module activity_tb;
   longint reg_cycles  = 0;
   longint core_count [CORE_GROUPS];
   longint reg_count  [REG_GROUPS];
-  longint access_count [MACROS];
-  longint write_count  [MACROS];
+  longint port0_count [MACROS];
+  longint port1_count [MACROS];
+  longint write_count [MACROS];
 
   initial begin
     foreach (core_count[g]) core_count[g] = 0;
     foreach (reg_count[g]) reg_count[g] = 0;
-    foreach (access_count[m]) access_count[m] = 0;
+    foreach (port0_count[m]) port0_count[m] = 0;
+    foreach (port1_count[m]) port1_count[m] = 0;
     foreach (write_count[m]) write_count[m] = 0;
   end
 
@@ -187,8 +193,9 @@ module activity_tb;
       core_cycles++;
       for (int g = 0; g < CORE_GROUPS; g++) core_count[g] += (core_load[g] === 1'b1);
       for (int m = 0; m < MACROS; m++) begin
-        access_count[m] += (macro_access[m] === 1'b1);
-        write_count[m]  += (macro_access[m] === 1'b1) && (macro_write[m] === 1'b1);
+        port0_count[m] += (macro_port0[m] === 1'b1);
+        port1_count[m] += (macro_port1[m] === 1'b1);
+        write_count[m] += (macro_port0[m] === 1'b1) && (macro_write[m] === 1'b1);
       end
     end
   end
@@ -206,7 +213,8 @@ module activity_tb;
     for (int g = 0; g < REG_GROUPS; g++)
       $display("activity: load reg_clk %s %0d %0d", reg_group[g], reg_count[g], reg_cycles);
     for (int m = 0; m < MACROS; m++)
-      $display("activity: sram %s %0d %0d %0d", macro_name[m], access_count[m], write_count[m], core_cycles);
+      $display("activity: sram %s %0d %0d %0d %0d", macro_name[m], port0_count[m], port1_count[m], write_count[m],
+               core_cycles);
   end
 
 endmodule
