@@ -1,12 +1,14 @@
 // ============================================================================
-// sky130_sram_2kbyte_1rw1r_32x512_8.sv  Port 0 of the SRAM macro, for module proofs only
+// sky130_sram_2kbyte_1rw1r_32x512_8.sv  Both ports of the SRAM macro, for module proofs only
 // ============================================================================
 
-// Port 0 at the user's rising edges: a write and a read take their inputs
-// at the macro's rising clock edge, and the word read is on dout0 at the
-// next rising edge. Where the kit's model makes dout0 unknown after an edge
-// without a read, this model holds it, as it does with no edge at all.
-// Port 1 is not modelled.
+// Both ports at the user's rising edges: a write and a read take their
+// inputs at the port's rising clock edge, and the word read is on the port's
+// dout at the next rising edge. Where the kit's model makes a dout unknown
+// after an edge without a read, this model holds it, as it does with no edge
+// at all. A read of port 1 at the address that port 0 writes at the same
+// edge returns the old word, where the macro's would be undefined. The
+// design never reads and writes one address in one cycle.
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  logic        clk0,
   input  logic        csb0,
@@ -34,13 +36,18 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
-  // Read port
+  // Read of port 0
   always_ff @(posedge clk0) begin
     if (!csb0 && web0) begin
       dout0 <= memory[addr0];
     end
   end
 
-  assign dout1 = 'x;
+  // Read port 1
+  always_ff @(posedge clk1) begin
+    if (!csb1) begin
+      dout1 <= memory[addr1];
+    end
+  end
 
 endmodule

@@ -31,10 +31,11 @@ endmodule
 module sram_512x32_proof (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic        cs,
   input  logic        we,
-  input  logic [8:0]  addr,
+  input  logic [8:0]  waddr,
   input  logic [31:0] wdata,
+  input  logic        re,
+  input  logic [8:0]  raddr,
   output logic [31:0] rdata
 );
 
@@ -43,10 +44,11 @@ module sram_512x32_proof (
 `ifdef GATED_SRAM
     .scan_en (scan_en),
 `endif
-    .cs      (cs),
     .we      (we),
-    .addr    (addr),
+    .waddr   (waddr),
     .wdata   (wdata),
+    .re      (re),
+    .raddr   (raddr),
     .rdata   (rdata)
   );
 
