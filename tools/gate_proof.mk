@@ -7,9 +7,10 @@
 # Every module that the power patch changes is proved on its own against
 # the same module of the final revision's RTL. Both sides read the clock gate and
 # SRAM models of tests/gate_proof in place of the files of the same name, so
-# each gate is a load enable and each macro a model of its port 0 in
-# registers. The SRAM wrappers are proved through tops with the same ports
-# on both sides, and only the candidate connects scan_en (GATED_SRAM).
+# each gate is a load enable and each macro a model in registers of the ports
+# that the design uses (port 0 of the deskew macros, both ports of the
+# codeword macros). The SRAM wrappers are proved through tops with the same
+# ports on both sides, and only the candidate connects scan_en (GATED_SRAM).
 GATE_PROOF_DIR     := $(BUILD)/gate_proof
 GATE_PROOF_GOLDEN  := build/$(DESIGN)_final/src/rtl
 GATE_PROOF_MODELS  := tests/gate_proof
@@ -32,6 +33,7 @@ GATE_PROOFS := sram_256x32:sram_256x32_proof:clk:sram_proof_top.sv,xpic_sram_256
 
 # Planted wrong enables, CASE:PROOF, each a patch of tests/cases
 GATE_PROOF_CASES := sram_gate_enable_inverted:sram_256x32 sram_gate_enable_delayed:sram_512x32 \
+                    sram_gate_read_enable_delayed:sram_512x32 \
                     gate_proof_rdata_enable:reg_port gate_proof_skid_enable:llr_out \
                     gate_proof_half_length_enable:packer gate_proof_late_enable:deskew
 
