@@ -201,9 +201,10 @@ write_verilog $final_netlist
 # Checks and reports
 # ----------------------------------------------------------------------------
 
-# Every pin joined, the tie-offs of the macros' unused port 1 too, which are
-# reached from outside the core only. Nets of a single pin (unused macro
-# outputs) need no wire.
+# Every pin joined, the tie-offs of the deskew macros' unused port 1 too,
+# which are reached from outside the core only. Nets of a single pin (unused
+# macro outputs) need no wire. The codeword macros read on port 1, so only a
+# port-1 input that a tie cell drives counts as a tie-off.
 set routed [design_is_routed -verbose]
 set tie_offs 0
 foreach inst [$block getInsts] {
@@ -215,8 +216,11 @@ foreach inst [$block getInsts] {
         if {[$net getWire] eq "NULL"} {
             error "[$inst getName]/[[$iterm getMTerm] getName] on [$net getName] has no wire"
         }
-        if {[regexp {^(clk1|csb1|addr1)} [[$iterm getMTerm] getName]]} {
-            incr tie_offs
+        if {![regexp {^(clk1|csb1|addr1)} [[$iterm getMTerm] getName]]} continue
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $tie_master} {
+                incr tie_offs
+            }
         }
     }
 }
