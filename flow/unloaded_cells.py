@@ -528,10 +528,33 @@ def unused_reason(master, idle):
     if any(pin in ("Q_N", "QN") for pin in idle):
         return "register, inverted output unused"
     if name.startswith("sky130_sram") or "sram" in master:
-        if all(pin.startswith("dout1") for pin in idle):
-            return "SRAM, read port 1 unused"
-        return "SRAM, read port 1 and upper dout0 bits unused"
+        return sram_reason(master, idle)
     return "other unused output"
+
+
+def sram_reason(master, idle):
+    """The deskew macros read on port 0 and tie off port 1, and the codeword
+    macros write on port 0 and read on port 1, so each leaves one read port's
+    outputs unused and may leave the top bits of the other unloaded."""
+    width = re.search(r"_(\d+)x\d+_", master)
+    if not width:
+        sys.exit(f"{master}: word width not found in the name")
+    width = int(width.group(1))
+    bits = {}
+    for pin in idle:
+        match = re.fullmatch(r"dout([01])\[(\d+)\]", pin)
+        if not match:
+            return "SRAM, output other than read data unused"
+        bits.setdefault(int(match.group(1)), set()).add(int(match.group(2)))
+    whole = [port for port, found in sorted(bits.items()) if len(found) == width]
+    parts = [port for port in sorted(bits) if port not in whole]
+    if len(whole) != 1:
+        return "SRAM, read data of both ports partly unused"
+    unused = "read port 1" if whole == [1] else "dout0"
+    for port in parts:
+        upper = bits[port] == set(range(width - len(bits[port]), width))
+        unused += f" and {'upper' if upper else 'some'} dout{port} bits"
+    return f"SRAM, {unused} unused" + (" (port 0 only writes)" if whole == [0] else "")
 
 
 def no_load_reason(master):
