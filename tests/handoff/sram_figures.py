@@ -18,7 +18,7 @@ FAST    = "ff_n40C_1v95"
 SUMMARY = {("setup", SLOW): ("func", "slow", 2), ("hold", FAST): ("func", "fast", 4)}
 AGREE   = 0.002
 
-MACRO_LINE  = re.compile(r"^macro (\S+) (\S+)$")
+MACRO_LINE  = re.compile(r"^macro (\S+) (\S+) ports ([01](?:,[01])?) read ([01])$")
 PATH_LINE   = re.compile(r"^path (\S+) (into|out_of) (setup|hold) (?:none|(-?\d+\.\d+) (\S+) (\S+))$")
 ARC_LINE    = re.compile(r"^arc (\S+) out_of setup (-?\d+\.\d+)$")
 TIMED_LINE  = re.compile(r"^read (\S+) timed (\d+) (\d+)$")
@@ -41,13 +41,19 @@ class Unreadable(Exception):
 def read_corner(path, corner):
     if not path.is_file():
         raise Unreadable(f"{path} is missing")
-    figures = {"macros": {}, "paths": {}, "arcs": {}, "timed": {}, "reads": {}, "ports": {}, "worst": {}}
+    figures = {"macros": {}, "in_use": {}, "read_port": {}, "paths": {}, "arcs": {}, "timed": {}, "reads": {},
+               "ports": {}, "worst": {}}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if match := CORNER_LINE.match(line):
             if match.group(1) != corner:
                 raise Unreadable(f"{path} is for corner {match.group(1)}, not {corner}")
         elif match := MACRO_LINE.match(line):
-            figures["macros"][match.group(1)] = match.group(2)
+            macro, master, in_use, read = match.groups()
+            if read not in in_use.split(","):
+                raise Unreadable(f"{path}:{number}: {macro} reads on port {read}, which is not in use")
+            figures["macros"][macro] = master
+            figures["in_use"][macro] = in_use
+            figures["read_port"][macro] = int(read)
         elif match := PATH_LINE.match(line):
             macro, way, check, slack, start, end = match.groups()
             figures["paths"][(macro, way, check)] = None if slack is None else (float(slack), start, end)
@@ -212,6 +218,9 @@ def main():
     if sorted(fast["macros"]) != macros or any(sorted(figures["macros"]) != macros for figures in corners.values()):
         print("FAIL the corners name different macros")
         sys.exit(1)
+    if any(figures["in_use"] != slow["in_use"] or figures["read_port"] != slow["read_port"] for figures in corners.values()):
+        print("FAIL the corners give different ports in use")
+        sys.exit(1)
 
     lines = [f".. Made by make sram-figures from {args.figures_dir} and {args.report}",
              f".. SRAM derate of the constraints: early {derates['early']:.2f}, late {derates['late']:.2f}; "
@@ -244,20 +253,35 @@ def main():
                      f"{arc + slack:.3f} ns, {(arc + slack) / arc:.1f} times its derated {arc:.3f} ns")
     lines.append("")
 
-    # Read times by role and corner
+    # Ports in use, then read times by role and corner
+    rows = []
+    for role in sorted(set(ROLES.values())):
+        members = [macro for macro in macros if role_of(macro) == role]
+        uses = sorted({(slow["in_use"][macro], slow["read_port"][macro]) for macro in members})
+        if len(uses) != 1:
+            failures.append(f"the {role} macros use different ports: {uses}")
+        for in_use, read in uses:
+            inputs = ", ".join(f"port {port}" for port in in_use.split(","))
+            rows.append((role, inputs, f"``clk{read}`` to ``dout{read}``"))
+    lines += ["Ports in use and the read port of each role, as the routed netlist connects them", ""]
+    lines += rst_table(("Role", "Inputs timed", "Read"), rows) + [""]
+
     rows = []
     for role in sorted(set(ROLES.values())):
         members = [macro for macro in macros if role_of(macro) == role]
         masters = sorted({slow["macros"][macro] for macro in members})
+        read = "/".join(sorted({f"clk{slow['read_port'][macro]} to dout{slow['read_port'][macro]}" for macro in members}))
         for corner, figures in corners.items():
             late = max(figures["reads"][(macro, "late")][1] for macro in members)
             late_low = min(figures["reads"][(macro, "late")][0] for macro in members)
             early = min(figures["reads"][(macro, "early")][0] for macro in members)
             timed = sum(figures["timed"][macro][0] for macro in members)
             bits = sum(figures["timed"][macro][1] for macro in members)
-            rows.append((role, ", ".join(masters), corner, f"{late_low:.3f} to {late:.3f}", f"{early:.3f}", f"{timed} of {bits}"))
-    lines += [f"Read time from the falling clock edge at clk0 to dout0, with the constraints' derate, in ns (estimates)", ""]
-    lines += rst_table(("Role", "Macro", "Corner", "Late", "Early, least", "Bits timed"), rows) + [""]
+            rows.append((role, ", ".join(masters), read, corner, f"{late_low:.3f} to {late:.3f}", f"{early:.3f}",
+                         f"{timed} of {bits}"))
+    lines += ["Read time from the falling clock edge at the read port's clock pin to its read data, with the "
+              "constraints' derate, in ns (estimates)", ""]
+    lines += rst_table(("Role", "Macro", "Port", "Corner", "Late", "Early, least", "Bits timed"), rows) + [""]
 
     # Power and IR drop
     rows = []

@@ -66,7 +66,8 @@ proc worst_path {ends} {
 
 # Delay from the macro's falling clock edge to a data output, with the
 # derates of the constraints: the output's arrival on the path, which must
-# start there, less the clock's late or early falling arrival at clk0
+# start there, less the clock's late or early falling arrival at the read
+# port's clock pin
 proc clock_to_output {end clock_pin output_pin side} {
     set point [lindex [get_property $end points] 0]
     if {[get_full_name [get_property $point pin]] ne $output_pin} {
@@ -76,21 +77,58 @@ proc clock_to_output {end clock_pin output_pin side} {
     expr {[get_property $point arrival] - $clock}
 }
 
+# Whether a cell other than a tie cell drives the net of a pin
+proc driven {pin} {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq ""} {
+        return 0
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    expr {$driver ne "" && ![string match "*conb*" [get_property [get_cells -of_objects $driver] ref_name]]}
+}
+
+# Whether any read data pin of a port has a load
+proc read_port {macro port} {
+    foreach pin [get_pins $macro/dout$port*] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
 
-# Paths into a macro end at its inputs of port 0; port 1 is tied off. Paths
-# out of it start at clk0 and pass its read data, which leave after the
-# falling edge.
+# A port is in use where a cell other than a tie cell drives its clock
+# pin: port 0 of every macro and port 1 of the codeword macros, which read
+# there. Paths into a macro end at the inputs of its ports in use. Paths out
+# of it start at the clock pin of its one port with loaded read data and
+# pass that data, which leave after the falling edge.
 set output [open $figures_dir/figures_$corner.txt w]
 puts $output "corner $corner"
 foreach macro $macros {
     set master [get_name [get_lib_cells -of_objects [get_cells $macro]]]
-    set clock_pin $macro/clk0
-    set inputs [get_pins [list $macro/addr0* $macro/din0* $macro/csb0 $macro/web0 $macro/wmask0*]]
-    set outputs [get_pins $macro/dout0*]
-    puts $output "macro $macro $master"
+    set ports {}
+    set inputs {}
+    foreach port {0 1} {
+        if {![driven $macro/clk$port]} continue
+        lappend ports $port
+        lappend inputs {*}[get_pins [list $macro/addr$port* $macro/csb$port]]
+        if {$port == 0} {
+            lappend inputs {*}[get_pins [list $macro/din0* $macro/web0 $macro/wmask0*]]
+        }
+    }
+    set reads [lmap port $ports {expr {[read_port $macro $port] ? $port : [continue]}}]
+    if {[llength $reads] != 1} {
+        error "$macro: read data used on ports [list $reads] of the ports in use [list $ports]"
+    }
+    set read [lindex $reads 0]
+    set clock_pin $macro/clk$read
+    set outputs [get_pins $macro/dout$read*]
+    puts $output "macro $macro $master ports [join $ports ,] read $read"
 
     puts $output "path $macro into setup [worst_path [find_timing_paths -to $inputs -path_delay max -group_path_count 1]]"
     puts $output "path $macro into hold [worst_path [find_timing_paths -to $inputs -path_delay min -group_path_count 1]]"
