@@ -78,8 +78,8 @@ verdict constrained [expr {[llength $setup_lines] == 0}] \
     "check_setup reports [llength $setup_lines] lines [lrange $setup_lines 0 3]"
 
 # Unclocked register pins
-# The SRAMs' unused port-1 clock pins are tied low by design, so a clock pin
-# whose net a tie cell drives is no fault.
+# The deskew SRAMs' unused port-1 clock pins are tied low by design, so a
+# clock pin whose net a tie cell drives is no fault.
 sta::redirect_string_begin
 check_setup -verbose -no_clock
 set clock_report [sta::redirect_string_end]
