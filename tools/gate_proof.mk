@@ -81,10 +81,10 @@ check-gate-proofs: $(RTL) $(GATE_PROOF_GOLDEN)/xpic.sv
 # no answer (exit 2) is not a rejection
 check-gate-proofs-faults: $(RTL) $(GATE_PROOF_GOLDEN)/xpic.sv
 	@for case in $(GATE_PROOF_CASES); do \
-	    name=$${case%%:*}; proof=$${case#*:}; folder=$(GATE_PROOF_DIR)/faults/$$name; \
+	    planted=$${case%%:*}; proof=$${case#*:}; folder=$(GATE_PROOF_DIR)/faults/$$planted; \
 	    item=$$(for item in $(GATE_PROOFS); do case $$item in $$proof:*) echo $$item;; esac; done); \
-	    $(call copy_case,$$name,$$folder/source) || exit 1; \
+	    $(call copy_case,$$planted,$$folder/source) || exit 1; \
 	    $(call gate_proof,$$item,$$folder/source/rtl,$$folder/proof); \
-	    if [ $$status -ne 1 ]; then echo "FAIL $$name was not rejected (exit $$status)"; exit 1; fi; \
-	    echo "$$name: rejected"; \
+	    if [ $$status -ne 1 ]; then echo "FAIL $$planted was not rejected (exit $$status)"; exit 1; fi; \
+	    echo "$$planted: rejected"; \
 	done
