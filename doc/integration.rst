@@ -23,7 +23,8 @@ I1     The decoder's input logic must be reset with ``core_rst_n``. A core
        reset ends the LLR stream without ``llr_last``, and a decoder that is
        not reset with it would join the cut codeword to the next one.
 I2     Each reset must be held low for at least 205 ns (16 ``core_clk`` and 8
-       ``reg_clk`` cycles).
+       ``reg_clk`` cycles). At other clock periods each reset is held for the
+       longest of 205 ns, 16 ``core_clk`` cycles and 8 ``reg_clk`` cycles.
 I3     Each radio stream delivers at most one symbol in any three consecutive
        ``core_clk`` cycles, and frame starts at least 64 symbols apart.
 I4     The bus bridge keeps ``reg_addr``, ``reg_write`` and ``reg_wdata``

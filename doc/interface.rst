@@ -57,8 +57,10 @@ An access is a four-phase handshake on ``reg_clk``. The master raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them
 until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The
 master then drops ``reg_req``, and ``reg_ack`` falls after it. A new request
-may be raised once ``reg_ack`` is low. An access takes about 10 ``reg_clk``
-cycles from request to acknowledge.
+may be raised once ``reg_ack`` is low. An access takes at most 10
+``reg_clk`` cycles from request to acknowledge at the nominal clock periods.
+The handshake holds at any ratio of the two clock periods, and ``reg_clk``
+may stop between accesses once ``reg_ack`` has fallen.
 
 The request crosses to ``core_clk`` through a two-stage synchronizer, the
 acknowledge back through another. Address, write data and the write bit are
@@ -314,7 +316,9 @@ write ends the overrun and starts a new search.
 Each reset asserts asynchronously and is released through a two-stage
 synchronizer. The minimum assertion for each reset is 205 ns, that is 16
 ``core_clk`` and 8 ``reg_clk`` cycles, which covers both synchronizers and the
-round trip of the register handshake. The outcomes are given in the following
+round trip of the register handshake. At other clock periods each reset is
+held for the longest of 205 ns, 16 ``core_clk`` cycles and 8 ``reg_clk``
+cycles. The outcomes are given in the following
 table.
 
 =============================== ==============================================
@@ -352,4 +356,5 @@ First access after a reset      accepted and completed normally
 =============================== ==============================================
 
 While ``core_rst_n`` is low the ``rx_*`` inputs are ignored and ``llr_valid``
-is low. While ``reg_rst_n`` is low ``reg_ack`` is low.
+is low. Symbols at the first three rising ``core_clk`` edges after
+``core_rst_n`` rises may be ignored, and every later symbol is taken. While ``reg_rst_n`` is low ``reg_ack`` is low.

@@ -221,8 +221,10 @@ Phase                    output o is rotated with the NCO state after  8 cycles
 Coefficient              output o is computed with the coefficients    14 cycles
                          after every update of outputs up to o - 4
 Codeword latency         first word of a codeword at the east pins     20 cycles
-                         after its last sample at the west pins, at
-                         deskew 0 with the decoder ready
+                         after the later symbol of the pair whose
+                         output holds its last LLR, at deskew 0, with
+                         the decoder ready and no earlier word waiting
+                         at the port
 ======================== ============================================= ========
 
 The cycle bounds are the specification's. Each is measured from the clock edge
@@ -237,7 +239,9 @@ A flush takes effect at a slot boundary, after the slot in progress. Every
 output that has not completed is discarded, the delay lines are cleared, and
 pair numbering restarts at 0 with the next frame-start pair. Coefficients and
 NCO state keep every update of the completed outputs, unless
-``DESKEW.RESTART`` was written as 1.
+``DESKEW.RESTART`` was written as 1. No pair is issued in the cycle in which a
+flush takes effect, and a symbol taken in that cycle counts as received before
+the flush.
 
 5 Deskew
 ========
@@ -263,7 +267,7 @@ D = \|d\|. After a reset or a write to ``DESKEW`` (a flush) the deskew searches:
    partners.
 2. The partner is the early-stream frame-start symbol with index in
    n_E - 1 - D - 1 to n_E - 1 - D + 1, which may arrive up to one symbol
-   later. Indices older than 255 symbols are out of the window.
+   later. Indices more than 255 below n_E - 1 are out of the window.
 3. With a partner, the late frame start and its partner form pair 0, and both
    streams are paired in order from there. ``STATUS.ALIGNED`` is set.
    Without one, ``STATUS.SEARCH_MISS`` is set and the search goes on with the
@@ -278,10 +282,10 @@ falls and of which stream's valid comes first within a slot.
 
 A pair is issued when both of its symbols are in the buffers. The two frame
 flags of each pair are compared; a disagreement sets
-``STATUS.FLAG_MISMATCH`` and counts in ``MISMATCH_COUNT``. A symbol written
-over an entry that has not been paired yet is an overrun: it sets
-``STATUS.OVERRUN`` and counts in ``OVERRUN_COUNT``, and pairing goes on in
-buffer order (section 5.4). Software realigns with a write to ``DESKEW``.
+``STATUS.FLAG_MISMATCH`` and counts in ``MISMATCH_COUNT``. A symbol that
+arrives while its stream leads the other by 256 or more symbols is an overrun
+(section 5.4). It sets ``STATUS.OVERRUN`` and counts in ``OVERRUN_COUNT``, and
+pairing goes on in buffer order. Software realigns with a write to ``DESKEW``.
 With both streams at one symbol per slot no overrun occurs for any D up to
 255.
 
@@ -308,8 +312,9 @@ Once the leading stream is more than about 256 symbols ahead, its symbol in
 each pair is therefore a whole number of buffer lengths later than the one
 that pairing in order would give, and the data path processes these pairs as
 any others. An overrun is counted for every symbol that arrives while its
-stream is 256 or more symbols ahead of the other, counted from pair 0. The
-read queue already holds the entries of the next two pairs, so a lead of 256
+stream is 256 or more symbols ahead of the other, counted from pair 0 over
+the earlier cycles, so the other stream's symbol of the same cycle does not
+reduce the lead. The read queue already holds the entries of the next two pairs, so a lead of 256
 to about 258 symbols is counted while every pair still holds its own
 symbols. The pairing and the overrun count follow these rules while neither
 stream leads the other by more than 1,023 symbols, the range of the lead
@@ -350,7 +355,8 @@ must be reset with ``core_rst_n`` (integration.rst).
 Each half holds one codeword of up to 1,024 words in two ``xpic_sram_512x32``
 macros, even words in one and odd words in the other. The writer takes the
 halves in turn. It starts a codeword only in a half that the reader has
-finished. Otherwise the codeword is dropped whole: ``STATUS.CW_DROP`` is set,
+finished. The reader has finished a half once it has taken word L - 1, zero
+words of a cut codeword included. Otherwise the codeword is dropped whole: ``STATUS.CW_DROP`` is set,
 ``DROP_COUNT`` counts, and the next codeword tries the same half again. A torn
 codeword is never delivered.
 
@@ -368,6 +374,8 @@ address to L without reading the macro. ``llr_last`` marks word L - 1.
 a rising edge with ``llr_valid`` and ``llr_ready`` both high. ``llr_ready`` is
 not registered: it drives the load enables of a two-entry skid buffer
 directly, so a single-cycle drop of ready neither loses nor repeats a word.
+Once raised, ``llr_valid`` stays high, with ``llr_data`` and ``llr_last``
+unchanged, until the word moves.
 
 7 Floorplan
 ===========
