@@ -127,7 +127,8 @@ CI_JOBS     := 3
 CI_PARTS    := $(addprefix ci-function-,$(FUNCTION_REVISIONS)) $(addprefix ci-layout-,$(LAID_OUT)) ci-proofs-final_lp
 
 # The project's own checks of the function, which need no layout
-FUNCTION_CHECKS := check-cycle-bounds check-cycle-bounds-faults check-xcheck-faults
+FUNCTION_CHECKS := check-cycle-bounds check-cycle-bounds-faults check-xcheck-faults \
+                   check-reader-backlog check-reader-backlog-faults
 
 # ECO 2's quarter-turn checks on the design's internal signals, which the
 # sign-off bench may not reach (run quarter_turn_bench_2), and their planted
@@ -593,7 +594,7 @@ $(addprefix signoff-,$(REVISIONS)): signoff-%:
 OWN_CHECKS := check-floorplan check-floorplan-faults check-stage check-stage-faults \
               check-cycle-bounds check-cycle-bounds-faults check-xcheck check-xcheck-faults \
               check-scan-shift check-scan-shift-faults check-clocks check-clocks-faults \
-              $(ECO2_CHECKS)
+              check-reader-backlog check-reader-backlog-faults $(ECO2_CHECKS)
 
 # The low-power build's own checks, each beside its planted fault: those of
 # its function, its spare list, port-fed gate enables and clock leaves

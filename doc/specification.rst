@@ -363,8 +363,10 @@ codeword is never delivered.
 The reader takes the halves in the order written. It enters a half once its
 first word is written and the other half is finished, follows the writer and
 never passes the write address, so the first word of a codeword leaves before
-its last sample arrives. Writer and reader share port 0 of each macro, the
-writer first. For a cut codeword the reader delivers zero words from the cut
+its last sample arrives. The writer uses port 0 of each macro and the reader
+port 1, so the reader takes one word in every cycle in which the port has room
+for it, and a backlog left by a decoder stall or a cut codeword drains at one
+word per cycle less the writer's rate. For a cut codeword the reader delivers zero words from the cut
 address to L without reading the macro. ``llr_last`` marks word L - 1.
 
 6.4 LLR port
@@ -413,15 +415,18 @@ Final revision, estimate            1.08 x 486,523        about 525,400 um2,
                                                           47.6%
 =================================== ===================== =====================
 
-The core inset is at least 10 um on every side, because each macro's unused
-port-1 pins face outward and are reached only from outside the macro.
+The core inset is at least 10 um on every side, because the pins on each
+macro's outer faces are reached only from outside the macro: the deskew
+macros' unused port-1 pins and the codeword macros' write data.
 
 7.2 Macros and pins
 -------------------
 
 The macros sit in two rows along the north and south core edges, flush with
-them, with their port-0 faces toward a horizontal channel through the middle
-of the core. The deskew macros hold the west corners and the codeword macros
+them. The deskew macros turn their port-0 faces and the codeword macros their
+read-port faces toward a horizontal channel through the middle of the core,
+because an SRAM output can drive only 27.56 fF. The codeword macros' write
+data enter from the core edge. The deskew macros hold the west corners and the codeword macros
 the east corners. Each codeword pair leaves a 60 um channel between its
 macros, where both macros' control pins meet, under a soft placement blockage.
 The equalizer occupies the central column between the deskew and codeword
@@ -435,10 +440,10 @@ Instance                        Macro         Place      Orientation
 =============================== ============= ========== ============
 ``u_deskew/u_buf_h``            32x256        north-west FN
 ``u_deskew/u_buf_v``            32x256        south-west S
-``u_packer/u_half0_lo``         32x512        north      FN
-``u_packer/u_half0_hi``         32x512        north-east N
-``u_packer/u_half1_lo``         32x512        south      S
-``u_packer/u_half1_hi``         32x512        south-east FS
+``u_packer/u_half0_lo``         32x512        north      S
+``u_packer/u_half0_hi``         32x512        north-east FS
+``u_packer/u_half1_lo``         32x512        south      FN
+``u_packer/u_half1_hi``         32x512        south-east N
 =============================== ============= ========== ============
 
 Samples and ``core_clk`` enter on the west edge at the middle channel, LLR

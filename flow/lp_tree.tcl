@@ -47,6 +47,7 @@ proc registers_below {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
         if {[$inst findITerm SCD] ne "NULL"} {
             incr count
             continue
@@ -62,13 +63,18 @@ proc registers_below {net} {
 
 # The net above each SRAM's leaf buffer must clock registers too, so that
 # the SRAM and those registers share the tree down to its last stage.
-# Each SRAM clock pin comes through a clock gate of its own, which the check
-# looks through.
+# Each SRAM clock pin comes through a clock gate of its own, and the tree may
+# buffer the gate's output, so the check looks through both to the tree
+# buffer that clocks the gate.
 foreach sram_pin [sram_clock_pins $block] {
-    set leaf      [net_driver [$sram_pin getNet]]
-    while {[$leaf findITerm A] eq "NULL"} {
-        set leaf [net_driver [[$leaf findITerm CLK] getNet]]
+    set gate [net_driver [$sram_pin getNet]]
+    while {$gate ne "NULL" && [$gate findITerm GCLK] eq "NULL" && [$gate findITerm A] ne "NULL"} {
+        set gate [net_driver [[$gate findITerm A] getNet]]
     }
+    if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
+        error "[iterm_name $sram_pin] is not driven by a clock gate of its own"
+    }
+    set leaf      [net_driver [[$gate findITerm CLK] getNet]]
     set parent    [[$leaf findITerm A] getNet]
     set registers [registers_below $parent]
     if {$registers == 0} {
@@ -98,24 +104,28 @@ repair_timing -hold -hold_margin $hold_margin
 # SRAM clock gates
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin comes straight from a clock gate of its own. A size-1
-# gate drove the pin over up to 200 um of wire and gave the slowest clock
-# edges of the routed tree at tt (151 ps at u_deskew.u_buf_h.u_macro/clk0
-# against 130), so the gate takes the largest size in its place once the
-# tree and repair, which size gates by their load, are done. Moved beside
-# the pins, the gates cost the tree 240 buffers and 1.0 mW more (run
-# lp_power_1).
+# Each SRAM clock pin comes from a clock gate of its own, directly or through
+# tree buffers. A size-1 gate drove the pin over up to 200 um of wire and
+# gave the slowest clock edges of the routed tree at tt (151 ps at
+# u_deskew.u_buf_h.u_macro/clk0 against 130), so a gate that drives its pin
+# directly takes the largest size in its place once the tree and repair,
+# which size gates by their load, are done. Moved beside the pins, the gates
+# cost the tree 240 buffers and 1.0 mW more (run lp_power_1).
 foreach pin [sram_clock_pins $block] {
-    set gate   NULL
-    foreach iterm [[$pin getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set gate [$iterm getInst]
-        }
+    set gate     [net_driver [$pin getNet]]
+    set buffered 0
+    while {$gate ne "NULL" && [$gate findITerm GCLK] eq "NULL" && [$gate findITerm A] ne "NULL"} {
+        set gate     [net_driver [[$gate findITerm A] getNet]]
+        set buffered 1
     }
     if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
         error "[iterm_name $pin] is not driven by a clock gate of its own"
     }
-    replace_cell [$gate getName] $lp_sram_gate
+    if {$buffered} {
+        puts "[iterm_name $pin] behind tree buffers from [$gate getName]"
+    } else {
+        replace_cell [$gate getName] $lp_sram_gate
+    }
 }
 
 # A size-1 gate that clocks registers itself, over their spread, came within

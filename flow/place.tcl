@@ -200,6 +200,13 @@ puts "scan chain $reg_chain: [llength $reg_flops] flops on reg_clk"
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 buffer_ports
+
+# Synthesis leaves one tie cell for each constant inside the core, whose wire
+# reached 2,777 um and 0.78 ns of slew at ss on the final revision's tied
+# registers (run reader_layout_1), so each load gets a tie cell beside it.
+foreach port {LO HI} {
+    repair_tie_fanout -separation 1 [lindex [get_lib_pins */$tie_master/$port] 0]
+}
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

@@ -98,15 +98,20 @@ set core_far      {10.58 10.88}
 
 # Macro slots
 # Instance name pattern, column, row and orientation (MY is FN, R180 is S and
-# MX is FS in DEF). Data pins face the middle channel, and control pins face
-# the central column or the channel between a codeword pair.
+# MX is FS in DEF). The deskew macros' data pins and the codeword macros'
+# read data (port 1) face the middle channel, and control pins face the
+# central column or the channel between a codeword pair. The codeword
+# macros' write data (port 0) face the core edge. A macro output can drive
+# only 27.56 fF, which the read data's wires from the core edge round the
+# macro exceeded sevenfold (run reader_layout_1), while the write data are
+# driven by repairable cells.
 set macro_slots {
     {*u_buf_h*     west        north  MY}
     {*u_buf_v*     west        south  R180}
-    {*u_half0_lo*  east_inner  north  MY}
-    {*u_half0_hi*  east_outer  north  R0}
-    {*u_half1_lo*  east_inner  south  R180}
-    {*u_half1_hi*  east_outer  south  MX}
+    {*u_half0_lo*  east_inner  north  R180}
+    {*u_half0_hi*  east_outer  north  MX}
+    {*u_half1_lo*  east_inner  south  MY}
+    {*u_half1_hi*  east_outer  south  R0}
 }
 set macro_channel 60.0
 set macro_halo    10.0
