@@ -86,6 +86,50 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
+# ----------------------------------------------------------------------------
+# SRAM clock delay
+# ----------------------------------------------------------------------------
+
+# Midpoint of the early and late rising core_clk arrival at a pin
+proc rise_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text whole early late]} {
+        error "no rising core_clk arrival at $pin at the $corner corner"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Routing took the clk0 pins of the codeword macros, on their outer faces,
+# up to 0.07 ns earlier against the registers' mean than the placement
+# estimate (run reader_layout_1). A pin more than half the skew bound early
+# at the slow corner therefore gets a clock buffer of its own in front of it,
+# placed at its leaf buffer, and a second one if it is still early.
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set delays 0
+foreach sram_pin [sram_clock_pins $block] {
+    set pin [iterm_name $sram_pin]
+    for {set added 0} {$added < 2} {incr added} {
+        estimate_parasitics -placement
+        set offset [expr {[rise_arrival $pin slow] - [mean_clock_arrival core_clk slow]}]
+        if {$offset >= -$clock_max_skew / 2} break
+        set net    [$sram_pin getNet]
+        set leaf   [net_driver $net]
+        set name   sram_clock_delay_$delays
+        set buffer [odb::dbInst_create $block $delay_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        $sram_pin disconnect
+        $sram_pin connect $output
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [[$leaf getBBox] xMin] [[$leaf getBBox] yMin]
+        $buffer setPlacementStatus PLACED
+        puts [format "%s %+.3f ns at slow, behind %s" $pin $offset $name]
+        incr delays
+    }
+}
+puts "$delays SRAM clock delay buffers"
+
 # Cells whose poly cut breaks the kit's npc.2 rule beside some neighbours
 set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 detailed_placement
@@ -109,15 +153,6 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clo
     -fields {slew capacitance fanout} -digits 3 > $cts_report_dir/setup_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
     -digits 3 > $cts_report_dir/hold_paths.rpt
-
-# Midpoint of the early and late rising core_clk arrival at a pin
-proc rise_arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text whole early late]} {
-        error "no rising core_clk arrival at $pin at the $corner corner"
-    }
-    expr {($early + $late) / 2}
-}
 
 set summary [open $cts_report_dir/summary.rpt w]
 puts $summary "mode           func, scan_en and test_mode free"

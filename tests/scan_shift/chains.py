@@ -7,7 +7,7 @@ import re
 import sys
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "SUM", "COUT", "dout0", "dout1"}
-BUFFER      = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+BUFFER      = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER    = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 STATEMENT   = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION  = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
