@@ -66,12 +66,15 @@ The findings are listed in the following table.
 |       | silently.                           |        | DESKEW write realigns.         | clean codewords after.         |                          |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | R9    | At 1024-QAM a slot completes up to  | med.   | As R1: interleaved macros,     | Workload run with codeword     | pass: bench workload     |
-|       | three words, so one port needs      |        | writer first, reader           | lengths that end in a three-   | (signoff_2)              |
-|       | three cycles for the last writes.   |        | following.                     | word slot.                     |                          |
+|       | three words, so one port needs      |        | the writer on port 0 and the   | lengths that end in a three-   | (signoff_2)              |
+|       | three cycles for the last writes.   |        | reader following on port 1.    | word slot.                     |                          |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
-| R10   | The unused port-1 pins of corner    | med.   | Core inset at least 10 um on   | Routing opens and LVS on the   | pass: routing and LVS    |
-|       | macros face outward; flush with the |        | every side, macros flush with  | first full pass; floorplan     | (signoff_1), floorplan   |
-|       | die edge they cannot be tied off.   |        | the core edge.                 | check of the inset.            | check                    |
+| R10   | The pins on the outer faces of      | med.   | Core inset at least 10 um on   | Routing opens and LVS on the   | pass: routing and LVS    |
+|       | corner macros (unused port-1        |        | every side, macros flush with  | first full pass; floorplan     | (signoff_1), floorplan   |
+|       | pins, the codeword macros' write    |        | the core edge.                 | check of the inset.            | check                    |
+|       | data); flush with the die edge      |        |                                |                                |                          |
+|       | they cannot be tied off or          |        |                                |                                |                          |
+|       | routed.                             |        |                                |                                |                          |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------+
 | R11   | The central column would hold the   | med.   | Equalizer spreads into the     | Density map and global-route   | recorded in route_1:     |
 |       | equalizer at about 63% local        |        | west end of the middle         | overflow per region at the     | column and channel 45%,  |
@@ -431,28 +434,38 @@ following table, each with the runs that cover it.
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
 | Row   | Failing case                        | Sev.   | Fix                            | Test or run                    | Status                         |
 +=======+=====================================+========+================================+================================+================================+
-| P1    | Clock leaves sized to the limit.    | high   | Leaf slew at most 130 ps at tt | make check-clock-leaves on the | Met: worst clock pin 124.6 ps  |
+| P1    | Clock leaves sized to the limit.    | high   | Leaf slew at most 130 ps at tt | make check-clock-leaves on the | Met: worst clock pin 102.0 ps  |
 |       | Sign-off holds clock pins to 150 ps |        | on routed parasitics, measured | routed final_lp with its       | at tt on the sign-off's        |
-|       | at tt and the final ECO 2 build     |        | by the project's clock script. | planted slow leaf (check-      | parasitics (run lp_signoff_1). |
-|       | already reaches 148.58 ps; about 1  |        |                                | clock-leaves-faults); sign-off | The SRAM clock gates first     |
-|       | ps of slew per fF of new coupling   |        |                                | clocks item.                   | drove their pins at up to 151  |
-|       | leaves no room for a spare flop     |        |                                |                                | ps and are sized up after the  |
-|       | beside a leaf at the limit.         |        |                                |                                | tree (run lp_power_1). The     |
-|       |                                     |        |                                |                                | plan's tree aims (depth 7, 2.2 |
-|       |                                     |        |                                |                                | ns, 300 buffers, the           |
-|       |                                     |        |                                |                                | reference's skew) were missed  |
-|       |                                     |        |                                |                                | by the three trees tried (runs |
-|       |                                     |        |                                |                                | lp_cts_1, lp_power_1).         |
+|       | at tt and the final ECO 2 build     |        | by the project's clock script. | planted slow leaf (check-      | parasitics (run                |
+|       | already reaches 148.58 ps; about 1  |        |                                | clock-leaves-faults); sign-off | reader_signoff_1). The SRAM    |
+|       | ps of slew per fF of new coupling   |        |                                | clocks item.                   | clock gates first drove their  |
+|       | leaves no room for a spare flop     |        |                                |                                | pins at up to 151 ps and are   |
+|       | beside a leaf at the limit.         |        |                                |                                | sized up after the tree (run   |
+|       |                                     |        |                                |                                | lp_power_1). The plan's tree   |
+|       |                                     |        |                                |                                | aims (depth 7, 2.2 ns, 300     |
+|       |                                     |        |                                |                                | buffers, the reference's skew) |
+|       |                                     |        |                                |                                | were missed by the three trees |
+|       |                                     |        |                                |                                | tried (runs lp_cts_1,          |
+|       |                                     |        |                                |                                | lp_power_1); the relaid        |
+|       |                                     |        |                                |                                | build's tree takes 707         |
+|       |                                     |        |                                |                                | buffers, depth 10 to 14, 3.569 |
+|       |                                     |        |                                |                                | ns at ss.                      |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
-| P2    | SRAM chip-select gating saves       | medium | Each macro's clk0 gated        | Power of the reference and of  | Met. Macro power 41.763 to     |
-|       | nothing. The macros' Liberty        |        | through xpic_clock_gate on its | final_lp by unit; make check-  | 35.575 mW at ss, duty 0.651    |
-|       | charges clk0 the same energy on     |        | access term, balanced with the | sram-gate beside the kit's     | (deskew) and 0.406 (codeword)  |
-|       | every edge, selected or not, and    |        | registers, the tree stage's    | macro model and its planted    | (runs activity_1, lp_power_1). |
-|       | the goal's first basis was the      |        | SRAM check looking through the | late and inverted enables; the | Read data equal wherever the   |
-|       | wrong build.                        |        | gate.                          | locked bench on the patched    | model's are defined; both      |
-|       |                                     |        |                                | RTL; make check-clocks.        | planted enables fail the check |
-|       |                                     |        |                                |                                | (run lp_gates_1). Bench equal  |
-|       |                                     |        |                                |                                | in every run (run lp_bench_1). |
+| P2    | SRAM chip-select gating saves       | medium | Each macro clock pin gated     | Power of the reference and of  | Met. Macro power 41.763 to     |
+|       | nothing. The macros' Liberty        |        | through xpic_clock_gate on its | final_lp by unit; make check-  | 35.581 mW at ss (run           |
+|       | charges clk0 the same energy on     |        | port's select (clk0 on the     | sram-gate beside the kit's     | reader_signoff_1), port duty   |
+|       | every edge, selected or not, and    |        | access or write term, clk1 on  | macro model and its planted    | 0.651 (deskew) and 0.203 for   |
+|       | the goal's first basis was the      |        | the read term), balanced with  | late and inverted enables; the | each codeword port (runs       |
+|       | wrong build.                        |        | the registers, the tree        | locked bench on the patched    | activity_1, reader_checks_1).  |
+|       |                                     |        | stage's SRAM check looking     | RTL; make check-clocks.        | Read data equal wherever the   |
+|       |                                     |        | through the gate.              |                                | model's are defined; the       |
+|       |                                     |        |                                |                                | planted late write, late read  |
+|       |                                     |        |                                |                                | and inverted enables fail the  |
+|       |                                     |        |                                |                                | check (runs lp_gates_1,        |
+|       |                                     |        |                                |                                | reader_checks_1). Bench equal  |
+|       |                                     |        |                                |                                | to the final revision's in     |
+|       |                                     |        |                                |                                | every run (run                 |
+|       |                                     |        |                                |                                | reader_trace_1).               |
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
 | P3    | Removing an always-enabled gate     | medium | A gate is removed only where   | Module proofs of each changed  | Met. No gate removed (177      |
 |       | raises power. An LMS delta gate is  |        | its enable is constant in      | module (P5); the table of      | multiplexers for each LMS      |
@@ -484,7 +497,31 @@ following table, each with the runs that cover it.
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
 
 
-8 Weaknesses found by probing
+8 Codeword store reader
+=======================
+
+A fault of the codeword store's reader was shown on the base and final ECO
+2 builds of release 1.3 after their tapeout. The row is given in the
+following table with the checks that cover it.
+
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
+| Row   | Failing case                        | Sev.   | Fix                            | Test or run                    | Status                         |
++=======+=====================================+========+================================+================================+================================+
+| L1    | The reader never gains on the       | high   | The writer has port 0 of each  | make check-reader-backlog: two | Met on the base, the final     |
+|       | writer inside one half. Both share  |        | macro and the reader port 1,   | early frame starts with the    | revision and final_lp: 42 of   |
+|       | port 0 of each macro, the writer    |        | so the reader moves a word in  | decoder always ready, and a    | 42 codewords, DROP_COUNT 0;    |
+|       | first, so with the reader an even   |        | every cycle in which the       | 400-cycle decoder stall;       | the stall's 335 words drained  |
+|       | number of words behind, each write  |        | decoder is ready, and the      | check-reader-backlog-faults    | in 1,962 cycles against 2,028. |
+|       | blocks its next read. A cut         |        | backlog drains at one word per | with the shared port planted.  | The planted shared port gives  |
+|       | codeword leaves an 850-word         |        | cycle less the writer's rate.  |                                | 41 codewords, DROP_COUNT 1 and |
+|       | backlog, and the next short cut     |        |                                |                                | 26,304 cycles (run             |
+|       | codeword finds the older half       |        |                                |                                | reader_backlog_1). Sign-off of |
+|       | unread and drops a whole codeword   |        |                                |                                | all three builds (run          |
+|       | with the decoder ready.             |        |                                |                                | reader_signoff_1).             |
++-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
+
+
+9 Weaknesses found by probing
 =============================
 
 The following weaknesses were found by probe simulations of the final

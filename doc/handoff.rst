@@ -342,44 +342,45 @@ deskew buffer  sky130_sram_1kbyte_1rw1r_32x256_8 ff_n40C_1v95 0.384 to 0.443 0.3
 Sign-off computes the power of the workload at ss with the macros' typical
 Liberty power and adds 5 mW for each macro, the specification's figure for the
 IR analysis. The macros' share is listed in the following tables in mW
-(estimates). The base's, from run signoff_2, is:
+(estimates). The base's, from run reader_signoff_1, is:
 
 =============================== ================= ==================
 Macro                           Liberty, workload Added for analysis
 =============================== ================= ==================
-``u_deskew.u_buf_h.u_macro``    1.515             5.000
-``u_deskew.u_buf_v.u_macro``    1.516             5.000
-``u_packer.u_half0_hi.u_macro`` 2.180             5.000
-``u_packer.u_half0_lo.u_macro`` 2.187             5.000
-``u_packer.u_half1_hi.u_macro`` 2.180             5.000
-``u_packer.u_half1_lo.u_macro`` 2.184             5.000
-all six                         11.762            30.000
+``u_deskew.u_buf_h.u_macro``    1.512             5.000
+``u_deskew.u_buf_v.u_macro``    1.513             5.000
+``u_packer.u_half0_hi.u_macro`` 4.338             5.000
+``u_packer.u_half0_lo.u_macro`` 4.342             5.000
+``u_packer.u_half1_hi.u_macro`` 4.339             5.000
+``u_packer.u_half1_lo.u_macro`` 4.341             5.000
+all six                         20.385            30.000
 =============================== ================= ==================
 
-The final revision's, from run final_sign_2, is:
+The final revision's, from the same run, is:
 
 =============================== ================= ==================
 Macro                           Liberty, workload Added for analysis
 =============================== ================= ==================
-``u_deskew.u_buf_h.u_macro``    1.514             5.000
-``u_deskew.u_buf_v.u_macro``    1.515             5.000
-``u_packer.u_half0_hi.u_macro`` 2.180             5.000
-``u_packer.u_half0_lo.u_macro`` 2.186             5.000
-``u_packer.u_half1_hi.u_macro`` 2.179             5.000
-``u_packer.u_half1_lo.u_macro`` 2.184             5.000
-all six                         11.758            30.000
+``u_deskew.u_buf_h.u_macro``    1.516             5.000
+``u_deskew.u_buf_v.u_macro``    1.518             5.000
+``u_packer.u_half0_hi.u_macro`` 4.338             5.000
+``u_packer.u_half0_lo.u_macro`` 4.342             5.000
+``u_packer.u_half1_hi.u_macro`` 4.338             5.000
+``u_packer.u_half1_lo.u_macro`` 4.343             5.000
+all six                         20.394            30.000
 =============================== ================= ==================
 
-The macros take 41.8 mW of the base's 87.0 mW and 41.8 mW of the final
-revision's 87.1 mW. The static IR drop of the same runs, with ideal sources at
+The codeword macros' read ports are clocked in every cycle. The macros take
+50.4 mW of the base's 96.9 mW and 50.4 mW of the final
+revision's 97.6 mW. The static IR drop of the same run, with ideal sources at
 the strap ends (section 4), is listed in the following tables (estimates). The
 base's is:
 
 ========= ======= ======== ==== ================================================= ======
 Rail      Drop, % Limit, % mV   Worst at                                          Status
 ========= ======= ======== ==== ================================================= ======
-``vccd1`` 0.958   3        15.3 ``u_packer.u_half1_lo.u_macro`` (1237.89, 227.31) pass
-``vssd1`` 0.735   3        11.8 ``clkbuf_leaf_161_core_clk`` (1056.85, 448.8)     pass
+``vccd1`` 1.140   3        18.2 ``u_packer.u_half0_lo.u_macro`` (1237.89, 945.01) pass
+``vssd1`` 0.730   3        11.6 ``FILLER_237_2057`` (957.72, 666.4)               pass
 ========= ======= ======== ==== ================================================= ======
 
 The final revision's is:
@@ -387,34 +388,33 @@ The final revision's is:
 ========= ======= ======== ==== ================================================= ======
 Rail      Drop, % Limit, % mV   Worst at                                          Status
 ========= ======= ======== ==== ================================================= ======
-``vccd1`` 0.959   3        15.3 ``u_packer.u_half0_lo.u_macro`` (1237.89, 945.01) pass
-``vssd1`` 0.663   3        10.6 ``clkbuf_1_0_0_core_clk`` (1054.32, 448.8)        pass
+``vccd1`` 1.150   3        18.3 ``u_packer.u_half0_lo.u_macro`` (1237.89, 945.01) pass
+``vssd1`` 0.710   3        11.3 ``clkbuf_2_2__f__00402_`` (916.32, 568.48)        pass
 ========= ======= ======== ==== ================================================= ======
 
 The worst ``vccd1`` drop of both revisions lies at a codeword-store macro,
 whose current in the analysis is mostly the 5 mW taken for each macro.
 
-The low-power build ``final_lp`` gates each macro's clock on its chip
+The low-power build ``final_lp`` gates each SRAM clock pin on its port's
 select (specification, section 14.2), so its macros' Liberty power is that
-of their access cycles. Its share, from run lp_signoff_1, is listed in the
-following table in mW (estimates on the macros' typical-only model).
+of their access cycles. Its share, from run reader_signoff_1, is listed in
+the following table in mW (estimates on the macros' typical-only model).
 
 =============================== ================= ==================
 Macro                           Liberty, workload Added for analysis
 =============================== ================= ==================
-``u_deskew.u_buf_h.u_macro``    0.987             5.000
-``u_deskew.u_buf_v.u_macro``    0.987             5.000
+``u_deskew.u_buf_h.u_macro``    0.988             5.000
+``u_deskew.u_buf_v.u_macro``    0.991             5.000
 ``u_packer.u_half0_hi.u_macro`` 0.898             5.000
-``u_packer.u_half0_lo.u_macro`` 0.903             5.000
-``u_packer.u_half1_hi.u_macro`` 0.897             5.000
+``u_packer.u_half0_lo.u_macro`` 0.902             5.000
+``u_packer.u_half1_hi.u_macro`` 0.899             5.000
 ``u_packer.u_half1_lo.u_macro`` 0.903             5.000
-all six                         5.575             30.000
+all six                         5.581             30.000
 =============================== ================= ==================
 
-The macros take 35.6 mW of the build's 79.9 mW, against 41.8 mW of the
-reference build's 88.2 mW (run lp_power_1). Its worst static IR drop is
-0.864% (run lp_signoff_1). Its views compare equal to the base's (run
-handoff_6).
+The macros take 35.6 mW of the build's 81.0 mW, against 50.4 mW of the final
+revision's 97.6 mW, whose read ports are clocked in every cycle. Its
+worst static IR drop is 0.87% (run reader_signoff_1).
 
 7.4 With characterized views
 ----------------------------

@@ -193,14 +193,13 @@ step as rule I10 gives is unaffected.
 =================
 
 The low-power build ``final_lp`` (release 2.0) has the final revision's
-ports, pins, outline and timing budgets and the function of release 1.3's
-final ECO 2 build, so it reads revision 0x72 (0x5850_7207) and software
-written for that build runs unchanged. Each SRAM's clock is gated on its
-chip select, which leaves every registered read as before (specification,
-section 14.2). Its power on the bench workload at ss_100C_1v60 is 79.9 mW,
-of which the SRAMs take 5.6 mW of Liberty power and the 30 mW that the
-analysis adds, against 88.2 mW for the same function laid out as the final
-revision (runs lp_signoff_1 and lp_power_1). These figures rest on the
+ports, pins, outline, timing budgets and function, so it reads revision 0x72
+(0x5850_7207) and software written for the final revision runs unchanged.
+Each SRAM clock pin is gated on its port's select, which leaves every
+registered read as before (specification, section 14.2). Its power on the
+bench workload at ss_100C_1v60 is 80.96 mW, of which the SRAMs take 5.58 mW
+of Liberty power and the 30 mW that the analysis adds, against 97.59 mW for
+the final revision (run reader_signoff_1). These figures rest on the
 SRAMs' typical-only model and are estimates. The clock gate that the output
 skid register takes from ``llr_ready`` is timed within that port's window at
 both corners (``make check-port-enables``).

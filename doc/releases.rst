@@ -8,9 +8,10 @@ Agapanthus-XPIC releases
 
 The xpic block is released in two revisions, the base and the final
 revision, hardened flat on sky130hd at 78 MHz in one frozen outline. Each
-release after 1.0 adds builds that are made as ECOs on the routed layouts of
-the release before, whose RTL, constraints and scripts stay as released.
-Each release's builds are run through ``make signoff``, and every figure
+release from 1.1 to 1.3 adds builds that are made as ECOs on the routed
+layouts of the release before, whose RTL, constraints and scripts stay as
+released. Release 2.0 lays every build out again from its RTL. Each
+release's builds are run through ``make signoff``, and every figure
 below names the run that made it. The current state of the block is
 given in the `Agapanthus-XPIC README <../README.rst>`_.
 
@@ -399,32 +400,114 @@ lists stay as frozen. A mix for the next base layers is proposed in Spare
 cells for the next base-layer freeze, section 1, and is not applied. Under the release bars both builds fail
 on these items (run release_3).
 
-5 Release 2.0, low-power tapeout (in progress)
-==============================================
+5 Release 2.0
+=============
 
 5.1 Change
 ----------
 
-Release 2.0 adds one build, ``final_lp``: the final revision's next
-all-layer tapeout with both ECOs in RTL, the spare mix of the next base
-layers and less power, in the frozen outline and pins (specification,
-section 14). The bench, model and ECO patches are locked as they stand in
-release 1.3, and the build's design description gives the final ECO 2
-build's twelve runs with the same seeds (``make check-bench-list``). One
-power patch gates each SRAM's clock on its chip select and eight idle
-register groups on their load conditions. Its modules are proved against
-the final ECO 2 modules (``make check-gate-proofs``, run gate_proof_1), and
-the gated SRAM wrappers are checked beside the kit's macro model (``make
-check-sram-gate``, run lp_gates_1). Placement and repair price the
-workload's power, and the tree is built without regard to the data paths
-(run lp_power_1). The eight released builds are unchanged.
+Release 2.0 mends the codeword store's reader and lays every build out again
+from its RTL. Writer and reader shared port 0 of each codeword macro, the
+writer first, so the reader never gained on the writer inside one half, and
+a backlog left by a cut codeword or a decoder stall lingered until a later
+short cut dropped a whole codeword with the decoder ready (review, L1). The
+reader now has port 1 of each codeword macro and takes one word in every
+cycle in which the port has room (specification, section 6.3). ``make
+check-reader-backlog`` covers two early frame starts with the decoder always
+ready and a decoder stall, and fails on the planted shared port (run
+reader_backlog_1).
 
-5.2 Status
-----------
+The change connects the macros' port-1 pins, which no metal-only change of
+the released layouts can make. The base and the final revision therefore
+carry ECO 1 and ECO 2 in their RTL, as patches on the released sources, and
+are laid out from it in the frozen outline and pins. The codeword macros are
+flipped so that their read data face the middle channel, each constant load
+gets a tie cell of its own, and an SRAM clock pin that the tree leaves early
+gets a clock buffer (run reader_layout_1). The ECO, spare and metal-only
+builds of releases 1.1 to 1.3 are no longer made, and their stages run at
+tag ``v1.3``.
 
-The whole sign-off of ``final_lp`` (run lp_signoff_1) ends SIGNOFF OPEN on
-the power goal alone: 79.855 mW against 78.0 mW, from 88.167 mW for the
-reference build of the same function (run lp_power_1). The goal stays a
-pending row after three attempts at the tree, with its cause. ``make
-signoff`` of all nine builds from a clean checkout, the release bars, the
-hand-off views of ``final_lp`` and the tag ``v2.0`` have not been made.
+The low-power build ``final_lp`` is the final revision's function with one
+power patch, in the same outline and pins (specification, section 14). It
+gates each SRAM clock pin on its port's select and eight idle register
+groups on their load conditions. Its modules are proved against the final
+revision's (``make check-gate-proofs``), the gated SRAM wrappers are checked
+beside the kit's macro model (``make check-sram-gate``, runs lp_gates_1 and
+reader_checks_1), and its port and register traces equal the final
+revision's in every cycle of every bench run (run reader_trace_1).
+
+The reader's change moves LLR words by up to 63 cycles and changes drop and
+cut counts in 11 of the 12 bench runs against release 1.3's ECO 2 builds
+(run reader_trace_1). The builds keep release 1.3's revisions 0x71 and 0x72
+in ``ID``, because the locked bench reads those values.
+
+5.2 Sign-off
+------------
+
+The whole sign-off of each build (run reader_signoff_1, at fourteen threads,
+one build at a time, with ``--record``) gave SIGNOFF PASS on the base (30
+checks) and the final revision (30 checks) and SIGNOFF OPEN on ``final_lp``,
+whose power goal is its only open item (29 checks passed). Every own check
+passed on all three builds beside its planted faults.
+
+5.3 Figures
+-----------
+
+The figures of the three builds, from run reader_signoff_1, are listed in the
+following table.
+
+=================================== ================= ============== ============== ==============
+Target                              Specification     Base           Final          Final LP
+=================================== ================= ============== ============== ==============
+Core clock setup, ss_100C_1v60      12.8 ns           +0.681 ns      +0.721 ns      +0.701 ns
+Hold, ff_n40C_1v95 (worst corner)   0 ns              +0.084 ns      +0.087 ns      +0.065 ns
+Shift mode setup, ss_100C_1v60      50 ns             +21.11 ns      +20.59 ns      +20.86 ns
+Symbol rate, bench workload         26.0 Mbaud        26.04 Mbaud    26.04 Mbaud    26.04 Mbaud
+Phase loop                          8 cycles          6              6              6
+Coefficient loop, worst fold group  14 cycles         13             13             13
+First LLR word after last sample    20 cycles         -46 at c = 3   -46 at c = 3   -46 at c = 3
+Static IR drop, worst rail          3%                1.14%          1.15%          0.87%
+Power, bench workload (estimate)    -- / 78.0 mW (LP) 96.86 mW       97.59 mW       80.96 mW
+Utilization, routed                 44% / 47.5%       45.3%          49.3%          49.5%
+Die area                            2,716,200 um2     2,716,125 um2  2,716,125 um2  2,716,125 um2
+Cells at first synthesis            36,000 / 39,000   39,670         42,919         43,320
+Coverage, lines / branches          90% / 90%         99.8% / 99.5%  99.8% / 99.6%  99.8% / 99.6%
+Mutants, all / control              85% / 70%         90.0% / 100%   90.0% / 100%   90.0% / 95%
+=================================== ================= ============== ============== ==============
+
+The power of each build splits as follows, in mW at ss_100C_1v60 on the
+bench workload (estimates on the SRAMs' typical-only model).
+
+======================= ========== ========== ==========
+Part                    Base       Final      final_lp
+======================= ========== ========== ==========
+Internal                42.26      42.48      27.34
+Switching               24.22      24.69      23.21
+Leakage                 0.39       0.41       0.42
+Clock network           8.56       8.29       8.44
+Sequential              12.29      12.97      12.44
+Combinational           25.63      25.94      24.50
+Macros                  50.39      50.39      35.58
+Total                   96.86      97.59      80.96
+======================= ========== ========== ==========
+
+Internal, switching and leakage power add up to the total less the 30 mW
+that the analysis adds for the macros. Clock network, sequential,
+combinational and macro power add up to the total, the macros with those 30
+mW.
+
+The read port raises the macro power of the base and the final revision from
+about 41.8 mW in release 1.3 to 50.39 mW, because its clock pin toggles in
+every cycle. ``final_lp`` gates it and keeps its macros at 35.58 mW.
+
+5.4 Open items
+--------------
+
+``final_lp`` misses its power goal, 80.96 mW against 78.0 mW, after three
+attempts at the clock tree (``signoff/pending``, runs lp_power_1 and
+reader_signoff_1). Its tree takes 707 buffers at depth 10 to 14 with 3.569
+ns of insertion delay at ss, against 535 buffers, depth 8 to 11 and 3.229 ns
+before the reader's change (run lp_signoff_1), and the read ports' gates add
+0.96 mW of clock power. The routed utilization misses its targets on every
+build (45.3%, 49.3% and 49.5% against 44%, 47.5% and 48.0%). The builds read
+the same ``ID`` values as release 1.3's ECO 2 builds.

@@ -1135,15 +1135,12 @@ sign-off run's timing is the flat timing of the block.
 ----------
 
 The final revision's next all-layer tapeout is the build ``final_lp``. Its
-function is the final ECO 2 build's: the final revision's RTL with the
-released ECO 1 and ECO 2 patches, so that the level-range fix (section 11)
-and the quarter-turn step (section 12, as in release 1.3) are carried in RTL
-rather than in metal. One power patch (``lp/power.patch``) adds clock gates
-and changes no function. Its register reads and LLR words equal the final
-ECO 2 build's of release 1.3 in every cycle of every bench run, so software
-cannot tell the two apart, and the build keeps that build's revision 0x72
-(``ID`` 0x5850_7207). A new value is given only where the words or reads
-differ (section 12.6).
+function is the final revision's, with ECO 1, ECO 2 and the reader of
+section 6.3 in RTL. One power patch (``lp/power.patch``) adds clock gates and
+changes no function. Its register reads and LLR words equal the final
+revision's in every cycle of every bench run, so software cannot tell the
+two apart, and the build reads the final revision's revision 0x72 (``ID``
+0x5850_7207).
 
 The layout is made again from the RTL in the base revision's routed outline,
 pins and pin order, with the final revision's modes, macros, crossings and
@@ -1154,28 +1151,29 @@ the clock tree, with every anchor found in the placed database. The spares
 take 3,508 um2, 0.32 points of the core less the macros, so the build's
 utilization target is the final revision's 47.7% plus the spares, 48.0% on
 the routed layout. The placed layout with its spares is held to the final
-revision's placement limit of 48.0% and takes 47.55%. The routed layout
-takes 48.76%, and the reference build of section 14.4 48.88%, because the
-ECO logic that this build carries in RTL and the tree and repair that it
-needs come on top, so the routed target is missed by 0.76 points.
+revision's placement limit of 48.0% and takes 47.96%. The routed layout
+takes 49.5%, because the ECO logic that this build carries in RTL and the
+tree and repair that it needs come on top, so the routed target is missed by
+1.5 points.
 
 14.2 SRAM clock gating
 ----------------------
 
-Each SRAM's ``clk0`` goes through a clock gate of its own, enabled by the
-macro's chip select (the access term that the RTL already forms) and by
-``scan_en`` as the test enable. The macro therefore sees a clock edge only
-in a cycle in which it is accessed. The macros' Liberty charges each clock
-edge the same energy whether or not the macro is selected, so an idle cycle
-costs nothing once its edge is gated.
+Each SRAM clock pin goes through a clock gate of its own, with ``scan_en`` as
+the test enable: ``clk0`` of each macro on its port-0 select (the access term
+of the deskew macros, the write term of the codeword macros) and ``clk1`` of
+each codeword macro on its read term. A port therefore sees a clock edge only
+in a cycle in which it is used. The macros' Liberty charges each clock edge
+the same energy whether or not the port is selected, so an idle cycle costs
+nothing once its edge is gated.
 
 The read data are held exactly as with the select low. With the select low
-the macro's model makes ``dout0`` unknown after the edge, and with no edge
-it holds the last read. The design registers ``dout0`` only in the cycle
-after a read, which in both cases follows an edge with the select high, so
-every registered value is the same. The gate latches the chip select of the
-same cycle while the clock is low. The clock pins of the gated macros stay balanced with
-the registers (section 8).
+the macro's model makes the port's read output unknown after the edge, and
+with no edge it holds the last read. The design registers read data only in
+the cycle after a read, which in both cases follows an edge with the select
+high, so every registered value is the same. The gate latches the select of
+the same cycle while the clock is low. The clock pins of the gated macros
+stay balanced with the registers (section 8).
 
 14.3 Register gating
 --------------------

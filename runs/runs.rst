@@ -141,6 +141,15 @@ ci_10                 7, all     placement    --         --       --        --  
 ci_11                 7, all     placement    --         --       --        --       --     --
 lp_cts_1              7 (final)  route        +0.386     0        +0.067    66       0      529,196
 packer_length_mutant  7 (final)  RTL proof    --         --       --        --       --     --
+reader_backlog_1      7, all     RTL check    --         --       --        --       --     --
+reader_layout_1       7          route        +0.331     0        +0.086    222      0      499,401
+reader_layout_1       7 (final)  route        +0.308     0        +0.082    243      0      543,553
+reader_layout_1       7 (final)  route        +0.344     0        +0.066    208      0      546,211
+reader_checks_1       7 (final)  RTL checks   --         --       --        --       --     --
+reader_trace_1        7, all     RTL bench    --         --       --        --       --     --
+reader_signoff_1      7          sign-off     +0.681     0        +0.084    222      0      499,401
+reader_signoff_1      7 (final)  sign-off     +0.721     0        +0.087    243      0      543,553
+reader_signoff_1      7 (final)  sign-off     +0.701     0        +0.065    208      0      546,211
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
