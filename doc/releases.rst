@@ -503,8 +503,9 @@ every cycle. ``final_lp`` gates it and keeps its macros at 35.58 mW.
 5.4 Open items
 --------------
 
-``final_lp`` misses its power goal, 80.96 mW against 78.0 mW, after three
-attempts at the clock tree (``signoff/pending``, runs lp_power_1 and
+``final_lp`` misses its power goal, 80.96 mW against 78.0 mW and 96.95 mW
+for its reference build, after three attempts at the clock tree
+(``signoff/pending``, runs lp_power_1, lp_reference_2 and
 reader_signoff_1). Its tree takes 707 buffers at depth 10 to 14 with 3.569
 ns of insertion delay at ss, against 535 buffers, depth 8 to 11 and 3.229 ns
 before the reader's change (run lp_signoff_1), and the read ports' gates add

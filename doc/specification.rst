@@ -1195,7 +1195,7 @@ phase loop 6 of 8 cycles, coefficient loop 13 of 14, first word -46 of 20.
 The goal is at most 78.0 mW on the bench workload at ss_100C_1v60, SRAMs
 included at their Liberty power plus the 5 mW each that the limits add for
 analysis. The reference build, the same RTL and spares laid out by the final
-revision's released flow, takes 88.167 mW. Every power figure rests on the
+revision's released flow, takes 96.953 mW (run lp_reference_2). Every power figure rests on the
 SRAMs' typical-only model and is an estimate, and glitches are not counted.
 The figures of the build are given in the release record (Agapanthus-XPIC
 releases, section 5).

@@ -102,5 +102,9 @@ all resolved by the detailed router.
 The tie cells, the flip and the delay buffers were each judged on the three
 builds, not on other floorplans. The routed utilization grew from 48.6% to
 49.3% on the final revision between the flipped layout and the one with tie
-cells, by 420 cells, of which the tie cells are 86; the rest was not
-traced.
+cells, by 420 cells, of which the tie cells are 86; the rest was not traced
+to its stage. The route stage's hold repair to the flow's 0.10 ns margin
+adds most of the hold buffers: 488 of 532 on the base, 1,009 of 1,193 on the
+final revision and 887 of 1,062 on final_lp, for about 50 endpoints that
+start at +0.069 ns. Whether a smaller margin would hold at sign-off was not
+tried.
