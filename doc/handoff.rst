@@ -46,23 +46,22 @@ frozen outline (runs freeze_1 to signoff_4), the final revision's from its
 routed database after the slew repair (run final_sign_2). The size of every
 file of each revision is listed in the record of run handoff_2.
 
-Releases 1.1 and 1.2 add six builds of the same outline: each revision with
-ECO 1, with spare cells, and with metal-only ECO 2 (``REVISION=base_eco1``,
-``final_eco1``, ``base_spare``, ``final_spare``, ``base_eco2``,
-``final_eco2``). ``make REVISION=... handoff`` writes each build's views,
-with the same file names, into its own build folder (for example
-``build/xpic_eco2/handoff/``). The outline, pins, supply pins, obstructions
-and the GDS's die and pin shapes of every build compare equal to the
-base's (runs handoff_3, handoff_4 and release_3). Their antenna figures
-follow each build's routing. The ECO 2 builds' ``ID`` register reads
-revisions 0x31 and 0x32 in release 1.2 and 0x71 and 0x72 from release 1.3.
-The timing models of the spare builds and of the ECO 2 builds of both
-releases agree with their routed blocks as closely as the released ones
-(runs handoff_4 and handoff_5). Every setup and hold arc of these models lies
-within 0.027 ns of the block, and every one more than 0.005 ns off is longer
-in the model, on the safe side. The ECO 2 builds of release 1.3 give the pin
-table of section 3 byte for byte (run handoff_5). The figures below are the
-two revisions' of release 1.0.
+Release 2.0 makes three builds in the same outline, each laid out from its
+RTL: the base and the final revision with ECO 1, ECO 2 and the reader on the
+codeword macros' port 1, and the low-power build (``REVISION=final_lp``).
+``make REVISION=... handoff`` writes each build's views, with the same file
+names, into its own build folder (for example ``build/xpic_final_lp/handoff/``).
+The outline, pins, supply pins, obstructions and the GDS's die and pin shapes
+of every build compare equal to the base's, and every build gives the pin
+table of section 3 byte for byte (run release_4). Their antenna figures
+follow each build's routing. The builds read revisions 0x71 (base) and 0x72
+(final revision and ``final_lp``) in ``ID``. Their timing models agree with
+their routed blocks (run release_4): every setup and hold arc lies within
+-0.007 to +0.091 ns of the block on the base, -0.001 to +0.024 ns on the
+final revision and -0.001 to +0.001 ns on ``final_lp``, and every output arc
+within 0.006 ns of the block without derates. The builds of releases 1.1 to
+1.3 are described in their releases' records. Sections 5 to 7.2 give the
+two revisions' figures of release 1.0, and section 7.3 release 2.0's power.
 
 2 Layout and abstract
 =====================

@@ -444,17 +444,26 @@ in ``ID``, because the locked bench reads those values.
 5.2 Sign-off
 ------------
 
-The whole sign-off of each build (run reader_signoff_1, at fourteen threads,
-one build at a time, with ``--record``) gave SIGNOFF PASS on the base (30
-checks) and the final revision (30 checks) and SIGNOFF OPEN on ``final_lp``,
-whose power goal is its only open item (29 checks passed). Every own check
-passed on all three builds beside its planted faults.
+Release 2.0 is tag ``v2.0``, on the commit that records run release_4; its
+design files are those of commit 66ce5a5. ``make signoff`` from a clean
+checkout of that commit (run release_4, 1 h 5 min at fourteen threads)
+rebuilt every routed layout byte for byte the one of run reader_signoff_1
+and gave SIGNOFF PASS on the base (30 checks) and the final revision (31
+checks) and SIGNOFF OPEN on ``final_lp``, whose power goal is its only open
+item (30 checks passed). Every own check passed on all three builds beside
+its planted faults, and every recorded figure equalled the run's. Under the
+release bars the base and the final revision pass and ``final_lp`` fails on
+its power goal alone. ``make
+handoff`` gave each build's views, whose outline, pins and supply pins
+compare equal to the base's, whose timing models agree with the routed
+blocks, and whose pin table is unchanged. Release 1.3 builds from its tag to
+its recorded cell counts and areas.
 
 5.3 Figures
 -----------
 
-The figures of the three builds, from run reader_signoff_1, are listed in the
-following table.
+The figures of the three builds, from run reader_signoff_1 (equal in run
+release_4), are listed in the following table.
 
 =================================== ================= ============== ============== ==============
 Target                              Specification     Base           Final          Final LP

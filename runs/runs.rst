@@ -152,6 +152,9 @@ reader_signoff_1      7 (final)  sign-off     +0.721     0        +0.087    243 
 reader_signoff_1      7 (final)  sign-off     +0.701     0        +0.065    208      0      546,211
 ci_12                 7, all     placement    --         --       --        --       --     --
 lp_reference_2        7 (final)  sign-off     +0.697     0        +0.082    --       --     --
+release_4             7          sign-off     +0.681     0        +0.084    222      0      499,401
+release_4             7 (final)  sign-off     +0.721     0        +0.087    243      0      543,553
+release_4             7 (final)  sign-off     +0.701     0        +0.065    208      0      546,211
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
