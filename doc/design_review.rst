@@ -500,9 +500,9 @@ following table, each with the runs that cover it.
 8 Codeword store reader
 =======================
 
-A fault of the codeword store's reader was shown on the base and final ECO
-2 builds of release 1.3 after their tapeout. The row is given in the
-following table with the checks that cover it.
+A fault of the codeword store's reader was shown in simulation of release
+1.3's base and final ECO 2 builds. The row is given in the following table
+with the checks that cover it.
 
 +-------+-------------------------------------+--------+--------------------------------+--------------------------------+--------------------------------+
 | Row   | Failing case                        | Sev.   | Fix                            | Test or run                    | Status                         |
