@@ -207,21 +207,23 @@ In the final revision a write is ignored while ``PILOT.EN`` is set in the
 ``PILOT`` register. ``NCO_H`` and ``NCO_V`` show phi with the step from that
 update on. Addresses 0x23 to 0x7F remain unmapped.
 
-The revision field of ``ID`` tells the eight builds apart. The values are
-listed in the following table.
+The revision field of ``ID`` of each build is listed in the following table.
+Release 2.0 keeps release 1.3's values.
 
-============================ ======== ==============
-Build                        Revision ``ID`` (T = 7)
-============================ ======== ==============
-Base, release 1.0            0x01     0x5850_0107
-Final, release 1.0           0x02     0x5850_0207
-Base, release 1.1            0x11     0x5850_1107
-Final, release 1.1           0x12     0x5850_1207
-Base, release 1.2 (ECO 2)    0x31     0x5850_3107
-Final, release 1.2 (ECO 2)   0x32     0x5850_3207
-Base, release 1.3 (ECO 2)    0x71     0x5850_7107
-Final, release 1.3 (ECO 2)   0x72     0x5850_7207
-============================ ======== ==============
+=================================== ======== ==============
+Build                               Revision ``ID`` (T = 7)
+=================================== ======== ==============
+Base, release 1.0                   0x01     0x5850_0107
+Final, release 1.0                  0x02     0x5850_0207
+Base, release 1.1                   0x11     0x5850_1107
+Final, release 1.1                  0x12     0x5850_1207
+Base, release 1.2 (ECO 2)           0x31     0x5850_3107
+Final, release 1.2 (ECO 2)          0x32     0x5850_3207
+Base, release 1.3 (ECO 2)           0x71     0x5850_7107
+Final, release 1.3 (ECO 2)          0x72     0x5850_7207
+Base, release 2.0                   0x71     0x5850_7107
+Final and ``final_lp``, release 2.0 0x72     0x5850_7207
+=================================== ======== ==============
 
 The spare builds of release 1.2 (specification, section 12.5) carry release
 1.1's function and read release 1.1's values.

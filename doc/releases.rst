@@ -439,7 +439,8 @@ revision's in every cycle of every bench run (run reader_trace_1).
 The reader's change moves LLR words by up to 63 cycles and changes drop and
 cut counts in 11 of the 12 bench runs against release 1.3's ECO 2 builds
 (run reader_trace_1). The builds keep release 1.3's revisions 0x71 and 0x72
-in ``ID``, because the locked bench reads those values.
+in ``ID`` (interface description, section 2.5), since release 2.0 changes no
+register, so ``ID`` does not tell them from release 1.3's builds.
 
 5.2 Sign-off
 ------------
@@ -453,11 +454,12 @@ checks) and SIGNOFF OPEN on ``final_lp``, whose power goal is its only open
 item (30 checks passed). Every own check passed on all three builds beside
 its planted faults, and every recorded figure equalled the run's. Under the
 release bars the base and the final revision pass and ``final_lp`` fails on
-its power goal alone. ``make
-handoff`` gave each build's views, whose outline, pins and supply pins
-compare equal to the base's, whose timing models agree with the routed
-blocks, and whose pin table is unchanged. Release 1.3 builds from its tag to
-its recorded cell counts and areas.
+its power goal alone. ``make handoff`` gave each build's views, whose outline,
+pins and supply pins compare equal to the base's, whose timing models agree
+with the routed blocks, and whose pin table is unchanged. The hand-off
+description gives the three builds' model arcs, SRAM slacks and read times
+(run handoff_7). Release 1.3 builds from its tag to its recorded cell
+counts and areas.
 
 5.3 Figures
 -----------

@@ -468,8 +468,9 @@ estimate.
 ===============================
 
 ``core_clk`` enters at the west edge and is balanced over the registers, the
-clock gates' branches and the six SRAM clock pins, so that the SRAMs are not
-clocked early. ``reg_clk`` enters at the north edge and reaches only the
+clock gates' branches and the ten SRAM clock pins (``clk0`` of every macro and
+``clk1`` of the four codeword macros), so that the SRAMs are not clocked
+early. ``reg_clk`` enters at the north edge and reaches only the
 register port interface. Registers that load once per slot are clock-gated by
 their pipeline stage's slot enable, and each coefficient fold group by its own
 enable, through ``xpic_clock_gate``, whose test enable is ``scan_en``.

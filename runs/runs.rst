@@ -155,6 +155,7 @@ lp_reference_2        7 (final)  sign-off     +0.697     0        +0.082    --  
 release_4             7          sign-off     +0.681     0        +0.084    222      0      499,401
 release_4             7 (final)  sign-off     +0.721     0        +0.087    243      0      543,553
 release_4             7 (final)  sign-off     +0.701     0        +0.065    208      0      546,211
+handoff_7             7, all     hand-off     --         --       --        --       --     --
 ===================== ========== ============ ========== ======== ========= ======== ====== ============
 
 The RTL is frozen from the commit that fixed the outline (run freeze_1). The
